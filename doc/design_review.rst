@@ -1,0 +1,177 @@
+=================
+tka design review
+=================
+
+Before any design work, the plan was read against the requirements to find
+faults that a concrete case could show. The first reading worked such cases
+through it and recomputed its budgets by hand and with small arithmetic models,
+without running a flow, and gave the cases S1 to F3 below. A second reading of
+the revised plan gave R1 to R5. Every fix is part of *tka specification* and
+*tka interface*.
+
+The last column names the tests and runs that cover each case. Their results
+are kept with the runs, and a case counts as closed only when they pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - Four single-port candidate banks cannot serve a merge by binary
+       counter. Once the first 256-entry run fills one bank, every later merge
+       needs the other three, and group 22 of round 2 has no bank for its
+       sorted run.
+     - serious
+     - The round's best 256 are kept as one list in a bank pair, even ranks in
+       one bank and odd ranks in the other. Each pair of sorted runs is merged
+       with it, two entries a cycle, into the other pair. Runs wait in three
+       run registers.
+     - tests/select over whole rounds at 200 cycles of fabric latency, with
+       the assertion that no bank gets two accesses in a cycle; ``test=workload``
+   * - S2
+     - Read credits paced the final merge. With 32 index credits round 1's last
+       merge took 1,568 cycles, and round 8's key credits held it for 3,285,
+       so a head took about 35,000 cycles.
+     - minor
+     - Index reads are not credit-limited. The survivor's number is read back
+       from the final list when its index beat returns, and round 8's token
+       candidates are written straight into the representative-index buffers.
+     - tests/gather (respawn latency); ``FIGURE head_cycles`` of
+       ``test=workload``
+   * - S3
+     - At 16 lanes a group's last beat is scored four cycles later, so the
+       sort latency is 22 cycles against a bound of 20.
+     - minor
+     - With LANES = 16 the sorter must do two compare-exchange stages a cycle.
+     - tests/top (sort latency) at the LANES chosen
+   * - K1
+     - A beat that bypasses the key buffer can reach the operand register on
+       the same edge as a buffered beat read after a score-array stall. One
+       beat is lost and every later key is misframed.
+     - serious
+     - A beat bypasses the buffer only when the buffer is empty and no read
+       from it is in flight.
+     - ``test=stalls`` (random R gaps and score-array stalls); tests/keybuf
+       and its assertion that the two never meet
+   * - K2
+     - Clearing ENABLE, or pulsing ``presetn``, between a descriptor and its
+       last query beat drops ``q_ready``. The head never completes and BUSY
+       stays 1.
+     - serious
+     - ENABLE gates only descriptor beats. The query beats of an accepted
+       descriptor are always taken.
+     - ``test=enable``; ``test=reset_apb``
+   * - K3
+     - A clear of an APB-side copy of STATUS is undone by the next status word,
+       clears can be lost, and after ``presetn`` alone HEADS can read 0 and
+       then 5 with no head completed.
+     - serious
+     - STATUS and HEADS live in the main domain. A clear is a request that the
+       main domain acknowledges before the write completes. ``presetn`` leaves
+       STATUS and HEADS alone, and no read returns a value from before it.
+     - ``test=status`` (a clear during a new error, two clears back to back);
+       ``test=reset_apb`` (reads in the first cycle after the reset);
+       tests/regs
+   * - K4
+     - With a synchronous reset behind per-bank clock gates, banks whose gates
+       stay closed keep stale credits, pointers and beats, and stay unknown
+       from a random start.
+     - serious
+     - Every clock gate's enable is forced on while its domain is in reset.
+     - ``test=reset_main`` (mid-traffic, reads outstanding);
+       ``test=reset_both`` from a random start; the four-state reset
+       simulation
+   * - K5
+     - Through a plain two-flop synchronizer the handshake outputs stay active
+       for two or more cycles after ``rst_n`` falls, which breaks AXI's reset
+       rule and lets a transfer complete in reset.
+     - serious
+     - Each reset synchronizer asserts at once and masks its ports' handshake
+       outputs, and releases on its own clock.
+     - the testbench's assertion that the handshake outputs are low while
+       their reset is asserted, in ``test=reset_main``, ``test=reset_apb`` and
+       ``test=reset_both``
+   * - K6
+     - Chains stitched by placement can end a chain or a chain segment on a
+       synchronizer's first stage, which the crossings check rejects.
+     - minor
+     - A synchronizer's stages are stitched in order, and no chain or segment
+       ends on a first stage.
+     - sign-off crossings on the stitched netlist
+   * - K7
+     - A SHIFT write completes, a descriptor follows 20 ns later, and the head
+       runs with the old SHIFT because the main domain has not yet received
+       the new word.
+     - minor
+     - A CTRL or SHIFT write completes only once the main domain holds the new
+       word, or at once while the main domain is in reset.
+     - ``test=shift`` (a descriptor in the cycle after the write completes)
+   * - F1
+     - The inside corner cannot hold the sorter as first placed: about
+       3,900 um2 at 70% local density against 3,310 um2 left in the bands
+       beside the key buffers.
+     - serious
+     - The key buffers stand under the notch, the score array beside their pin
+       edges, the sorter left of them below the inside corner, and the
+       representative-index buffers and gather engine further left. Density is
+       checked again at RTL freeze.
+     - flow/check_floorplan.py; placed density and global-route congestion
+   * - F2
+     - Sign-off adds the configured macro power to each SRAM's Liberty power,
+       so 2 mW is not the whole SRAM figure.
+     - minor
+     - The basis is stated. Each SRAM is charged its Liberty power plus 2 mW,
+       no less than the 2 mW required and conservative for IR drop. SRAM
+       clocks are gated when idle.
+     - sign-off power and ir
+   * - F3
+     - The plan built its own M8 and M9 mesh, though M8 and M9 belong to the
+       top level's grid, whose drop adds to the block's.
+     - minor
+     - The grid ends on M7 and its supply pins are the M7 straps, fed where
+       the top's M8 straps cross them.
+     - sign-off ir; flow/check_floorplan.py (routing layers)
+   * - R1
+     - When the fabric answers in less than about 120 cycles, groups complete
+       faster than merges free run registers, and a sorted run is lost.
+     - serious
+     - A run register is reserved when a group's first beat enters the score
+       array (``group_grant`` and ``group_start``).
+     - ``test=stalls`` at short latencies; tests/select
+   * - R2
+     - Returning index beats read the final list while the last merge of the
+       round writes it, so a survivor's number can be read wrong.
+     - serious
+     - The readback has priority and the merge stalls in a conflicting cycle.
+       The pair holding the final list is kept until the round's last index
+       beat has returned.
+     - tests/select at odd, even and short latencies; ``test=stalls``
+   * - R3
+     - The floorplan turned the key buffers pins up, which needs an SRAM
+       rotated by 90 degrees. This process cannot do that, because the M4
+       pins must stay on a vertical edge.
+     - serious
+     - Only R0, R180, MX and MY are allowed. The key buffers' pin edges face
+       sideways towards the inside corner.
+     - flow/check_floorplan.py
+   * - R4
+     - The asynchronously asserted reset fed synchronous clears and clock-gate
+       enables, an unsynchronized path into every bank.
+     - serious
+     - The clears and the gates' force-on come from a further registered copy
+       of the reset. The asynchronous one only masks the port handshakes.
+     - sign-off crossings; ``test=reset_main``, ``test=reset_apb``,
+       ``test=reset_both``
+   * - R5
+     - After ``rst_n`` alone nothing restores ENABLE and SHIFT in the main
+       domain.
+     - serious
+     - CTRL and SHIFT are kept through ``rst_n``, and the APB side resends the
+       word when the main reset ends. Until it arrives, the main copy holds
+       ENABLE at 0.
+     - ``test=reset_main``

@@ -1,0 +1,463 @@
+=================
+tka specification
+=================
+
+The tka engine picks the 256 best tokens of a 65,536-token attention head for one
+query. It reads index tables and keys over an AXI4 read port, scores each key
+against the INT8 query by an exact dot product, and sends the winners out best
+first as token indices. It is one flat block on ASAP7, clocked at 1.0 GHz, with
+eight SRAM macros and about 50,000 cells. Configuration comes over APB on a
+clock of its own. What you see at the ports and registers is given in *tka
+interface*.
+
+Search
+======
+
+A head holds 65,536 tokens. Level L (0 to 7) cuts it into chunks of 128 >> L
+tokens, numbered j = 0 to 512 * 2^L - 1, so level 7 is the tokens themselves.
+Round r (1 to 8) scores 512 candidates of level r - 1 and keeps the best 256.
+A survivor c gives the two candidates 2c and 2c + 1 of the next level. Round 1
+takes the numbers 0 to 255 as its survivors, so its candidates are the 512
+chunks of level 0.
+
+Index tables
+------------
+
+In rounds 1 to 7 a candidate is scored by the key of its representative token.
+The representative of candidate j at level L is entry j of level L's index
+table, a 32-bit little-endian word. Both entries of a survivor's pair lie in
+one aligned 8-byte word, fetched by one index read at::
+
+    pair address = index_base + 2048 * (2^L - 1) + 8c
+
+The read is a single beat of 32 bytes. Its 8 bytes arrive in byte lanes
+ARADDR[4:0] to ARADDR[4:0] + 7 of RDATA, entry 2c in the first four and entry
+2c + 1 in the last four. Round 8 reads no index, because its candidates are
+tokens and each is its own representative.
+
+=====  ==========  ===========  ============  ===========
+level  chunk size  chunks       table offset  table bytes
+=====  ==========  ===========  ============  ===========
+0      128         512          0             2,048
+1      64          1,024        2,048         4,096
+2      32          2,048        6,144         8,192
+3      16          4,096        14,336        16,384
+4      8           8,192        30,720        32,768
+5      4           16,384       63,488        65,536
+6      2           32,768       129,024       131,072
+7      1           65,536       none          none
+=====  ==========  ===========  ============  ===========
+
+The tables take 260,096 bytes from the index base.
+
+Index check
+-----------
+
+Every fetched entry e for candidate j at level L is checked. It is well formed
+when e[31:16] is zero and e[15:0] >> (7 - L) equals j, that is, when the token
+lies inside the candidate's own chunk. A malformed entry sets STATUS.INDEX_ERR.
+The key of token e[15:0] is fetched anyway, and the candidate keeps its number
+j, so its children are 2j and 2j + 1 whatever the entry held.
+
+Keys and scores
+---------------
+
+The key of token t is 128 signed bytes at key_base + 128t, read as one burst of
+four beats. Beat b holds elements 32b to 32b + 31, element 32b + i in
+RDATA[8i+7:8i]. The query is laid out the same way over its four beats. Key
+and pair addresses are taken modulo 2^40.
+
+The score of a key is computed in three steps:
+
+1. The dot product of query and key is taken exactly. It lies between
+   -2,080,768 and 2,097,152, so it fits 23 signed bits.
+2. It is shifted right arithmetically by SHIFT (0 to 15), which rounds toward
+   minus infinity (-1 stays -1 at any shift).
+3. It is saturated to signed 16 bits, -32,768 to 32,767.
+
+Candidates are ordered by score, higher first, and on equal scores by candidate
+number, lower first. The order is total because no two candidates of a round
+share a number. A round keeps the first 256 in this order. Round 8 sends its
+256 survivors out in this order as token indices, 256 words a head.
+
+Errors
+------
+
+A beat of either read kind that answers with RRESP[1] set (SLVERR or DECERR)
+sets STATUS.READ_ERR, and its data is used as returned. The responses OKAY and
+EXOKAY are not errors. Neither error stops the head.
+
+Reference model
+---------------
+
+The Python model in model/tka_model.py (function ``run_head``) is the
+executable form of this section. The engine's output must equal it bit for bit
+in every case, malformed tables and error responses included. The model takes
+the memory as two callables, one giving bytes and one telling which beats
+answer with an error, and its docstring states for exactly which beats the
+second is called. You can run its own tests with::
+
+    python3 model/test_tka_model.py
+
+They cover ties, saturation at both ends, SHIFT 0 and 15 with negative
+rounding, malformed entries, error responses, the table addresses and byte
+lanes, and a hand-checked head, and they report each test as it runs.
+
+Units and pipeline
+==================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 16 66
+
+   * - unit
+     - module
+     - job
+   * - gather engine
+     - ``tka_gather``
+     - AXI port, index reads, key reads, key credits, key tags,
+       representative-index buffers
+   * - key buffer
+     - ``tka_keybuf``
+     - 128-beat FIFO over the two key-buffer macros, with a bypass
+   * - score array
+     - ``tka_score``
+     - LANES 8 by 8 products a cycle, adder tree, 23-bit accumulator, shift
+       and saturation
+   * - selection unit
+     - ``tka_select``
+     - group register, 16-input bitonic sorter, three run registers, merge
+       engine, candidate banks
+   * - round controller
+     - ``tka_round``
+     - query port, rounds, result port, STATUS and HEADS
+   * - APB registers
+     - ``tka_regs``
+     - CTRL and SHIFT, and the handshakes between the clock domains
+
+Each SRAM, clock gate and synchronizer is used through a wrapper
+(``tka_sram_64x256``, ``tka_sram_256x32``, ``tka_clock_gate``, ``tka_sync``,
+``tka_reset_sync``).
+
+A survivor leaves the merge engine into the gather engine, which issues its
+index read. When the index beat returns, the gather engine reads the survivor's
+chunk number back from the round's final list and writes the two children, each
+a 16-bit chunk number and a 16-bit token, into the two representative-index
+buffers at the survivor's rank. It then issues one key read for each candidate,
+in the order rank 0 even, rank 0 odd, rank 1 even and so on, and pushes the
+candidate's number into a 32-entry tag FIFO. Key beats pass through the key
+buffer into the score array.
+
+After 16 keys the group enters the sorter, and its sorted run waits in one of
+three run registers. The score array takes the first beat of a group only when
+the selection unit grants a run register (``group_grant``, answered by
+``group_start``), so a run never finds the registers full. Each pair of runs is
+merged with the round's list, two entries a cycle, into a new list of at most
+256 entries. The sixteenth merge of a round streams the 256 survivors out, to
+the gather engine in rounds 1 to 7 and to the result port in round 8. From
+round 7's survivors the gather engine writes round 8's token candidates
+straight into the representative-index buffers.
+
+LANES is the sizing parameter. It must divide 128, and the planned value is 32,
+which scores one beat a cycle. At 16 lanes a beat takes two cycles, and the sort
+latency bound then needs two compare-exchange stages a cycle.
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 22 50
+
+   * - macro
+     - count
+     - role
+     - access
+   * - ``fakeram7_64x256``
+     - 2
+     - key buffer, 16 keys each
+     - Beat b of the FIFO is held in macro b mod 2. A write always goes
+       ahead, and a colliding read waits one cycle. A beat bypasses the FIFO
+       only when the FIFO is empty and no read from it is in flight.
+   * - ``fakeram7_256x32``
+     - 2
+     - representative-index buffers
+     - Buffer 0 holds even children and buffer 1 odd children, at the
+       survivor's rank. A returning index beat writes first, and a colliding
+       read by the key-request side waits.
+   * - ``fakeram7_256x32``
+     - 4
+     - candidate banks, two pairs
+     - The list lives in one pair, even ranks in one bank and odd ranks in the
+       other. A merge reads that pair and writes the other, so each bank has
+       one access a cycle. The readback of a survivor's number goes before the
+       merge, which stalls for that cycle.
+
+Every macro is single-ported and reads in one cycle (218 ps from clock to
+output in its typical-only view, timed with a 10% derate), and needs 50 ps of
+hold on its inputs. Read data is valid only in the cycle after a read. The
+round's final list stays in its pair until the last index beat of the next
+round has returned, because the readback still needs it.
+
+Budgets
+=======
+
+All figures in this section are the plan's estimates. The measured ones are
+added to the runs table when the testbenches report them.
+
+Head time
+---------
+
+The head time runs from the first descriptor beat to the last result, at 32
+lanes and a fabric latency of 200 cycles. Its bound is 45,000 cycles, which the
+top-level testbench's workload run (``test=workload``) reports as ``FIGURE
+head_cycles``.
+
+Key reads pace every round. At most 32 keys fit the key buffer, and a slot
+comes free about every 207 cycles (the 200-cycle latency, four beats and a few
+cycles to issue and drain). The 512 keys of a round therefore take 16 turns of
+the 32 slots, about 3,300 cycles, plus the first latency.
+
+===========================================================  ============
+item                                                         cycles
+===========================================================  ============
+index lead, first survivor to first key read                 about 210
+key reads, 512 keys through 32 slots                         about 3,500
+last group's sort and last merge                             about 155
+one round                                                    about 3,870
+eight rounds and the result stream                           about 31,000
+bound                                                        45,000
+===========================================================  ============
+
+Index reads are not credit-limited, because each of the 256 survivors has its
+own place in the representative-index buffers, so the index lead is one fabric
+latency and a few cycles.
+
+The merge engine works about 1,700 cycles a round. While the list grows, merge k
+(1 to 8) reads 32k entries at two a cycle, 576 cycles in all. The eight later
+merges each write 256 entries, 128 cycles apiece and 1,024 in all. A pair of
+groups arrives about every 207 cycles, so every merge ends before the next pair
+is complete, and three run registers are enough.
+
+Sort latency
+------------
+
+The sort latency runs from a group's last key beat at the AXI port (the R
+handshake of its sixteenth key's fourth beat) to the first entry of its sorted
+run being valid in a run register. Its bound is 20 cycles.
+
+=========================================  ======
+stage                                      cycles
+=========================================  ======
+R input register                           1
+bypass into the operand register           1
+products and adder tree                    2
+accumulate                                 1
+shift and saturate                         1
+group register                             1
+compare-exchange stages (16 inputs)        10
+run register                               1
+total                                      18
+=========================================  ======
+
+Respawn latency
+---------------
+
+The respawn latency runs from a survivor's handshake out of the merge engine to
+ARVALID of its index read, or in round 8 to ARVALID of its first key read once
+a key slot is free. Its bound is 6 cycles. The path is an address add (1), the
+AR register (1) and arbitration (1), 3 cycles.
+
+Both latencies are measured by unit testbenches over whole rounds at 200 cycles
+of fabric latency, the sort latency in tests/top and the respawn latency in
+tests/gather, because the top-level testbench sees only the ports.
+
+Clocks, resets and modes
+========================
+
+=======  ========  ==============================  ========
+clock    port      func                            shift
+=======  ========  ==============================  ========
+main     ``clk``   1.0 ns                          10 ns
+APB      ``pclk``  10 ns, asynchronous to ``clk``  10 ns
+=======  ========  ==============================  ========
+
+The main clock must meet 1.0 GHz at the slow corner (SS, 0.63 V, 100 C) with 5%
+OCV, and hold is also checked at the fast corner. The setup uncertainty is 30 ps
+and the hold uncertainty 8 ps.
+
+=========  ===================  ==================
+interface  input delay          output delay
+=========  ===================  ==================
+AXI        550 ps               550 ps
+query      400 ps               400 ps
+result     350 ps               350 ps
+APB        5 ns                 5 ns
+scan       5 ns (shift mode)    5 ns (shift mode)
+=========  ===================  ==================
+
+The two domains share only handshakes. The crossings are bounded by
+``set_max_delay`` with hold false paths, never by clock groups.
+
+Resets
+------
+
+``rst_n`` and ``presetn`` are asynchronous and active low. Each passes a reset
+synchronizer (``tka_reset_sync``, DFFASRHQNx1 flops left off the scan chains)
+that asserts at once and releases after two edges of its own clock. The
+asynchronous output only masks the handshake outputs of its ports. Everything
+else, including the force-on of the clock gates, uses a further registered copy,
+so every bank is cleared synchronously. ASAP7's scan flops have no asynchronous
+reset, which is why the clear is synchronous.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 70
+
+   * - reset
+     - minimum length
+     - effect when asserted alone
+   * - ``rst_n``
+     - 64 ``clk`` cycles
+     - The main domain is cleared. A head in progress is dropped, STATUS and
+       HEADS read 0, and the key buffer, candidates and credits are cleared.
+       CTRL and SHIFT keep their values in the APB domain, which resends them
+       when the reset ends. Until the word arrives, the main domain treats
+       ENABLE as 0.
+   * - ``presetn``
+     - 8 ``pclk`` cycles
+     - CTRL and SHIFT return to 0. STATUS, HEADS and a running head are
+       untouched. The main domain treats ENABLE as 0 until the APB domain has
+       sent the reset word again.
+
+Both clocks must run during either reset, and both resets are asserted together
+at power-up. The lengths let each reset pass the other domain's two-flop
+synchronizer and let a handshake that was in flight between the domains settle:
+64 ``clk`` cycles are 6.4 ``pclk`` periods, and 8 ``pclk`` cycles are 80 ``clk``
+cycles. The AXI fabric, the attention scheduler and the attention core are
+reset with ``rst_n``, as AXI requires, so no read is outstanding after it.
+
+Modes
+-----
+
+The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` is 1 and eight
+balanced chains run at 100 MHz, stitched by placement. ASAP7's SDFH flops have
+only QN, so each chain inverts. One chain holds the APB registers and then
+main-clock registers, with a lockup latch between them. A synchronizer's stages
+are stitched in order, and no chain or chain segment ends on a first stage.
+``scan_en`` drives the test enable of every clock gate.
+
+Floorplan and clocking
+======================
+
+Outline
+-------
+
+The die is a 2:1 rectangle, W by H = W/2, with a top-right notch of 0.35 W by
+0.45 H removed for the attention core. Its area is 0.8425 W^2 / 2. The outline
+is sized from the plan's area estimate:
+
+================================================  ================
+item                                              value
+================================================  ================
+standard cells (estimate)                         about 7,000 um2
+key buffers, 2 of 33.25 by 46.8 um                3,112 um2
+index buffers and banks, 6 of 8.36 by 42.0 um     2,107 um2
+utilization                                       46%
+core area, (7,000 + 5,219) / 0.46                 about 26,560 um2
+W by H                                            251 by 125.6 um
+notch                                             87.9 by 56.5 um
+bottom leg height                                 69.1 um
+left leg's upper arm                              163.2 by 56.5 um
+================================================  ================
+
+The key buffers' height of 46.8 um fits the 69.1 um bottom leg, and the banks'
+42.0 um fits the 56.5 um arm, each with room for halos and hold-buffer rows.
+These sizes leave out the margin between die and core.
+
+The outline is fixed at RTL freeze from the synthesized area, and the floorplan
+check script (flow/check_floorplan.py) measures utilization on the L-shaped
+core. Local density is checked again at that point.
+
+Placement
+---------
+
+The AXI data arrives along the bottom edge, the result leaves from the notch's
+vertical edge, and the two wide paths meet at the inside corner of the L.
+
+The macros may be placed in R0, R180, MX and MY only. They cannot be turned by
+90 degrees in this process, and their signal pins are on M4, which must stay on
+a vertical edge. In R0 the pin edge faces west.
+
+The two key buffers stand side by side under the notch, above the R data pins,
+with their pin edges facing west towards the inside corner. The nearer one faces
+the score array, which lies beside that edge with the 1,024-bit query register,
+and the farther one faces a channel of free rows between the two. The sorter and
+its run registers are placed in the bottom leg left of the key buffers, below
+the inside corner. The four candidate banks stand in the left leg's upper arm,
+with their pin edges facing the merge engine, which lies against the notch edge
+next to the result pins. The representative-index buffers and the gather engine
+are placed further left in the bottom leg, above the AR pins, and the APB
+registers sit at the left edge.
+
+Each macro has a halo. A band of free rows runs along each pin edge to take the
+hold buffers that the macros' 50 ps of hold needs.
+
+Pins and layers
+---------------
+
+==========================  =====================  =====
+ports                       edge                   layer
+==========================  =====================  =====
+``axi_*``                   bottom                 M5
+``q_*``, ``apb_*``          left                   M4
+``clk``, ``pclk``, resets   left                   M4
+``scan_*``                  left                   M4
+``res_*``                   notch, vertical edge   M4
+==========================  =====================  =====
+
+Signals route on M1 to M7. The result pins follow the order that the attention
+core needs, which the integration notes give.
+
+Clock tree
+----------
+
+Every register bank has its own clock gate (ICGx1_ASAP7_75t_L), with the test
+enable tied to ``scan_en`` and the enable forced on while its domain is in
+reset. The main clock tree is built for about 11,000 sinks (an estimate), and the SRAM clock
+pins are moved onto the register tree after tree synthesis. Flops and clock
+buffers are LVT, and SLVT stays under 25% of the cells.
+
+Power grid
+----------
+
+The grid uses M1 rails and straps up to M7, with M5 also crossing the macros'
+M4 power pins. The supply pins are the M7 straps. M8 and M9 are left to the top
+level's grid, so the block puts nothing on them. Sign-off feeds the grid where
+the top's M8 straps will cross the block's M7 straps, at the pitch that the
+integration notes state.
+
+Static IR drop must stay within 3% on each rail. This is the block's share of
+the drop, which adds to the top level's. Each SRAM is charged its Liberty power
+plus 2 mW, so it is counted at no less than 2 mW.
+
+Size
+====
+
+The size estimate is the plan's, before buffering and scan.
+
+==========================================================  ================  ======
+part                                                        cells             flops
+==========================================================  ================  ======
+score array, 32 lanes, and query register                   6,000             1,900
+sorter (ten stages of 512 bits), group and run registers    16,000            7,200
+merge engine, round controller                              2,500             500
+gather engine, AXI, key tags                                3,500             800
+key buffer ports, APB, crossings                            3,000             800
+total                                                       31,000 to 40,000  11,200
+==========================================================  ================  ======
+
+The estimate lies below 50,000 cells, so 32 lanes is expected to come nearest.
+LANES is set at the first synthesis to the value (16 or 32) that comes nearest
+50,000 cells, and is then fixed. Synthesis may give up to 1.5 times the
+estimate, and the sign-off ceiling is 100,000 cells.

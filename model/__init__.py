@@ -1,0 +1,1 @@
+"""tka reference model"""
