@@ -1,0 +1,102 @@
+# Layout settings
+
+# Threads
+# Placement repeats exactly only at a fixed thread count.
+set thread_count 6
+
+# Outline
+# The die is die_width by die_width / 2 with the top-right notch cut away.
+# An empty die_width is computed from the netlist for the utilization below;
+# the value printed by the floorplan step is written here at RTL freeze.
+set die_width ""
+set utilization_pct 46.0
+set notch_width_share 0.35
+set notch_height_share 0.45
+set core_margin 1.62
+set site_name asap7sc7p5t
+
+# Macro keep-outs
+# Rows are cut this far from every macro edge.
+set macro_halo_x 2.16
+set macro_halo_y 1.08
+# Row areas thinner than this beside a macro are dropped.
+set row_min_height 2.16
+
+# Hold buffer bands
+# Each macro input needs about five buffers for its 50 ps hold, placed along
+# the pin edge. The band is kept at a low cell density until clock tree
+# synthesis, so that the buffers find room next to the pins.
+set hold_buffers_per_input 5
+set hold_buffer_area 0.0729
+set hold_band_fill 0.5
+set hold_band_density 10
+
+# Key buffers
+# Both stand in the bottom leg under the notch, pin edges facing the inside
+# corner, with the score array in the channel between them and left of them.
+set keybuf_channel 17.28
+
+# Candidate banks
+# Four banks in the upper arm of the left leg, pin edges facing the merge
+# engine, which takes the band along the notch edge.
+set bank_channel 10.8
+set merge_band 21.6
+
+# Representative-index buffers
+# In the bottom leg left of the sorter, above the AR pins.
+set rib_left_share 0.14
+set rib_channel 10.8
+set rib_bottom_band 10.8
+
+# Pins
+# Each group is spread over its own share of the edge (start and end as
+# shares of the edge, measured from the bottom or from the left).
+set pin_layer_side M4
+set pin_layer_bottom M5
+set pin_depth 0.084
+set pin_span_ar {0.04 0.36}
+set pin_span_r {0.42 0.98}
+set pin_span_query {0.42 0.98}
+set pin_span_control {0.36 0.40}
+set pin_span_apb {0.10 0.34}
+set pin_span_scan {0.02 0.08}
+set pin_span_result {0.06 0.94}
+
+# Notch keep-out
+# Obstructions start this far inside the notch, so that the result pins on
+# its edge keep their spacing.
+set notch_clearance 0.1
+
+# Routing layers
+set min_routing_layer M2
+set max_routing_layer M7
+set min_clock_layer M4
+
+# Power grid
+# Rails on M1 and M2 follow the rows. M5 crosses the macros' M4 supply pins,
+# M6 ties the M5 straps together and M7 carries the block's supply pins.
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance 25
+set m5_width 0.12
+set m5_pitch 5.4
+set m5_offset 0.3
+set m6_width 0.288
+set m6_pitch 5.4
+set m6_offset 0.513
+set m7_width 0.544
+set m7_pitch 10.8
+set m7_offset 2.7
+set m7_m6_cut_pitch {0.08 0.08}
+
+# Supply feed points
+# The parent's M8 straps are expected at this pitch across the M7 straps.
+# Sign-off feeds each net at every crossing of the two.
+set feed_pitch_y 21.6
+
+# Placement
+set place_density 0.60
+set place_seed 1
+
+# Scan
+set scan_chain_count 8
+set lockup_cell DLLx1_ASAP7_75t_L
