@@ -1,0 +1,151 @@
+# tka build
+
+SHELL   := /bin/bash
+TOP     := tka_top
+BUILD   := build/tka
+SIGNOFF := signoff
+CONFIG  := signoff/tka.toml
+
+.DELETE_ON_ERROR:
+.PHONY: test lock-design-bench flow-place eqcheck check-floorplan signoff-early \
+        synth check-sdc check-sdc-placed unit clean
+
+# Tools and their options
+include tools/tools.mk
+
+# RTL sources, from design.json where it exists
+ifneq ($(wildcard design.json),)
+RTL_FILES   ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL_INCLUDE ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json")).get("inc") or []))')
+else
+RTL_FILES   ?= $(wildcard rtl/*.sv)
+RTL_INCLUDE ?=
+endif
+
+# Kit views at the slow corner
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LIB_DIR      ?= $(PLATFORM_DIR)/lib/NLDM
+SLOW_LIBS_LVT := $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
+                 $(LIB_DIR)/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz \
+                 $(LIB_DIR)/asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib.gz \
+                 $(LIB_DIR)/asap7sc7p5t_AO_LVT_SS_nldm_211120.lib.gz \
+                 $(LIB_DIR)/asap7sc7p5t_OA_LVT_SS_nldm_211120.lib.gz
+SLOW_LIBS_SLVT := $(subst _LVT_,_SLVT_,$(SLOW_LIBS_LVT))
+SLOW_LIBS      := $(SLOW_LIBS_LVT) $(SLOW_LIBS_SLVT)
+MACRO_LIBS     := $(LIB_DIR)/fakeram7_64x256.lib $(LIB_DIR)/fakeram7_256x32.lib
+
+# Cells that synthesis must not pick
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4*
+
+# Constraints by mode
+SDC_FUNC    := constraints/tka_func.sdc
+SDC_SHIFT   := constraints/tka_shift.sdc
+ASYNC_INPUTS := rst_n presetn
+
+# Ports that only scan uses
+SCAN_HOLD    := scan_en=0
+SCAN_OUTPUTS := scan_out
+
+# Layout stages
+-include flow/flow.mk
+
+# The last netlist and database of the layout stages, which their rules make
+PLACED_TARGET  ?= $(BUILD)/3_place.odb
+PLACED_NETLIST ?= $(BUILD)/placed.v
+PLACED_DEF     ?= $(BUILD)/3_place.def
+
+# CI entry, in this order
+test: lock-design-bench flow-place eqcheck check-floorplan signoff-early
+
+# Lock, design and testbench
+lock-design-bench:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench
+
+# Synthesis
+synth: $(BUILD)/synth.v
+
+$(BUILD)/synth.v: $(RTL_FILES) $(SDC_FUNC) $(SYNTH_SCRIPT) tools/tools.mk
+	@mkdir -p $(BUILD)
+	@echo "synth: $(words $(RTL_FILES)) files into $@"
+	SYNTH_TOP='$(TOP)' SYNTH_RTL='$(RTL_FILES)' SYNTH_INCLUDE='$(RTL_INCLUDE)' \
+	SYNTH_LIBS='$(SLOW_LIBS)' SYNTH_MACRO_LIBS='$(MACRO_LIBS)' SYNTH_DONT_USE='$(DONT_USE)' \
+	SYNTH_SDC='$(SDC_FUNC)' SYNTH_SDC_DIR=/opt/signoff SYNTH_DIR='$(BUILD)' \
+	SYNTH_OUT='$@' THREADS='$(THREADS)' \
+	$(SYNTH_RUN) 2>&1 | tee $(BUILD)/synth.log; test $${PIPESTATUS[0]} -eq 0
+
+# Constraint check of both modes, on the synthesized netlist and the placed DEF
+define check_constraints
+	@for sdc in $(SDC_FUNC) $(SDC_SHIFT); do \
+	  log=$(BUILD)/check_sdc_$(2)_$$(basename $$sdc .sdc).log; \
+	  echo "check-sdc: $$sdc on $(1)"; \
+	  CHECK_LIBS='$(SLOW_LIBS) $(MACRO_LIBS)' CHECK_LEFS='$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)' \
+	  CHECK_DESIGN='$(1)' CHECK_TOP='$(TOP)' \
+	  CHECK_SDC=$$sdc CHECK_REPORT=$(BUILD)/check_setup_$(2)_$$(basename $$sdc .sdc).txt \
+	  CHECK_ASYNC_INPUTS='$(ASYNC_INPUTS)' $(SDC_CHECK_RUN) > $$log 2>&1; status=$$?; \
+	  grep '^check_sdc:' $$log; \
+	  if [ $$status -ne 0 ]; then \
+	    grep -E '^\[ERROR|^Error' $$log; \
+	    echo "check-sdc: FAIL ($$sdc on $(1), exit $$status)"; exit 1; \
+	  fi; \
+	done
+endef
+
+check-sdc: $(BUILD)/synth.v
+	$(call check_constraints,$(BUILD)/synth.v,synth)
+
+check-sdc-placed: $(PLACED_TARGET)
+	$(call check_constraints,$(PLACED_DEF),placed)
+
+# Flow through global placement, with its floorplan check, from the layout stages
+ifneq ($(wildcard flow/flow.mk),)
+flow-place: check-sdc check-sdc-placed
+else
+flow-place check-floorplan:
+	@echo "$@: FAIL, flow/flow.mk is missing"; exit 1
+endif
+
+# Equivalence of the last netlist with the RTL
+EQUIV_DIR := $(BUILD)/eqcheck
+
+EQUIV_NETLIST ?= $(PLACED_NETLIST)
+EQUIV_TARGET  ?= $(PLACED_TARGET)
+
+eqcheck: $(EQUIV_TARGET)
+	@echo "eqcheck: $(EQUIV_NETLIST) against the RTL"
+	@rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)
+	$(call EQUIV_REF,$(SLOW_LIBS) $(MACRO_LIBS),$(SCAN_OUTPUTS),$(EQUIV_DIR)/reference.v,$(RTL_FILES))
+	$(EQUIV_JOB) --netlist $(EQUIV_NETLIST) --reference $(EQUIV_DIR)/reference.v --top $(TOP) \
+	  --folder $(EQUIV_DIR)/run --libs $(SLOW_LIBS) $(MACRO_LIBS) --clocks clk pclk \
+	  --hold $(SCAN_HOLD) --remove-ports $(SCAN_OUTPUTS) --hints $(BUILD)/stages \
+	  --wall $(EQUIV_WALL) --threads $(THREADS)
+	$(call EQUIV_RUN,$(EQUIV_DIR)/run) > $(abspath $(EQUIV_DIR))/run/stdout.log 2>&1; status=$$?; \
+	  tail -n 3 $(abspath $(EQUIV_DIR))/run/stdout.log | cut -c1-400; \
+	  if [ $$status -ne 0 ]; then echo "eqcheck: FAIL (exit $$status)"; exit 1; fi; \
+	  echo "eqcheck: PASS"
+
+# Constraints and taps before routing
+signoff-early: $(PLACED_TARGET)
+	$(SIGNOFF) run $(CONFIG) --early $(PLACED_DEF)
+
+# Unit testbenches, each tests/NAME/files.f with top tka_NAME_tb
+UNITS := $(patsubst tests/%/files.f,%,$(wildcard tests/*/files.f))
+
+unit:
+	@test -n '$(UNITS)' || { echo "unit: FAIL, no tests/*/files.f"; exit 1; }
+	@failed=""; \
+	for name in $(UNITS); do \
+	  echo "unit: tka_$${name}_tb"; \
+	  mkdir -p $(BUILD)/unit; log=$(BUILD)/unit/$$name.log; \
+	  $(call SIM_RUN,tests/$$name/files.f,tka_$${name}_tb) > $$log 2>&1; status=$$?; \
+	  last=$$(grep -v '^[[:space:]]*$$' $$log | tail -n 1); \
+	  if [ $$status -eq 0 ] && [ "$$last" = "TEST PASS" ]; then \
+	    echo "unit: tka_$${name}_tb PASS"; \
+	  else \
+	    echo "unit: tka_$${name}_tb FAIL (exit $$status, last line '$$last')"; failed="$$failed $$name"; \
+	  fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "unit: FAIL:$$failed"; exit 1; fi; \
+	echo "unit: PASS, $(words $(UNITS)) testbenches"
+
+clean:
+	rm -rf $(BUILD)
