@@ -414,6 +414,16 @@ module tka_gather (
   logic        clk_chunk1;
   logic        clk_chunk_control;
 
+  // Count both ways ahead of the AR handshake, which arrives late from its
+  // port, so that it only selects between finished sums.
+  logic [8:0]  readback_owed_up;
+  logic [8:0]  readback_owed_down;
+  logic [8:0]  readback_owed_next;
+
+  assign readback_owed_up   = readback_go ? readback_owed : readback_owed + 9'd1;
+  assign readback_owed_down = readback_go ? readback_owed - 9'd1 : readback_owed;
+  assign readback_owed_next = index_request_taken ? readback_owed_up : readback_owed_down;
+
   // Read a rank back once its index read is issued, keeping at most two
   // chunks held or on the way, which the order of the beats needs.
   assign chunk_pop   = index_beat & readback_enable;
@@ -432,7 +442,7 @@ module tka_gather (
       readback_count <= 8'd0;
       chunk_held     <= 2'd0;
     end else begin
-      readback_owed  <= readback_owed + 9'(index_request_taken) - 9'(readback_go);
+      readback_owed  <= readback_owed_next;
       readback_count <= readback_count + 8'(readback_go);
       chunk_held     <= chunk_held + 2'(readback_go) - 2'(chunk_pop);
     end

@@ -1,0 +1,7 @@
+sim/ICGx1_ASAP7_75t_L.v
+rtl/tka_clock_gate.sv
+rtl/tka_sync.sv
+rtl/tka_reset_sync.sv
+rtl/tka_regs.sv
+rtl/tka_round.sv
+tests/regs/tka_regs_tb.sv
