@@ -542,8 +542,14 @@ module tka_gather (
   logic        walk_odd;
   logic [7:0]  walk_rank;
   logic [15:0] direct_even;
-  logic [15:0] direct_odd;
-  logic [7:0]  rep_address;
+  logic [7:0]  rep_even_address;
+  logic [7:0]  rep_odd_address;
+  logic        rep_even_write;
+  logic        rep_odd_write;
+  logic        walk_sram;
+  logic        walk_buffer_odd;
+  logic        walk_tokens;
+  logic        walk_conflict;
   logic [31:0] rep_even_write_data;
   logic [31:0] rep_odd_write_data;
   logic [31:0] rep_even_read_data;
@@ -553,17 +559,32 @@ module tka_gather (
   logic        clk_rep_even;
   logic        clk_rep_odd;
 
-  // Port order: index writes, walker reads, level 7 writes
-  assign direct_go   = source_valid & source_direct & !index_beat & !walk_read;
+  // Port order: index writes, level 7 writes, walker reads
+  // Round 8 has no index lead, so its first keys return soon after round 7's
+  // last merge begins. That merge must stream at full rate to free its two run
+  // registers in time, so its survivors' writes go ahead of the walker. Level 7
+  // keeps one entry a survivor, in the buffer of its rank's parity, since both
+  // tokens follow from the chunk. A write then holds one buffer, and the walker
+  // reads the other or waits a cycle.
+  assign direct_go   = source_valid & source_direct & !index_beat;
   assign rep_write   = index_beat | direct_go;
   assign direct_even = {source_cand[14:0], 1'b0};
-  assign direct_odd  = {source_cand[14:0], 1'b1};
 
-  assign rep_address         = rep_write ? write_rank : walk_rank;
+  assign rep_even_write = index_beat | (direct_go & !write_rank[0]);
+  assign rep_odd_write  = index_beat | (direct_go & write_rank[0]);
+
+  assign walk_buffer_odd = walk_tokens ? walk_rank[0] : walk_odd;
+  assign walk_sram       = walk_read & !(walk_tokens & walk_odd);
+  assign walk_conflict   = index_beat | (direct_go & !(walk_tokens & walk_odd) & (write_rank[0] == walk_buffer_odd));
+
+  assign rep_even_address    = rep_even_write ? (direct_go ? {1'b0, write_rank[7:1]} : write_rank)
+                                              : (walk_tokens ? {1'b0, walk_rank[7:1]} : walk_rank);
+  assign rep_odd_address     = rep_odd_write ? (direct_go ? {1'b0, write_rank[7:1]} : write_rank)
+                                             : (walk_tokens ? {1'b0, walk_rank[7:1]} : walk_rank);
   assign rep_even_write_data = index_beat ? {cand_even, entry_even[15:0]} : {direct_even, direct_even};
-  assign rep_odd_write_data  = index_beat ? {cand_odd, entry_odd[15:0]} : {direct_odd, direct_odd};
-  assign rep_even_enable     = rep_write | (walk_read & !walk_odd);
-  assign rep_odd_enable      = rep_write | (walk_read & walk_odd);
+  assign rep_odd_write_data  = index_beat ? {cand_odd, entry_odd[15:0]} : {direct_even, direct_even};
+  assign rep_even_enable     = rep_even_write | (walk_sram & !walk_buffer_odd);
+  assign rep_odd_enable      = rep_odd_write | (walk_sram & walk_buffer_odd);
 
   tka_clock_gate u_cg_rep_even (
     .clk         (clk),
@@ -582,8 +603,8 @@ module tka_gather (
   tka_sram_256x32 u_rep_even (
     .clk        (clk_rep_even),
     .enable     (rep_even_enable),
-    .write      (rep_write),
-    .address    (rep_address),
+    .write      (rep_even_write),
+    .address    (rep_even_address),
     .write_data (rep_even_write_data),
     .read_data  (rep_even_read_data)
   );
@@ -591,8 +612,8 @@ module tka_gather (
   tka_sram_256x32 u_rep_odd (
     .clk        (clk_rep_odd),
     .enable     (rep_odd_enable),
-    .write      (rep_write),
-    .address    (rep_address),
+    .write      (rep_odd_write),
+    .address    (rep_odd_address),
     .write_data (rep_odd_write_data),
     .read_data  (rep_odd_read_data)
   );
@@ -603,6 +624,11 @@ module tka_gather (
   logic        walk_ready;
   logic        walk_pending;
   logic        walk_pending_odd;
+  logic        walk_pending_buffer;
+  logic        walk_pending_tokens;
+  logic [2:0]  walk_level;
+  logic [31:0] walk_read_data;
+  logic [31:0] walk_held;
   logic        tag_full;
   logic [31:0] walk_entry;
   logic        clk_walk;
@@ -616,7 +642,7 @@ module tka_gather (
                     & !tag_full
                     & !walk_pending
                     & !key_request_valid
-                    & !index_beat;
+                    & !walk_conflict;
 
   tka_clock_gate u_cg_walk (
     .clk         (clk),
@@ -627,15 +653,19 @@ module tka_gather (
 
   always_ff @(posedge clk_walk) begin
     if (!reset_n || head_start) begin
-      walk_rank  <= 8'd0;
-      walk_odd   <= 1'b0;
-      walk_phase <= 1'b0;
+      walk_rank   <= 8'd0;
+      walk_odd    <= 1'b0;
+      walk_phase  <= 1'b0;
+      walk_tokens <= 1'b0;
+      walk_level  <= 3'd0;
     end else begin
       walk_odd <= !walk_odd;
       if (walk_odd) begin
         walk_rank <= walk_rank + 8'd1;
         if (walk_rank == 8'd255) begin
-          walk_phase <= !walk_phase;
+          walk_phase  <= !walk_phase;
+          walk_level  <= walk_level + 3'd1;
+          walk_tokens <= (walk_level == 3'd6);
         end
       end
     end
@@ -650,10 +680,22 @@ module tka_gather (
   end
 
   always_ff @(posedge clk) begin
-    walk_pending_odd <= walk_odd;
+    walk_pending_odd    <= walk_odd;
+    walk_pending_buffer <= walk_buffer_odd;
+    walk_pending_tokens <= walk_tokens;
   end
 
-  assign walk_entry = walk_pending_odd ? rep_odd_read_data : rep_even_read_data;
+  // Take a level 7 survivor's odd token from its even one, held from the read
+  assign walk_read_data = walk_pending_buffer ? rep_odd_read_data : rep_even_read_data;
+
+  always_ff @(posedge clk_key_request) begin
+    if (!walk_pending_odd) begin
+      walk_held <= walk_read_data;
+    end
+  end
+
+  assign walk_entry = (walk_pending_tokens & walk_pending_odd) ? {walk_held[31:17], 1'b1, walk_held[15:1], 1'b1}
+                                                               : walk_read_data;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin

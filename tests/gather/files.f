@@ -7,4 +7,4 @@ rtl/tka_sram_64x256.sv
 rtl/tka_tag_fifo.sv
 rtl/tka_gather.sv
 rtl/tka_keybuf.sv
-tests/gather/tb_gather.sv
+tests/gather/tka_gather_tb.sv

@@ -1,6 +1,6 @@
 // Gather engine testbench
 
-module tb_gather;
+module tka_gather_tb;
 
   // ------------------------------------------------------------------
   // Clock, reset and unit ports
@@ -392,9 +392,13 @@ module tb_gather;
   endtask
 
   // Buffers at the end of a level: {chunk, token} at each rank
+  // Level 7 holds one entry a survivor, {2c, 2c}, in the buffer of its rank's
+  // parity at half its rank.
   task automatic check_buffers(int level);
     logic [31:0] expected_even;
     logic [31:0] expected_odd;
+    logic [31:0] held_even;
+    logic [31:0] held_odd;
     int          chunk;
     int          wrong;
     wrong = 0;
@@ -402,12 +406,17 @@ module tb_gather;
       chunk         = parent[level][n];
       expected_even = {16'(2 * chunk), candidate_token(level, longint'(2 * chunk))};
       expected_odd  = {16'(2 * chunk + 1), candidate_token(level, longint'(2 * chunk + 1))};
-      if (u_gather.u_rep_even.u_ram.memory[n] !== expected_even
-          || u_gather.u_rep_odd.u_ram.memory[n] !== expected_odd) begin
+      held_even     = u_gather.u_rep_even.u_ram.memory[n];
+      held_odd      = u_gather.u_rep_odd.u_ram.memory[n];
+      if (level == 7) begin
+        expected_odd = expected_even;
+        held_even    = (n % 2 == 0) ? u_gather.u_rep_even.u_ram.memory[n / 2] : u_gather.u_rep_odd.u_ram.memory[n / 2];
+        held_odd     = held_even;
+      end
+      if (held_even !== expected_even || held_odd !== expected_odd) begin
         if (wrong < 3) begin
           fail($sformatf("level %0d rank %0d: buffers hold %h %h, expected %h %h", level, n,
-                         u_gather.u_rep_even.u_ram.memory[n], u_gather.u_rep_odd.u_ram.memory[n],
-                         expected_even, expected_odd));
+                         held_even, held_odd, expected_even, expected_odd));
         end
         wrong++;
       end

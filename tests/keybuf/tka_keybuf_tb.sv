@@ -1,6 +1,6 @@
 // Key buffer testbench
 
-module tb_keybuf;
+module tka_keybuf_tb;
 
   logic         clk = 1'b0;
   logic         reset_n = 1'b0;
