@@ -7,7 +7,7 @@ SIGNOFF := signoff
 CONFIG  := signoff/tka.toml
 
 .DELETE_ON_ERROR:
-.PHONY: test lock-design-bench flow-place eqcheck check-floorplan signoff-early \
+.PHONY: test model lock-design-bench flow-place eqcheck check-floorplan signoff-early \
         synth check-sdc check-sdc-placed unit clean
 
 # Tools and their options
@@ -55,7 +55,11 @@ PLACED_NETLIST ?= $(BUILD)/placed.v
 PLACED_DEF     ?= $(BUILD)/3_place.def
 
 # CI entry, in this order
-test: lock-design-bench flow-place eqcheck check-floorplan signoff-early
+test: lock-design-bench model unit flow-place eqcheck check-floorplan signoff-early
+
+# Reference model tests
+model:
+	python3 model/test_tka_model.py
 
 # Lock, design and testbench
 lock-design-bench:
@@ -98,7 +102,10 @@ check-sdc-placed: $(PLACED_TARGET)
 
 # Flow through global placement, with its floorplan check, from the layout stages
 ifneq ($(wildcard flow/flow.mk),)
-flow-place: check-sdc check-sdc-placed
+flow-place: check-sdc check-sdc-placed check-place
+
+check-floorplan: $(PLACED_TARGET)
+	$(FLOORPLAN_CHECK)
 else
 flow-place check-floorplan:
 	@echo "$@: FAIL, flow/flow.mk is missing"; exit 1

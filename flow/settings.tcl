@@ -29,7 +29,7 @@ set row_min_height 2.16
 set hold_buffers_per_input 5
 set hold_buffer_area 0.0729
 set hold_band_fill 0.5
-set hold_band_density 10
+set hold_band_density 5
 
 # Key buffers
 # Both stand in the bottom leg under the notch, pin edges facing the inside
@@ -100,3 +100,45 @@ set place_seed 1
 # Scan
 set scan_chain_count 8
 set lockup_cell DLLx1_ASAP7_75t_L
+
+# Clock tree
+# Clock wires are estimated on M5, which carries the tree's long runs. The
+# tree and its root are built of LVT buffers. Skew and slew are in ps. The
+# slew aim at the slow corner is the specification's 60 ps limit on clock
+# pins, which holds at the typical corner, so it leaves a margin there.
+set clock_wire_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_max_skew 30
+set clock_max_slew 60
+set sram_clock_pin clk
+set sram_clock_buffer BUFx12_ASAP7_75t_L
+
+# Timing repair
+# Setup and hold are repaired at both corners after the tree, with these
+# margins in ps. Repairs stop picking SLVT cells once their share of the
+# cells comes within the guard of the limit.
+set setup_margin 10
+set hold_margin 10
+set slvt_limit_pct 25
+set slvt_guard_pct 2
+
+# Routing
+# M2 gives up the most of its tracks, since it reaches the cells' M1 pins.
+# The horizontal M4 and M6 carry twice the demand of the vertical layers in
+# the global routes and keep almost all of theirs. M6 keeps all, because the
+# wires that leave the key buffers' pin edge overfill it by one track with
+# any share held back.
+set route_layer_adjustments {M2 0.4 M3 0.2 M4 0.1 M5 0.1 M6 0 M7 0.1}
+set route_iterations 64
+# Detailed routing starts only above these slacks, in ps, at both corners.
+set route_setup_floor -50
+set route_hold_floor -20
+
+# Fill
+# Decaps go in before detailed routing, with the one-site filler for the
+# odd gaps that no decap fits. Fillers take what later repairs leave open.
+# Each gap is filled in the threshold voltage of its neighbours, so every
+# flavour is listed.
+set decap_cells {DECAPx*_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+set filler_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
