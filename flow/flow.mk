@@ -1,6 +1,6 @@
-# Layout stages through placement
+# Layout stages
 
-.PHONY: floorplan place check-place picture
+.PHONY: floorplan place check-place picture cts route finish gds layout
 
 BUILD    ?= build/tka
 TOP      ?= tka_top
@@ -82,9 +82,67 @@ FLOORPLAN_CHECK  = $(PYTHON) flow/check_floorplan.py --def $(BUILD)/3_place.def 
                    --result-order flow/result_pins.txt --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
 
 # Picture of the placed design
-picture: $(BUILD)/layout.png
+picture: $(BUILD)/place.png
 
-$(BUILD)/layout.png: $(BUILD)/3_place.odb flow/picture.tcl
+$(BUILD)/place.png: $(BUILD)/3_place.odb flow/picture.tcl
 	FLOW_LEFS='$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)' FLOW_DEF=$(BUILD)/3_place.def FLOW_IMAGE=$@ \
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl 2>&1 | tee $(FLOW_LOGS)/picture.log; \
 	test $${PIPESTATUS[0]} -eq 0 && test -s $@
+
+# Views at the fast corner, and what the stages after placement need
+FAST_LIBS       ?= $(subst _SS_,_FF_,$(SLOW_LIBS))
+LAYOUT_DONT_USE ?= *x1p*_ASAP7* *xp*_ASAP7* *DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL DHL*_ASAP7_75t_SL \
+                   DLL*_ASAP7_75t_SL ICG*_ASAP7_75t_SL
+RCX_RULES       ?= $(PLATFORM_DIR)/rcx_patterns.rules
+LAYER_TECH      ?= $(PLATFORM_DIR)/KLayout/asap7.lyt
+CELL_GDS        ?= $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
+                   $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds \
+                   $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+# The SRAMs ship no layout and stay black boxes, drawn as their LEF pins.
+EMPTY_CELLS     ?= fakeram7_.*
+PYTHON_GDS      ?= $(or $(PYTHON_EXE),python3)
+FLOW_REPORTS    := $(BUILD)/reports
+FLOW_AFTER_TREE  = FLOW_FAST_LIBS='$(FAST_LIBS) $(MACRO_LIBS)' FLOW_DONT_USE='$(LAYOUT_DONT_USE)' \
+                   FLOW_REPORTS=$(FLOW_REPORTS) FLOW_RCX=$(RCX_RULES)
+
+# Clock tree at the slow corner, then repair at both corners
+$(BUILD)/4_1_cts.odb: $(BUILD)/3_place.odb flow/cts.tcl $(FLOW_SETTINGS)
+	$(call run_layout,FLOW_IN=$(BUILD)/3_place FLOW_OUT=$(BUILD)/4_1_cts $(FLOW_AFTER_TREE),flow/cts.tcl,4_1_cts)
+
+$(BUILD)/4_cts.odb $(BUILD)/4_cts.def &: $(BUILD)/4_1_cts.odb flow/cts_repair.tcl flow/corners.tcl
+	$(call run_layout,FLOW_IN=$(BUILD)/4_1_cts FLOW_OUT=$(BUILD)/4_cts $(FLOW_AFTER_TREE),flow/cts_repair.tcl,4_2_cts_repair)
+
+cts: $(BUILD)/4_cts.odb
+
+# Global routing, repair on its routes, decaps and detailed routing
+# The global routes are kept in 5_1_grt.odb also where the stage stops before
+# detailed routing, so that file is no target of its own.
+$(BUILD)/5_route.odb $(BUILD)/5_route.def &: $(BUILD)/4_cts.odb flow/route.tcl flow/corners.tcl
+	$(call run_layout,FLOW_IN=$(BUILD)/4_cts FLOW_GRT=$(BUILD)/5_1_grt FLOW_OUT=$(BUILD)/5_route \
+	  $(FLOW_AFTER_TREE),flow/route.tcl,5_route)
+
+route: $(BUILD)/5_route.odb
+
+# Fillers, checks and the final views
+$(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v &: $(BUILD)/5_route.odb flow/finish.tcl flow/corners.tcl
+	$(call run_layout,FLOW_IN=$(BUILD)/5_route FLOW_OUT=$(BUILD)/final FLOW_NETLIST_OUT=$(BUILD)/final.v \
+	  $(FLOW_AFTER_TREE),flow/finish.tcl,6_finish)
+
+finish: $(BUILD)/final.def
+
+# GDS from the final DEF and the kit's cell layouts
+$(BUILD)/final.gds: $(BUILD)/final.def flow/gds.py
+	$(PYTHON_GDS) flow/gds.py --def $(BUILD)/final.def --lyt $(LAYER_TECH) --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
+	  --gds $(CELL_GDS) --top $(TOP) --allow-empty '$(EMPTY_CELLS)' -o $@ 2>&1 | tee $(FLOW_LOGS)/7_gds.log; \
+	test $${PIPESTATUS[0]} -eq 0
+
+gds: $(BUILD)/final.gds
+
+# Picture of the final layout
+$(BUILD)/layout.png: $(BUILD)/final.def flow/final_picture.tcl
+	FLOW_LEFS='$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)' FLOW_DEF=$(BUILD)/final.def FLOW_IMAGE=$@ FLOW_IMAGE_WIDTH=900 \
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit flow/final_picture.tcl 2>&1 | tee $(FLOW_LOGS)/7_picture.log; \
+	test $${PIPESTATUS[0]} -eq 0 && test -s $@
+
+# Every stage through the GDS and the picture
+layout: $(BUILD)/final.gds $(BUILD)/layout.png
