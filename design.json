@@ -55,7 +55,18 @@
     ],
     "seconds": 15,
     "plusargs": [
-      "+test=workload"
+      "+test=workload +lat=200 +seed=1",
+      "+test=stalls_short +lat=1 +lat_max=20 +ar_stall=30 +r_gap=25 +q_gap=40 +res_stall=40 +interleave=1 +seed=2",
+      "+test=stalls_one +lat=1 +seed=3",
+      "+test=stalls_two +lat=2 +ar_stall=50 +r_gap=50 +q_gap=60 +res_stall=75 +interleave=1 +index_stall=200 +index_stall_cycles=1500 +seed=12",
+      "+test=stalls_mid +lat=97 +lat_max=140 +ar_stall=10 +r_gap=10 +res_stall=20 +interleave=1 +seed=4",
+      "+test=ties +lat=2 +interleave=1 +seed=5",
+      "+test=saturate +lat=8 +res_stall=10 +seed=6",
+      "+test=errors +lat=13 +r_gap=5 +interleave=1 +seed=7",
+      "+test=reset_main +lat=30 +lat_max=60 +seed=8 +verilator+rand+reset+2 +verilator+seed+8",
+      "+test=reset_apb +lat=16 +seed=9 +pclk_ns=10.013 +verilator+rand+reset+2 +verilator+seed+9",
+      "+test=reset_both +lat=40 +seed=10 +verilator+rand+reset+2 +verilator+seed+10",
+      "+test=reset_sweep +lat=6 +seed=11 +pclk_ns=10.007 +verilator+rand+reset+2 +verilator+seed+11"
     ]
   },
   "spec": "doc/plan.rst",
@@ -68,8 +79,7 @@
   "flow": {
     "config": "flow/flow.mk",
     "sdc": [
-      "constraints/tka_func.sdc",
-      "constraints/tka_shift.sdc"
+      "constraints/tka_func.sdc"
     ]
   },
   "goal": {

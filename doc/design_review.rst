@@ -56,7 +56,7 @@ are kept with the runs, and a case counts as closed only when they pass.
      - serious
      - A beat bypasses the buffer only when the buffer is empty and no read
        from it is in flight.
-     - ``test=stalls`` (random R gaps and score-array stalls); tests/keybuf
+     - ``test=stalls_short``, ``test=stalls_two`` and ``test=stalls_mid`` (random R gaps and score-array stalls); tests/keybuf
        and its assertion that the two never meet
    * - K2
      - Clearing ENABLE, or pulsing ``presetn``, between a descriptor and its
@@ -65,7 +65,7 @@ are kept with the runs, and a case counts as closed only when they pass.
      - serious
      - ENABLE gates only descriptor beats. The query beats of an accepted
        descriptor are always taken.
-     - ``test=enable``; ``test=reset_apb``
+     - ``test=reset_apb`` (ENABLE cleared and presetn between a descriptor and its query beats)
    * - K3
      - A clear of an APB-side copy of STATUS is undone by the next status word,
        clears can be lost, and after ``presetn`` alone HEADS can read 0 and
@@ -74,7 +74,7 @@ are kept with the runs, and a case counts as closed only when they pass.
      - STATUS and HEADS live in the main domain. A clear is a request that the
        main domain acknowledges before the write completes. ``presetn`` leaves
        STATUS and HEADS alone, and no read returns a value from before it.
-     - ``test=status`` (a clear during a new error, two clears back to back);
+     - ``test=errors`` (clears during new errors, clears back to back);
        ``test=reset_apb`` (reads in the first cycle after the reset);
        tests/regs
    * - K4
@@ -110,7 +110,7 @@ are kept with the runs, and a case counts as closed only when they pass.
      - minor
      - A CTRL or SHIFT write completes only once the main domain holds the new
        word, or at once while the main domain is in reset.
-     - ``test=shift`` (a descriptor in the cycle after the write completes)
+     - ``test=reset_apb`` (a descriptor right after a SHIFT write completes); ``test=reset_main`` and ``test=reset_sweep`` (SHIFT writes just after a reset)
    * - F1
      - The inside corner cannot hold the sorter as first placed: about
        3,900 um2 at 70% local density against 3,310 um2 left in the bands
@@ -142,7 +142,7 @@ are kept with the runs, and a case counts as closed only when they pass.
      - serious
      - A run register is reserved when a group's first beat enters the score
        array (``group_grant`` and ``group_start``).
-     - ``test=stalls`` at short latencies; tests/select
+     - ``test=stalls_one``, ``test=stalls_two`` and ``test=stalls_short`` at short latencies; tests/select
    * - R2
      - Returning index beats read the final list while the last merge of the
        round writes it, so a survivor's number can be read wrong.
@@ -150,7 +150,7 @@ are kept with the runs, and a case counts as closed only when they pass.
      - The readback has priority and the merge stalls in a conflicting cycle.
        The pair holding the final list is kept until the round's last index
        beat has returned.
-     - tests/select at odd, even and short latencies; ``test=stalls``
+     - tests/select at odd, even and short latencies; ``test=stalls_two`` (index reads held back 1,500 cycles)
    * - R3
      - The floorplan turned the key buffers pins up, which needs an SRAM
        rotated by 90 degrees. This process cannot do that, because the M4
