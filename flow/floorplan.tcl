@@ -93,19 +93,29 @@ foreach role [dict keys $found] {
 }
 
 # Keep the notch empty
-# The die outline already excludes it; the blockages stop the router and
-# the placer from using the corner of the bounding box all the same.
-lassign $notch notch_lx notch_ly notch_ux notch_uy
-set notch_dbu [list [expr {round(($notch_lx + $notch_clearance) * $dbu)}] \
-  [expr {round(($notch_ly + $notch_clearance) * $dbu)}] \
-  [expr {round($notch_ux * $dbu)}] [expr {round($notch_uy * $dbu)}]]
+# The L outline comes with reserved obstructions over the cut-away corner on
+# every layer, flush with its edges. On the side pin layer that obstruction
+# touches the end of every result pin, which the router marks as a short and
+# an end-of-line fault at each pin, so it is replaced there by one that keeps
+# notch_clearance from the vertical edge. The other layers stay obstructed up
+# to the edge.
+lassign [lmap value $notch {expr {round($value * $dbu)}}] notch_lx notch_ly notch_ux notch_uy
+set clear_x [expr {$notch_lx + round($notch_clearance * $dbu)}]
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[[$box getTechLayer] getName] eq $pin_layer_side && [$box xMin] < $clear_x
+      && [$box xMax] > $notch_lx && [$box yMax] > $notch_ly} {
+    odb::dbObstruction_destroy $obstruction
+  }
+}
 foreach layer [$tech getLayers] {
   if {[$layer getType] ne "ROUTING"} {
     continue
   }
-  odb::dbObstruction_create $block $layer {*}$notch_dbu
+  set left [expr {[$layer getName] eq $pin_layer_side ? $clear_x : $notch_lx}]
+  odb::dbObstruction_create $block $layer $left $notch_ly $notch_ux $notch_uy
 }
-odb::dbBlockage_create $block {*}$notch_dbu
+odb::dbBlockage_create $block $notch_lx $notch_ly $notch_ux $notch_uy
 
 # Place the pins
 foreach place $pin_places {
@@ -118,6 +128,32 @@ foreach place $pin_places {
   place_pin -pin_name $port -layer $layer -location [list $x $y] -pin_size $size
 }
 puts "floorplan: [llength $pin_places] pins placed"
+
+# Check the pins' clearance to the obstructions on their layer
+set clearance [expr {round($notch_clearance * $dbu)}]
+set crowded {}
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  set layer [[$box getTechLayer] getName]
+  foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach shape [$bpin getBoxes] {
+        if {[[$shape getTechLayer] getName] ne $layer} {
+          continue
+        }
+        set gap_x [expr {max([$box xMin] - [$shape xMax], [$shape xMin] - [$box xMax])}]
+        set gap_y [expr {max([$box yMin] - [$shape yMax], [$shape yMin] - [$box yMax])}]
+        if {max($gap_x, $gap_y) < $clearance} {
+          lappend crowded "[$bterm getName] on $layer"
+        }
+      }
+    }
+  }
+}
+puts "floorplan: [llength $crowded] pins within $notch_clearance um of an obstruction"
+if {[llength $crowded]} {
+  error "floorplan: pins too close to an obstruction: [lrange $crowded 0 4]"
+}
 
 # Cut rows around the macros and add taps
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \

@@ -63,9 +63,11 @@ set pin_span_scan {0.02 0.08}
 set pin_span_result {0.06 0.94}
 
 # Notch keep-out
-# Obstructions start this far inside the notch, so that the result pins on
-# its edge keep their spacing.
-set notch_clearance 0.1
+# On the side pin layer the notch is obstructed from this far right of its
+# vertical edge. M4 keeps 0.072 um from metal wider than 0.025 um, which the
+# obstruction is, so the result pins end clear of it and no wire fits
+# between the edge and it.
+set notch_clearance 0.072
 
 # Routing layers
 set min_routing_layer M2
@@ -128,8 +130,10 @@ set slvt_guard_pct 2
 # The horizontal M4 and M6 carry twice the demand of the vertical layers in
 # the global routes and keep almost all of theirs. M6 keeps all, because the
 # wires that leave the key buffers' pin edge overfill it by one track with
-# any share held back.
-set route_layer_adjustments {M2 0.4 M3 0.2 M4 0.1 M5 0.1 M6 0 M7 0.1}
+# any share held back. M3 holds back only 0.15, because at 0.2 the gcell
+# beside the lower corner of the left key buffer's pin edge, where its lowest
+# pins sit, comes out one track over.
+set route_layer_adjustments {M2 0.4 M3 0.15 M4 0.1 M5 0.1 M6 0 M7 0.1}
 set route_iterations 64
 # Detailed routing starts only above these slacks, in ps, at both corners.
 set route_setup_floor -50
