@@ -37,3 +37,8 @@ EQUIV_REF   = $(SYNTH) ref --top $(TOP) $(addprefix --lib ,$(1)) $(addprefix --r
               --findings $(3).findings -o $(3) $(4)
 EQUIV_JOB   = python3 tools/eqcheck_job.py
 EQUIV_RUN   = cd $$(realpath $(1)) && $(EQUIV) --config job.yaml
+
+# Simulation of a routed netlist with the kit's cell models, from an unknown
+# start: no initialisation, specify paths and timing checks off
+SIM_NETLIST_FLAGS ?= -nospecify --threads $(THREADS)
+SIM_NETLIST_RUN    = $(SIM) sim $(SIM_NETLIST_FLAGS) -f $(1) --top $(2)
