@@ -226,15 +226,24 @@ behind it is in reset.
        in every cycle, from the moment ``rst_n`` falls. A head in progress is
        dropped. APB reads of STATUS and HEADS return 0, and APB writes complete
        at once.
-     - ``axi_rready`` rises once the main domain is out of reset. Descriptors
-       are refused until the APB domain has resent {ENABLE, SHIFT}, after which
-       ``q_ready`` follows ENABLE. STATUS and HEADS start again from 0.
+     - ``axi_rready`` rises once the main domain is out of reset. When
+       ``rst_n`` rises between two edges of ``clk``, it rises at the fourth
+       rising edge of ``clk`` after the release in simulation. In silicon the
+       reset synchronizer may resolve a release close to an edge one edge
+       earlier or later. Descriptors are refused until the APB domain has
+       resent {ENABLE, SHIFT}, after which ``q_ready`` follows ENABLE. STATUS
+       and HEADS start again from 0.
    * - ``presetn``
      - ``apb_pready`` is low in every ``pclk`` cycle, from the moment
        ``presetn`` falls. A running head goes on, and the query beats of an
        accepted descriptor are still taken.
      - An access that starts in the first cycles after the release waits
-       until the APB domain is out of reset. CTRL and SHIFT read 0, and the
+       until the APB domain is out of reset. When ``presetn`` rises between
+       two edges of ``pclk``, ``apb_pready`` stays low through the fourth
+       rising edge of ``pclk`` after the release in simulation, and an access
+       set up in the cycle of the release that needs no answer from the main
+       domain sees it high from the fifth. In silicon this may move by one
+       edge, as for ``rst_n``. CTRL and SHIFT read 0, and the
        main domain holds ENABLE at 0, so descriptors are refused until ENABLE
        is written to 1. STATUS and HEADS keep their values, and no read
        returns a value from before the reset.

@@ -35,6 +35,16 @@ module tka_tb;
   localparam int AT_ONCE_WAITS = 4;
   localparam int STALL_LIMIT = 30000;
 
+  // Release of each reset, in rising edges of its own clock after it rises between two edges:
+  // axi_rready rises at the 4th clk edge, and an access set up in the cycle of the presetn
+  // release sees apb_pready at the 5th pclk edge when it needs no answer from the main domain.
+  localparam int MAIN_RELEASE_EDGES = 4;
+  localparam int APB_RELEASE_EDGES = 5;
+
+  // APB outputs are sampled this fraction of a pclk period after the rising edge, and must then
+  // hold until the next one.
+  localparam real APB_SETTLE = 0.1;
+
   // clocks and resets
   logic clk = 1'b0;
   logic pclk = 1'b0;
@@ -203,6 +213,8 @@ module tka_tb;
   longint main_assert_cycle = 0;
   bit main_reset_active = 1'b0;
   int presetn_low_cycles = 0;
+  int main_releases_timed = 0;
+  int apb_releases_timed = 0;
 
   // outputs sampled at the last drive point
   bit ar_valid_seen = 1'b0;
@@ -1014,6 +1026,107 @@ module tka_tb;
     end
   end
 
+  // APB outputs move only just after a rising edge of pclk. The presetn mask may drop
+  // apb_pready at any moment, so apb_pready is compared only while presetn has not fallen.
+  int presetn_falls = 0;
+
+  always @(negedge presetn)
+    presetn_falls++;
+
+  function automatic void check_apb_held(logic [33:0] after_rise, int falls, string when);
+    if ({apb_pslverr, apb_prdata} !== after_rise[32:0])
+      fail($sformatf("apb_prdata or apb_pslverr changed %s: 0x%08h %0d after the rising edge, now 0x%08h %0d",
+                     when, after_rise[31:0], after_rise[32], apb_prdata, apb_pslverr));
+    if (presetn_falls == falls && apb_pready !== after_rise[33])
+      fail($sformatf("apb_pready changed %s: %0d after the rising edge, now %0d", when, after_rise[33],
+                     apb_pready));
+  endfunction
+
+  initial begin
+    logic [33:0] after_rise;
+    int falls;
+    wait (started);
+    forever begin
+      @(posedge pclk);
+      #(pclk_ns * APB_SETTLE);
+      after_rise = {apb_pready, apb_pslverr, apb_prdata};
+      falls = presetn_falls;
+      #(pclk_ns * (0.49 - APB_SETTLE));
+      check_apb_held(after_rise, falls, "before the falling edge of pclk");
+      #(pclk_ns * 0.49);
+      check_apb_held(after_rise, falls, "before the rising edge of pclk");
+    end
+  end
+
+  // Count clk edges from each release of rst_n to axi_rready
+  initial begin
+    int edges;
+    bit seen;
+    wait (started);
+    forever begin
+      @(posedge rst_n);
+      edges = 0;
+      seen = 1'b0;
+      while (rst_n && !seen && edges < MAIN_RELEASE_EDGES + 4) begin
+        @(posedge clk);
+        edges++;
+        #(period_ns * 0.2);
+        seen = axi_rready === 1'b1;
+      end
+      if (rst_n && !seen)
+        fail($sformatf("axi_rready still low %0d clk edges after rst_n rose", edges));
+      else if (rst_n && edges != MAIN_RELEASE_EDGES)
+        fail($sformatf("axi_rready rose at clk edge %0d after rst_n, the specification's %0d", edges,
+                       MAIN_RELEASE_EDGES));
+      else if (rst_n)
+        main_releases_timed++;
+    end
+  end
+
+  // Accesses answered by the APB domain alone
+  function automatic bit apb_at_once(bit write, logic [11:0] address);
+    if (!valid_address(address))
+      return 1'b1;
+    if (write)
+      return address == ADDR_HEADS || address == ADDR_ID;
+    return address == ADDR_CTRL || address == ADDR_SHIFT || address == ADDR_ID;
+  endfunction
+
+  // Count pclk edges from each release of presetn to apb_pready. It must stay low until the
+  // stated edge, and an access set up in the cycle of the release and answered by the APB
+  // domain alone must see it exactly then.
+  initial begin
+    int edges;
+    bit seen;
+    bit exact;
+    wait (started);
+    forever begin
+      @(posedge presetn);
+      edges = 0;
+      seen = 1'b0;
+      exact = 1'b0;
+      while (presetn && !seen && edges < APB_RELEASE_EDGES + 4) begin
+        @(posedge pclk);
+        edges++;
+        #(pclk_ns * APB_SETTLE);
+        if (edges == 1)
+          exact = apb_psel === 1'b1 && apb_penable === 1'b0 && apb_at_once(apb_pwrite, apb_paddr);
+        seen = apb_pready === 1'b1;
+      end
+      if (presetn && seen && edges < APB_RELEASE_EDGES)
+        fail($sformatf("apb_pready high at pclk edge %0d after presetn rose, before the specification's %0d",
+                       edges, APB_RELEASE_EDGES));
+      else if (presetn && exact && !seen)
+        fail($sformatf("apb_pready still low %0d pclk edges after presetn rose, for an access set up then",
+                       edges));
+      else if (presetn && exact && edges != APB_RELEASE_EDGES)
+        fail($sformatf("apb_pready for an access set up as presetn rose came at pclk edge %0d, not %0d",
+                       edges, APB_RELEASE_EDGES));
+      else if (presetn && exact)
+        apb_releases_timed++;
+    end
+  end
+
   // Watchdogs
   initial begin
     wait (started);
@@ -1064,6 +1177,13 @@ module tka_tb;
   task automatic main_reset(int length);
     main_reset_begin();
     main_reset_end(length);
+  endtask
+
+  // Pulse rst_n at its minimum length, ending the given number of clk cycles after a pclk drive point
+  task automatic main_reset_phased(int phase);
+    @(p_tick);
+    wait_cycles(phase);
+    main_reset(MAIN_RESET_CYCLES);
   endtask
 
   task automatic apb_reset_begin();
@@ -1260,6 +1380,16 @@ module tka_tb;
   // rst_n alone, in mid-traffic and with a write while it is asserted
   task automatic run_reset_main();
     int accepted;
+    int number;
+    int shift_points;
+    int enable_points;
+
+    // Each sweep point takes one of ten release phases within a pclk period, and the write
+    // follows the release by point / 10 pclk cycles.
+    if (!$value$plusargs("shift_points=%d", shift_points))
+      shift_points = 20;
+    if (!$value$plusargs("enable_points=%d", enable_points))
+      enable_points = 40;
     power_up();
     configure(cases[0].shift, 1'b1);
 
@@ -1324,16 +1454,41 @@ module tka_tb;
     check_registers();
 
     // A SHIFT write that starts while the word is being resent must finish after it, so the
-    // descriptor sent right behind the write uses the new SHIFT. The round 2 index reads show
-    // which SHIFT round 1 used, so each head is dropped there.
-    for (int point = 0; point < 6; point++) begin
-      $display("BENCH step: SHIFT write %0d pclk cycles after rst_n ends", point);
-      main_reset(MAIN_RESET_CYCLES);
-      wait_pcycles(point);
+    // descriptor sent right behind the write uses the new SHIFT. The two SHIFT values of every
+    // point keep different candidates in round 1, so round 2's index reads show which one was
+    // used, and each head is dropped once all of them have been checked.
+    for (int point = 0; point < shift_points; point++) begin
+      number = 3 + point % 2;
+      $display("BENCH step: SHIFT write %0d pclk cycles after rst_n ends, released at phase %0d",
+               point / 10, point % 10);
+      main_reset_phased(point % 10);
+      if (!round_one_differs(cases[number], int'(shift_model[3:0]), cases[number].shift))
+        fail($sformatf("bench: SHIFT %0d and %0d keep the same round 1 candidates of %s", shift_model[3:0],
+                       cases[number].shift, cases[number].name));
+      wait_pcycles(point / 10);
       accepted = heads_accepted;
-      queue_head(3 + point % 2);
-      while (heads_accepted == accepted || index_count < 300)
+      queue_head(number);
+      while (heads_accepted == accepted || index_count < 2 * 256)
         @(main_tick);
+    end
+
+    // Likewise a write of 0 to CTRL.ENABLE while ENABLE = 1 is being resent. Once the write
+    // completes, q_ready must stay low, and the descriptor sent right behind it is refused.
+    apb_write(ADDR_SHIFT, 32'(cases[3].shift));
+    apb_write(ADDR_CTRL, 32'h0000_0001);
+    for (int point = 0; point < enable_points; point++) begin
+      $display("BENCH step: CTRL.ENABLE cleared %0d pclk cycles after rst_n ends, released at phase %0d",
+               point / 10, point % 10);
+      main_reset_phased(point % 10);
+      wait_pcycles(point / 10);
+      accepted = heads_accepted;
+      apb_write(ADDR_CTRL, 32'h0000_0000);
+      queue_head(3);
+      wait_cycles(40);
+      if (heads_accepted != accepted)
+        fail("descriptor accepted right after CTRL.ENABLE was cleared");
+      apb_write(ADDR_CTRL, 32'h0000_0001);
+      wait (heads_accepted != accepted);
     end
     main_reset(MAIN_RESET_CYCLES);
     check_registers();
@@ -1540,6 +1695,7 @@ module tka_tb;
       fail("run ended with reads outstanding");
     $display("BENCH %0d heads accepted, %0d completed, %0d dropped by rst_n, %0d reads, %0d clk cycles",
              heads_accepted, heads_completed, heads_dropped, reads_total, cycle);
+    $display("BENCH releases timed: %0d of rst_n, %0d of presetn", main_releases_timed, apb_releases_timed);
     if (error_count == 0)
       $display("BENCH PASS");
     else

@@ -376,6 +376,40 @@ package tka_tb_pkg;
       expect_tokens[s] = 32'(survivor[s]);
   endfunction
 
+  // Whether two SHIFT values keep different candidates in round 1 of a head. It switches the
+  // memory generator to the case, so call it only while no read is outstanding.
+  function automatic bit round_one_differs(head_case c, int shift_a, int shift_b);
+    int score[2][512];
+    int shifts[2];
+    longint unsigned token;
+    int ahead;
+    bit kept[2][512];
+
+    use_case(c);
+    for (int element = 0; element < 128; element++)
+      query_values[element] = int'(signed'(query_byte(element)));
+    shifts = '{shift_a, shift_b};
+    for (int n = 0; n < 512; n++) begin
+      token = longint'(memory_word(c.index_base + 4 * longint'(n)) & 32'h0000_FFFF);
+      for (int k = 0; k < 2; k++)
+        score[k][n] = key_score(token, shifts[k]);
+    end
+
+    // rank every candidate by score, then by candidate number
+    for (int k = 0; k < 2; k++)
+      for (int n = 0; n < 512; n++) begin
+        ahead = 0;
+        for (int m = 0; m < 512; m++)
+          if (score[k][m] > score[k][n] || (score[k][m] == score[k][n] && m < n))
+            ahead++;
+        kept[k][n] = ahead < 256;
+      end
+    for (int n = 0; n < 512; n++)
+      if (kept[0][n] != kept[1][n])
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
   function automatic string expect_line(head_case c, int head, int shift);
     string line;
     line = $sformatf("EXPECT case=%s head=%0d shift=%0d status=%0d tokens=", c.name, head, shift,
