@@ -7,7 +7,7 @@ SIGNOFF := signoff
 CONFIG  := signoff/tka.toml
 
 .DELETE_ON_ERROR:
-.PHONY: test model lock-design-bench flow-place eqcheck check-floorplan signoff-early \
+.PHONY: test signoff model lock-design-bench flow-place eqcheck check-floorplan signoff-early \
         synth check-sdc check-sdc-placed unit clean
 
 # Tools and their options
@@ -53,6 +53,15 @@ SCAN_OUTPUTS := scan_out
 PLACED_TARGET  ?= $(BUILD)/3_place.odb
 PLACED_NETLIST ?= $(BUILD)/placed.v
 PLACED_DEF     ?= $(BUILD)/3_place.def
+
+# Netlist simulations of the routed layout
+-include tests/tests.mk
+
+# Whole sign-off from a clean checkout: layout to GDS, the sign-off command,
+# then the project's own scan shift and four-state checks
+signoff: layout
+	$(SIGNOFF) run $(CONFIG)
+	$(MAKE) scan-sim xcheck
 
 # CI entry, in this order
 test: lock-design-bench model unit flow-place eqcheck check-floorplan signoff-early
