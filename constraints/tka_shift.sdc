@@ -55,12 +55,29 @@ set_output_delay {*}$shift_outside -min 0 $scan_outputs
 # Functional ports
 # The tester holds these still while the chains shift. They get the scan
 # ports' budget only so that every path of the mode stays timed.
-set functional_inputs [get_ports -filter "direction == input" {q_* axi_* res_* apb_*}]
-set functional_outputs [get_ports -filter "direction == output" {q_* axi_* res_* apb_*}]
+set functional_inputs [get_ports -filter "direction == input" {q_* axi_* res_*}]
+set functional_outputs [get_ports -filter "direction == output" {q_* axi_* res_*}]
 set_input_delay {*}$shift_outside -max 5000 $functional_inputs
 set_input_delay {*}$shift_outside -min 0 $functional_inputs
 set_output_delay {*}$shift_outside -max 5000 $functional_outputs
 set_output_delay {*}$shift_outside -min 0 $functional_outputs
+
+# APB ports against the APB clock, whose registers drive and take them
+set apb_outside [at_mean_arrival pclk]
+set apb_inputs [get_ports -filter "direction == input" apb_*]
+set apb_outputs [get_ports -filter "direction == output" apb_*]
+set_input_delay {*}$apb_outside -max 5000 $apb_inputs
+set_input_delay {*}$apb_outside -min 0 $apb_inputs
+set_output_delay {*}$apb_outside -max 5000 $apb_outputs
+set_output_delay {*}$apb_outside -min 0 $apb_outputs
+
+# Main copy of the configuration word
+# While the chains shift, every scan flop takes SI, so the D inputs of the
+# main domain's copy of {ENABLE, SHIFT} capture nothing. Their hold from the
+# APB clock is checked only because this mode times both clocks as one. In
+# functional mode the word is a held crossing whose hold is false like every
+# other. The scan path into these flops, on SI, stays timed.
+set_false_path -hold -from [get_clocks pclk] -to [get_pins {u_regs.config_main*/D}]
 
 # Asynchronous resets
 # rst_n and presetn are held inactive while the chains shift. They are still

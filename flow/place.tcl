@@ -13,27 +13,40 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer \
 set reports $::env(FLOW_REPORTS)
 file mkdir $reports
 
+# Buffer the ports
+# Some ports meet gates rather than their registers (the handshakes, masked by
+# the reset state), and the top level sees one buffer at every pin.
+buffer_ports -inputs -outputs
+
 # Repair slew, load and fanout
 # scan_en is held by case analysis in this mode, so it is buffered only on
 # request; it drives every scan flop and clock gate.
 estimate_parasitics -placement
 repair_design -case_ports
 
-# Soften the hold buffer bands
-# Global placement kept them sparse. From here on they only mark the room
-# that hold repair will use, and the endcaps of the rows beside the macros
-# stand in them.
+# Close the hold buffer bands
+# Global placement kept them sparse, but the legalizer reads a partial
+# blockage as open and fills the narrow bands beside the 256x32 macros with
+# the logic at their pins. They are closed while cells are legalized.
 set block [ord::get_db_block]
+set bands {}
 foreach blockage [$block getBlockages] {
   if {[$blockage getMaxDensity] > 0} {
     $blockage setMaxDensity 0
-    $blockage setSoft
+    lappend bands $blockage
   }
 }
 
 # Legalize
 detailed_placement
 improve_placement
+
+# Soften the hold buffer bands
+# From here on they only mark the room that hold repair will use, and the
+# endcaps of the rows beside the macros stand in them.
+foreach blockage $bands {
+  $blockage setSoft
+}
 check_placement -verbose
 
 # Report utilization on the L core

@@ -1,6 +1,6 @@
 # tka sign-off configuration
 
-include = "signoff/tka.limits.toml"
+include = ["signoff/tka.limits.toml", "signoff/tka.power.toml"]
 design = "design.json"
 
 [files]
@@ -53,3 +53,84 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement"
+
+# scan lockup latch
+[[allow]]
+what = "latch"
+names = ["scan_lockup_1"]
+reason = "the lockup latch between the APB-clock and main-clock sections of chain 1, open while pclk is low"
+
+# outputs fixed by the interface
+[[allow]]
+what = "constant_output"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]"]
+reason = "index pairs are 8-byte aligned and keys 128-byte aligned, so ARADDR[2:0] is always 0"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_arlen[2]", "axi_arlen[3]", "axi_arlen[4]", "axi_arlen[5]", "axi_arlen[6]", "axi_arlen[7]"]
+reason = "ARLEN is 0 for an index read and 3 for a key read"
+
+[[allow]]
+what = "constant_output"
+names = ["res_data[16]", "res_data[17]", "res_data[18]", "res_data[19]", "res_data[20]", "res_data[21]", "res_data[22]", "res_data[23]", "res_data[24]", "res_data[25]", "res_data[26]", "res_data[27]", "res_data[28]", "res_data[29]", "res_data[30]", "res_data[31]"]
+reason = "a result word is a 16-bit token index, zero-extended to the 32-bit stream"
+
+# inputs the interface leaves unused
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[4]", "apb_pwdata[5]", "apb_pwdata[6]", "apb_pwdata[7]", "apb_pwdata[8]", "apb_pwdata[9]", "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "the writable fields of CTRL, SHIFT and STATUS lie in bits 3:0; writes to other bits are ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_rresp[0]"]
+reason = "only RRESP[1] marks an error response (SLVERR or DECERR); OKAY and EXOKAY are both success"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_rlast"]
+reason = "index reads are single beats and key reads are counted in fours, so RLAST carries nothing the engine needs"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_main_reset.stage1", "u_main_reset.stage2"]
+reason = "the main reset asserts at once and releases through its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_regs.u_apb_reset.stage1", "u_regs.u_apb_reset.stage2"]
+reason = "the APB reset asserts at once and releases through its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_main_reset.stage2", "u_regs.u_apb_reset.stage2"]
+reason = "each domain's reset state is passed to the other through a two-flop synchronizer, so each can resend or invalidate the configuration word"
+
+# request and acknowledge of the configuration word and the status snapshot
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.config_ack", "u_regs.config_request", "u_regs.status_ack", "u_regs.status_request"]
+reason = "four-phase request and acknowledge between the APB and main domains, each through a two-flop synchronizer"
+
+# words held while their request crosses
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.config_word"]
+to = ["u_regs.config_main"]
+reason = "{ENABLE, SHIFT} is held in the APB domain until acknowledged and loaded in the main domain by the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.status_clear"]
+to = ["u_regs.clear_index_error", "u_regs.clear_read_error"]
+reason = "the write-one-to-clear bits are held in the APB domain until acknowledged and taken in the main domain by the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.snapshot"]
+to = ["u_regs.apb_prdata"]
+reason = "the STATUS or HEADS snapshot is held in the main domain until the request drops and loaded into PRDATA by the synchronized acknowledge"
