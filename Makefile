@@ -72,7 +72,7 @@ model:
 
 # Lock, design and testbench
 lock-design-bench:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants
 
 # Synthesis
 synth: $(BUILD)/synth.v

@@ -71,13 +71,24 @@ set_input_delay {*}$apb_outside -min 0 $apb_inputs
 set_output_delay {*}$apb_outside -max 5000 $apb_outputs
 set_output_delay {*}$apb_outside -min 0 $apb_outputs
 
-# Main copy of the configuration word
-# While the chains shift, every scan flop takes SI, so the D inputs of the
-# main domain's copy of {ENABLE, SHIFT} capture nothing. Their hold from the
-# APB clock is checked only because this mode times both clocks as one. In
-# functional mode the word is a held crossing whose hold is false like every
-# other. The scan path into these flops, on SI, stays timed.
-set_false_path -hold -from [get_clocks pclk] -to [get_pins {u_regs.config_main*/D}]
+# Crossings from the APB clock into the main clock
+# While the chains shift, every scan flop takes SI, so no D input captures.
+# The main domain's ends of the crossings from pclk are D inputs only: the
+# first stages of the three synchronizers, the main copy of {ENABLE, SHIFT}
+# and the two clear requests. Their hold is checked here only because this
+# mode times both clocks as one, and the main tree arrives about 140 ps after
+# the APB tree. In functional mode their hold is false like every crossing's.
+# The chain's own step from the APB section into the main section, through
+# its lockup latch onto an SI input, stays timed.
+set main_crossing_ends [get_pins {
+  u_regs.u_sync_apb_reset.stage1*/D
+  u_regs.u_sync_config_request.stage1*/D
+  u_regs.u_sync_status_request.stage1*/D
+  u_regs.config_main*/D
+  u_regs.clear_index_error*/D
+  u_regs.clear_read_error*/D
+}]
+set_false_path -hold -from [get_clocks pclk] -to $main_crossing_ends
 
 # Asynchronous resets
 # rst_n and presetn are held inactive while the chains shift. They are still
