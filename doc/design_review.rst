@@ -41,14 +41,14 @@ are kept with the runs, and a case counts as closed only when they pass.
      - Index reads are not credit-limited. The survivor's number is read back
        from the final list when its index beat returns, and round 8's token
        candidates are written straight into the representative-index buffers.
-     - tests/gather (respawn latency); ``FIGURE head_cycles`` of
-       ``test=workload``
+     - tests/latency (respawn latency, 5 cycles); ``FIGURE head_cycles`` of
+       ``test=workload`` (31,681 cycles)
    * - S3
      - At 16 lanes a group's last beat is scored four cycles later, so the
        sort latency is 22 cycles against a bound of 20.
      - minor
      - With LANES = 16 the sorter must do two compare-exchange stages a cycle.
-     - tests/top (sort latency) at the LANES chosen
+     - tests/latency (sort latency, 17 cycles at the 32 lanes chosen)
    * - K1
      - A beat that bypasses the key buffer can reach the operand register on
        the same edge as a buffered beat read after a score-array stall. One

@@ -7,7 +7,7 @@ attention core sits in the notch at its top right, and the result stream leaves
 the block through the notch's vertical edge towards it. You place the block as
 one hard macro and join it by its pins, its M7 supply straps and the timing
 views listed below. Unless a figure says otherwise, it comes from the layout of
-commit 01b42de, and positions are in um from the block's lower-left corner, with
+commit ceca3bd, and positions are in um from the block's lower-left corner, with
 the block placed in R0.
 
 Outline
@@ -136,8 +136,9 @@ was measured for another feed than yours.
 
 The specification's limit on static IR drop is 3% of the supply on each rail,
 shared between the block and the parent level, because their drops add. The
-block's own drop is measured by sign-off's ir check, and your grid may take
-what remains of the 3%. Sign-off charges each of the eight SRAMs its Liberty
+block's own drop, measured by sign-off's ir check on that layout with the feed
+points above, is 1.23% (8.6 mV) on the worse rail, so your grid may take the
+remaining 1.77%. Sign-off charges each of the eight SRAMs its Liberty
 power plus 2 mW.
 
 Clocks

@@ -202,8 +202,9 @@ round has returned, because the readback still needs it.
 Budgets
 =======
 
-All figures in this section are the plan's estimates. The measured ones are
-added to the runs table when the testbenches report them.
+The derivations below are the plan's estimates. The measured figures, from the
+testbenches at the RTL of commit 9e104e1, are a head time of 31,681 cycles, a
+sort latency of 17 cycles and a respawn latency of 5 cycles.
 
 Head time
 ---------
@@ -268,9 +269,12 @@ ARVALID of its index read, or in round 8 to ARVALID of its first key read once
 a key slot is free. Its bound is 6 cycles. The path is an address add (1), the
 AR register (1) and arbitration (1), 3 cycles.
 
-Both latencies are measured by unit testbenches over whole rounds at 200 cycles
-of fabric latency, the sort latency in tests/top and the respawn latency in
-tests/gather, because the top-level testbench sees only the ports.
+Both latencies are measured by the unit testbench in tests/latency over two whole
+heads at 200 cycles of fabric latency, because the top-level testbench sees only
+the ports. Round 8 has no index reads, so its first keys return while round 7's
+last merge still streams its survivors. That merge must run at one survivor a
+cycle to free its run registers in time, so round 7's survivors are written to
+the representative-index buffers ahead of the key walker's reads.
 
 Clocks, resets and modes
 ========================
@@ -377,7 +381,11 @@ These sizes leave out the margin between die and core.
 
 The outline is fixed at RTL freeze from the synthesized area, and the floorplan
 check script (flow/check_floorplan.py) measures utilization on the L-shaped
-core. Local density is checked again at that point.
+core. At the freeze (RTL of commit 9e104e1) synthesis gave 5,748.7 um2 of
+standard cells, which with the macros' 5,218.9 um2 at 46% sets W to 243.54 um
+and H to 121.77 um, with the notch from (158.328, 66.960). The floorplan then
+measures 46.06% of the L core, and the placed design 50.7% with scan flops,
+port buffers and repair.
 
 Placement
 ---------
@@ -459,5 +467,7 @@ total                                                       31,000 to 40,000  11
 
 The estimate lies below 50,000 cells, so 32 lanes is expected to come nearest.
 LANES is set at the first synthesis to the value (16 or 32) that comes nearest
-50,000 cells, and is then fixed. Synthesis may give up to 1.5 times the
+50,000 cells, and is then fixed. The synthesis of commit 9e104e1 gave 37,613
+cells at 32 lanes and 35,657 at 16 (with the sorter unchanged), so LANES is 32.
+The placed and routed design holds 46,558 cells. Synthesis may give up to 1.5 times the
 estimate, and the sign-off ceiling is 100,000 cells.

@@ -1,0 +1,36 @@
+====
+Runs
+====
+
+Each row is one run of the flow or of the sign-off command that decided
+something. Timing is the worst slack in ps: setup at the slow corner (SS)
+and hold at the fast corner (FF), from the flow's own reports up to
+routing and from the sign-off command after it. Area is the standard-cell
+area without fill, with 5,218.9 um2 of macros on top.
+
+=====  ========  =========================  ==============  ========  =====  =========  ========  =====  ===========  ======
+run    commit    stage reached              netlist cells   WNS       TNS    hold (FF)  overflow  DRC    area (um2)   record
+=====  ========  =========================  ==============  ========  =====  =========  ========  =====  ===========  ======
+s1     05083a3   synthesis                  38,297          -95.7     n/a    n/a        n/a       n/a    5,785.0      r01
+s2     9e104e1   synthesis, 32 lanes        37,613          -66.9     n/a    n/a        n/a       n/a    5,748.7      r01
+s3     9e104e1   synthesis, 16 lanes        35,657          -29.2     n/a    n/a        n/a       n/a    5,496.4      r01
+p1     05083a3   placement                  37,283          +85.4     0      n/a        0.099     n/a    6,783.3      r03
+l1     05083a3   detailed route             45,858          +36.8     0      +4.5       0         70     n/a          r04
+l2     9e104e1   detailed route             46,218          +37.4     0      +6.6       0         0      n/a          r04
+f1     01b42de   full sign-off              46,218          +51.9     0      +6.7       0         0      7,325.1      r05
+f2     ceca3bd   full sign-off              46,558          +58.5     0      +5.0       0         0      7,367.2      r05
+f3     d8f7e70   full sign-off, PASS        46,558          +58.5     0      +5.0       0         0      7,367.2      r05
+=====  ========  =========================  ==============  ========  =====  =========  ========  =====  ===========  ======
+
+The synthesis slacks are the timer's report before placement, where the
+high-fanout nets are still unbuffered; synthesis's own layout estimate met
+the clock in s2. Placement slack is with ideal clocks.
+
+Records:
+
+- r01_first_synthesis.rst: the first synthesis, an AXI handshake into an adder chain, and the choice of 32 lanes
+- r02_round8_sort_latency.rst: the second group of round 8 waiting 49 cycles for a run register
+- r03_first_placement.rst: the hold buffer bands filled by legalization
+- r04_first_route.rst: 70 router markers at the result pins on the notch edge
+- r05_first_signoff.rst: the first whole sign-off runs
+- r06_surviving_mutants.rst: three surviving mutants and the tests that catch them
