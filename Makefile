@@ -7,7 +7,7 @@ SIGNOFF := signoff
 CONFIG  := signoff/tka.toml
 
 .DELETE_ON_ERROR:
-.PHONY: test signoff model lock-design-bench flow-place eqcheck check-floorplan signoff-early \
+.PHONY: test signoff model lock-design-bench flow-place equiv check-floorplan signoff-early \
         synth check-sdc check-sdc-placed unit clean
 
 # Tools and their options
@@ -64,7 +64,7 @@ signoff: layout
 	$(MAKE) scan-sim xcheck
 
 # CI entry, in this order
-test: lock-design-bench model unit flow-place eqcheck check-floorplan signoff-early
+test: lock-design-bench model unit flow-place equiv check-floorplan signoff-early
 
 # Reference model tests
 model:
@@ -121,13 +121,13 @@ flow-place check-floorplan:
 endif
 
 # Equivalence of the last netlist with the RTL
-EQUIV_DIR := $(BUILD)/eqcheck
+EQUIV_DIR := $(BUILD)/equiv
 
 EQUIV_NETLIST ?= $(PLACED_NETLIST)
 EQUIV_TARGET  ?= $(PLACED_TARGET)
 
-eqcheck: $(EQUIV_TARGET)
-	@echo "eqcheck: $(EQUIV_NETLIST) against the RTL"
+equiv: $(EQUIV_TARGET)
+	@echo "equiv: $(EQUIV_NETLIST) against the RTL"
 	@rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)
 	$(call EQUIV_REF,$(SLOW_LIBS) $(MACRO_LIBS),$(SCAN_OUTPUTS),$(EQUIV_DIR)/reference.v,$(RTL_FILES))
 	$(EQUIV_JOB) --netlist $(EQUIV_NETLIST) --reference $(EQUIV_DIR)/reference.v --top $(TOP) \
@@ -136,8 +136,8 @@ eqcheck: $(EQUIV_TARGET)
 	  --wall $(EQUIV_WALL) --threads $(THREADS)
 	$(call EQUIV_RUN,$(EQUIV_DIR)/run) > $(abspath $(EQUIV_DIR))/run/stdout.log 2>&1; status=$$?; \
 	  tail -n 3 $(abspath $(EQUIV_DIR))/run/stdout.log | cut -c1-400; \
-	  if [ $$status -ne 0 ]; then echo "eqcheck: FAIL (exit $$status)"; exit 1; fi; \
-	  echo "eqcheck: PASS"
+	  if [ $$status -ne 0 ]; then echo "equiv: FAIL (exit $$status)"; exit 1; fi; \
+	  echo "equiv: PASS"
 
 # Constraints and taps before routing
 signoff-early: $(PLACED_TARGET)
