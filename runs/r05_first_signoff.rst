@@ -57,3 +57,9 @@ d8f7e70, 15 minutes 10 seconds at 8 cores, with ``--record``) ended in
 ``SIGNOFF PASS tka: 28 passed``, with hold in shift mode at +15.1 ps at SS,
 setup +58.5 ps and hold +5.0 ps in functional mode, and an IR drop of
 1.23% (8.6 mV). Its figures are in runs/signoff.csv.
+
+A ``make signoff`` from a clean checkout of c85cbd6 (``c1``) rebuilt the
+layout from the RTL to GDS with the same 46,558 cells, ran the sign-off
+command (``SIGNOFF PASS tka: 29 passed``, the record check against
+runs/signoff.csv included) and then the scan shift and four-state checks,
+which passed, in 10 minutes 31 seconds.

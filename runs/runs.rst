@@ -20,6 +20,7 @@ l2     9e104e1   detailed route             46,218          +37.4     0      +6.
 f1     01b42de   full sign-off              46,218          +51.9     0      +6.7       0         0      7,325.1      r05
 f2     ceca3bd   full sign-off              46,558          +58.5     0      +5.0       0         0      7,367.2      r05
 f3     d8f7e70   full sign-off, PASS        46,558          +58.5     0      +5.0       0         0      7,367.2      r05
+c1     c85cbd6   make signoff, clean, PASS  46,558          +58.5     0      +5.0       0         0      7,367.2      r05
 =====  ========  =========================  ==============  ========  =====  =========  ========  =====  ===========  ======
 
 The synthesis slacks are the timer's report before placement, where the

@@ -45,7 +45,10 @@ typical-only abstract views and are estimates.
 
 The whole sign-off run `f3` ends in SIGNOFF PASS, and the project's own
 scan shift and four-state checks pass on the same routed netlist, so nothing
-stands in `signoff/pending`. The records in `runs/` say how each failure on
+stands in `signoff/pending`. A `make signoff` from a clean checkout of commit
+c85cbd6 rebuilt the layout to GDS in the same 46,558 cells and gave SIGNOFF
+PASS (29 checks, the record included) with both own checks passing, in
+10.5 minutes. The records in `runs/` say how each failure on
 the way was found and what was done. The block is flat, so the sign-off
 command's own timing is its flat timing. The constraints set no slew limit
 on clock paths, so no own clock-slew script is needed. The sign-off clock
