@@ -35,3 +35,4 @@ Records:
 - r04_first_route.rst: 70 router markers at the result pins on the notch edge
 - r05_first_signoff.rst: the first whole sign-off runs
 - r06_surviving_mutants.rst: three surviving mutants and the tests that catch them
+- r07_own_checks.rst: each of the project's own checks seen to fail on a broken input
