@@ -29,8 +29,8 @@ typical-only abstract views and are estimates.
 | APB clock, asynchronous | 10 ns | met | f3 |
 | scan shift, eight chains | 10 ns | setup +988 ps, hold +15 ps (SS); every chain shifts a flush and a random pattern | f3, `make scan-sim` |
 | port budgets (AXI 550 ps, query 400 ps, result 350 ps, APB 5 ns) | from mean clock arrival | met; port register skew 14 ps | f3 |
-| starting utilization | 46% | 46.06% of the L core at the floorplan, 50.7% placed | layout log |
-| SLVT share | 25% of cells | 5.5% | layout log |
+| starting utilization | 46% | 46.06% of the L core at the floorplan, 50.7% placed | layout of ceca3bd, floorplan and placement stages |
+| SLVT share | 25% of cells | 5.5% | layout of ceca3bd, finish stage |
 | static IR drop on each rail | 3% | 1.23% | f3 |
 | head time at 200 cycles of fabric latency | 45,000 cycles | 31,681 | f3 bench `FIGURE head_cycles` |
 | sort latency, last key beat to sorted run | 20 cycles | 17 | `tests/latency` |
