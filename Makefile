@@ -54,6 +54,10 @@ PLACED_TARGET  ?= $(BUILD)/3_place.odb
 PLACED_NETLIST ?= $(BUILD)/placed.v
 PLACED_DEF     ?= $(BUILD)/3_place.def
 
+# Hand-off views and the clock report for the parent level
+-include flow/handoff.mk
+-include flow/clock_report.mk
+
 # Netlist simulations of the routed layout
 -include tests/tests.mk
 

@@ -6,9 +6,10 @@ set thread_count 6
 
 # Outline
 # The die is die_width by die_width / 2 with the top-right notch cut away.
-# An empty die_width is computed from the netlist for the utilization below;
-# the value printed by the floorplan step is written here at RTL freeze.
-set die_width ""
+# The width is frozen at RTL freeze, where the netlist gave it for the
+# utilization below. The floorplan step still prints the width that the
+# netlist alone would give, so that a drift in cell area shows.
+set die_width 243.54
 set utilization_pct 46.0
 set notch_width_share 0.35
 set notch_height_share 0.45

@@ -71,3 +71,8 @@ output_ns = [0.0, 5.0]
 [[goal]]
 figure = "bench_head_cycles"
 max = 45000
+
+# outline fixed at RTL freeze: the L of 243.54 x 121.77 um, 46% utilization, counted as its bounding box
+[[goal]]
+figure = "die_area_um2"
+max = 29656
