@@ -62,10 +62,14 @@ PLACED_DEF     ?= $(BUILD)/3_place.def
 -include tests/tests.mk
 
 # Whole sign-off from a clean checkout: layout to GDS, the sign-off command,
-# then the project's own scan shift and four-state checks
+# then the project's own checks: scan shift, four-state, latency, SLVT share
+# and the floorplan targets on the final DEF
+# A failing sign-off run does not stop the own checks, so that every miss shows.
 signoff: layout
-	$(SIGNOFF) run $(CONFIG)
-	$(MAKE) scan-sim xcheck
+	@status=0; \
+	$(SIGNOFF) run $(CONFIG) || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
 
 # CI entry, in this order
 test: lock-design-bench model unit flow-place equiv check-floorplan signoff-early

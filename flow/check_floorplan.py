@@ -6,7 +6,7 @@ import json
 import re
 import sys
 
-from floorplan import read_lefs, read_settings
+from floorplan import outline, read_lefs, read_settings
 
 # Floorplan utilization may differ from the target by the rounding of the
 # die width to two rows.
@@ -14,6 +14,10 @@ UTILIZATION_TOLERANCE = 0.5
 # Placed utilization adds scan flops (SDFH is a quarter wider than DFFHQN),
 # taps, endcaps and repair buffers on top of the floorplan figure.
 PLACED_ALLOWANCE = 6.0
+# The clock tree, the hold buffers at the macro inputs (planned at 1.2% of the
+# core) and the repairs after the tree add about three points to the placed
+# figure, so the routed design is allowed three more.
+FINAL_ALLOWANCE = PLACED_ALLOWANCE + 3.0
 # A hold buffer band may be filled to this share before clock tree synthesis.
 BAND_FILL_LIMIT = 0.30
 
@@ -22,16 +26,32 @@ ALLOWED_ORIENTS = ("R0", "R180", "MX", "MY")
 LEFT_PORTS = re.compile(r"^(q_|apb_|scan_|clk$|rst_n$|pclk$|presetn$)")
 
 
+def find_section(text, name, design):
+    match = re.search(rf"^{name} \d+ ;(.*?)^END {name}", text, re.S | re.M)
+    if not match:
+        return None
+    declared = int(match.group(0).split()[1])
+    design["sections"][name] = (declared, len(re.findall(r"^\s*-\s", match.group(1), re.M)))
+    design["text"][name] = match.group(1)
+    return match
+
+
 def read_def(path):
-    design = {"components": {}, "pins": {}, "blockages": [], "wires": [], "die": []}
+    design = {"components": {}, "pins": {}, "blockages": [], "wires": [], "die": [], "sections": {}, "text": {}}
     with open(path) as handle:
         text = handle.read()
-    design["units"] = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
-    die = re.search(r"DIEAREA\s+(.*?);", text).group(1)
-    design["die"] = [tuple(map(int, point)) for point in re.findall(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)", die)]
+    units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
+    die = re.search(r"DIEAREA\s+(.*?);", text)
+    if not units or not die:
+        return design
+    design["sections"].update(UNITS=None, DIEAREA=None)
+    design["units"] = int(units.group(1))
+    design["die"] = [tuple(map(int, point)) for point in re.findall(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)", die.group(1))]
 
-    section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.S | re.M).group(1)
-    for entry in section.split(";"):
+    section = find_section(text, "COMPONENTS", design)
+    if not section:
+        return design
+    for entry in section.group(1).split(";"):
         match = re.search(r"-\s+(\S+)\s+(\S+).*?\+\s+(PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)", entry, re.S)
         if match:
             name, master, _, x, y, orient = match.groups()
@@ -39,7 +59,7 @@ def read_def(path):
         elif entry.strip().startswith("-"):
             design["components"][entry.split()[1]] = (entry.split()[2], None, None, None)
 
-    section = re.search(r"^PINS \d+ ;(.*?)^END PINS", text, re.S | re.M)
+    section = find_section(text, "PINS", design)
     for entry in (section.group(1).split(";") if section else []):
         name = re.search(r"-\s+(\S+)", entry)
         layer = re.search(r"\+\s+LAYER\s+(\S+)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry)
@@ -56,7 +76,7 @@ def read_def(path):
             continue
         design["pins"][name.group(1)] = (layer.group(1), (x + lx, y + ly, x + ux, y + uy), orient)
 
-    section = re.search(r"^BLOCKAGES \d+ ;(.*?)^END BLOCKAGES", text, re.S | re.M)
+    section = find_section(text, "BLOCKAGES", design)
     for entry in (section.group(1).split(";") if section else []):
         rect = re.search(r"RECT\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry)
         if rect:
@@ -65,7 +85,7 @@ def read_def(path):
 
     # Wires of every net, special and routed, as layer and box
     for section_name in ("SPECIALNETS", "NETS"):
-        section = re.search(rf"^{section_name} \d+ ;(.*?)^END {section_name}", text, re.S | re.M)
+        section = find_section(text, section_name, design)
         if not section:
             continue
         for segment in re.findall(r"(?:ROUTED|NEW)\s+(\S+)\s+(\d+)?([^N+;]*(?:\+\s*SHAPE\s+\S+)?[^N+;]*)", section.group(1)):
@@ -89,7 +109,64 @@ def read_def(path):
         for layer, *box in re.findall(r"RECT\s+(\S+)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)",
                                       section.group(1)):
             design["wires"].append((layer, tuple(map(int, box))))
+    find_section(text, "VIAS", design)
     return design
+
+
+# Read the routing and cut layers from the bottom up, and each LEF via's layers
+def read_stack(paths):
+    layers, vias = [], {}
+    for path in paths:
+        layer = via = None
+        with open(path) as handle:
+            for line in handle:
+                words = line.split()
+                if not words:
+                    continue
+                if line.startswith("LAYER "):
+                    layer = words[1]
+                elif line.startswith("VIA "):
+                    via = words[1]
+                    vias[via] = set()
+                elif line.startswith("END "):
+                    layer = via = None
+                elif layer and words[0] == "TYPE" and words[1] in ("ROUTING", "CUT"):
+                    if (layer, words[1]) not in layers:
+                        layers.append((layer, words[1]))
+                elif via and words[0] == "LAYER":
+                    vias[via].add(words[1])
+    return layers, vias
+
+
+# Collect the layers and vias of the nets and pins
+def read_routing(design, lef_vias):
+    vias = {name: set(layers) for name, layers in lef_vias.items()}
+    for entry in design["text"].get("VIAS", "").split(";"):
+        name = re.search(r"-\s+(\S+)", entry)
+        if name:
+            layers = {layer for group in re.findall(r"\+\s*LAYERS\s+(\S+)\s+(\S+)\s+(\S+)", entry) for layer in group}
+            layers |= set(re.findall(r"\+\s*(?:RECT|POLYGON)\s+(?:\+\s*MASK\s+\d+\s+)?([^\s(+]+)", entry))
+            vias[name.group(1)] = layers
+    wires, used = {}, {}
+    for section_name in ("SPECIALNETS", "NETS"):
+        text = design["text"][section_name]
+        layers = re.findall(r"(?<!\S)(?:ROUTED|NEW|FIXED|COVER|NOSHIELD)\s+([^\s(+;]+)", text)
+        layers += re.findall(r"(?<!\S)SHIELD\s+\S+\s+([^\s(+;]+)", text)
+        layers += re.findall(r"\+\s*(?:RECT|POLYGON)\s+(?:\+\s*MASK\s+\d+\s+)?([^\s(+;]+)", text)
+        for layer in layers:
+            wires[layer] = wires.get(layer, 0) + 1
+        names = re.findall(r"\)\s+(?:MASK\s+\d+\s+)?([A-Za-z_][^\s();]*)", text)
+        names += re.findall(r"\+\s*VIA\s+([^\s(+;]+)", text)
+        for name in names:
+            if name not in ("NEW", "RECT", "MASK", "VIRTUAL"):
+                used[name] = used.get(name, 0) + 1
+    pin_layers = {}
+    pins = design["text"]["PINS"]
+    for layer in re.findall(r"(?<!\S)(?:LAYER|POLYGON)\s+([^\s(+;]+)", pins):
+        pin_layers[layer] = pin_layers.get(layer, 0) + 1
+    for name in re.findall(r"\+\s*VIA\s+([^\s(+;]+)", pins):
+        used[name] = used.get(name, 0) + 1
+    return wires, used, pin_layers, vias
 
 
 def footprint(master, x, y, orient, masters, units):
@@ -118,13 +195,14 @@ class Report:
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Hold the placed design to the floorplan and scan targets.")
+    parser = argparse.ArgumentParser(description="Hold the placed or routed design to the floorplan and scan targets.")
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--floorplan", required=True)
     parser.add_argument("--settings", required=True)
     parser.add_argument("--chains", required=True)
     parser.add_argument("--result-order", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--final", action="store_true", help="hold the routed DEF instead")
     args = parser.parse_args()
 
     print(f"check_floorplan: reading {args.def_file}")
@@ -133,8 +211,19 @@ def main():
     with open(args.floorplan) as handle:
         floorplan = json.load(handle)
     design = read_def(args.def_file)
-    units = design["units"]
     report = Report()
+
+    # Check that the DEF holds every section needed
+    needed = ["UNITS", "DIEAREA", "COMPONENTS"] + (["PINS", "SPECIALNETS", "NETS"] if args.final else [])
+    missing = [name for name in needed if name not in design["sections"]]
+    if missing:
+        print(f"check_floorplan: FAIL DEF sections: {', '.join(missing)} not found in {args.def_file}")
+        sys.exit(1)
+    if args.final:
+        counts = [(name, *design["sections"][name]) for name in needed[2:]]
+        report.check(all(declared == found for _, declared, found in counts), "DEF sections",
+                     ", ".join(f"{name} {found} of {declared} entries" for name, declared, found in counts))
+    units = design["units"]
     scale = lambda value: round(value * units)
 
     # Outline
@@ -143,6 +232,16 @@ def main():
     report.check(set(design["die"]) == expected_die, "outline",
                  f"die polygon {design['die']} against the L of {floorplan['die_width']} um")
     notch = (notch_x, notch_y, width, height)
+    if args.final:
+        frozen = settings.get("die_width")
+        frozen_die = set()
+        if isinstance(frozen, float):
+            frozen_height, frozen_x, frozen_y = outline(frozen, settings)
+            frozen_die = {(scale(x), scale(y)) for x, y in ((0, 0), (frozen, 0), (frozen, frozen_y),
+                                                           (frozen_x, frozen_y), (frozen_x, frozen_height), (0, frozen_height))}
+        report.check(set(design["die"]) == frozen_die and floorplan["die_width"] == frozen, "frozen outline",
+                     f"die width {frozen} um in the settings, {floorplan['die_width']} um in the floorplan, "
+                     f"final die polygon {design['die']}")
 
     # Utilization
     target = settings["utilization_pct"]
@@ -159,11 +258,16 @@ def main():
             unplaced.append(name)
             continue
         size_x, size_y = masters[master]["size"]
-        if not master.startswith("FILLER"):
+        if not master.startswith(("FILLER", "DECAP")):
             cell_area += size_x * size_y
     placed = 100.0 * cell_area / floorplan["core_area"]
-    report.check(target <= placed <= target + PLACED_ALLOWANCE, "placed utilization",
-                 f"{placed:.2f}% of the L core, cells and macros, allowed {target:.1f} to {target + PLACED_ALLOWANCE:.1f}")
+    if args.final:
+        report.check(target <= placed <= target + FINAL_ALLOWANCE, "final utilization",
+                     f"{placed:.2f}% of the L core, cells and macros without fill and decaps, "
+                     f"allowed {target:.1f} to {target + FINAL_ALLOWANCE:.1f}")
+    else:
+        report.check(target <= placed <= target + PLACED_ALLOWANCE, "placed utilization",
+                     f"{placed:.2f}% of the L core, cells and macros, allowed {target:.1f} to {target + PLACED_ALLOWANCE:.1f}")
     report.check(not unplaced, "placement", f"{len(unplaced)} unplaced components")
 
     # Notch
@@ -195,6 +299,9 @@ def main():
         halo = (box[0] - halo_x, box[1] - halo_y, box[2] + halo_x, box[3] + halo_y)
         intruders = [cell for cell, cell_box in cells if overlaps(cell_box, halo)]
         report.check(not intruders, "macro halo", f"{name}: {len(intruders)} cells within the halo")
+        # Fill closes the hold buffer bands after routing, so only the placed design is held to their density.
+        if args.final:
+            continue
         edge = box[0] - halo_x if side == "left" else box[2] + halo_x
         band = [band for band in bands if (band[2] if side == "left" else band[0]) == edge and band[1] == box[1]]
         if not band:
@@ -237,6 +344,32 @@ def main():
     layer_names = [f"M{index}" for index in range(1, 10)]
     low, high = settings["min_routing_layer"], settings["max_routing_layer"]
     report.check(high == "M7" and low in layer_names[:7], "routing layers", f"signals on {low} to {high}")
+
+    # Check the routed layers, vias and pins against the top routing layer
+    if args.final:
+        stack, lef_vias = read_stack(args.lef)
+        names = [name for name, _ in stack]
+        routing = [name for name, kind in stack if kind == "ROUTING"]
+        above = set(names[names.index(high) + 1:]) if high in names else set(names)
+        wires, used, pin_layers, vias = read_routing(design, lef_vias)
+        unknown = sorted(set(wires) - set(routing)) + sorted(name for name in used if name not in vias)
+        report.check(not unknown, "layer and via names", f"{len(unknown)} not in the LEFs {unknown[:4]}")
+        counted = lambda table: ", ".join(f"{name} {table[name]}" for name in names if name in table)
+        cuts = {}
+        for name, count in used.items():
+            for layer in vias.get(name, ()):
+                if dict(stack).get(layer) == "CUT":
+                    cuts[layer] = cuts.get(layer, 0) + count
+        print(f"check_floorplan: routing statements by layer: {counted(wires)}")
+        print(f"check_floorplan: vias by cut layer: {counted(cuts)}")
+        high_wires = sum(count for layer, count in wires.items() if layer in above)
+        high_vias = sum(count for name, count in used.items() if vias.get(name, set()) & above)
+        high_pins = sum(count for layer, count in pin_layers.items() if layer in above)
+        mentions = sum(len(re.findall(r"(?<!\S)(?:" + "|".join(map(re.escape, above)) + r")(?!\S)", design["text"][name]))
+                       for name in ("SPECIALNETS", "NETS", "PINS")) if above else 0
+        report.check(not (high_wires or high_vias or high_pins or mentions), f"nothing above {high}",
+                     f"{high_wires} routing statements, {high_vias} vias and {high_pins} pin shapes on {sorted(above)}, "
+                     f"{mentions} mentions of those layers in the nets and pins")
 
     # Scan chains
     chains = {}

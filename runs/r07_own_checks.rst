@@ -26,6 +26,14 @@ make scan-sim               two flops of chain 3 swapped; chain 5 cut;      stat
 make xcheck                 the main reset synchronizer's output cut        handshakes unknown in reset, ID read as X
 tests/latency               bounds set one cycle under the measured worst   "sort latency 17 exceeds 16 cycles",
                                                                             "respawn latency 5 exceeds 4 cycles"
+make latency-check          the sorter with four more output registers,     "sort latency 25 cycles, over the limit of 20",
+                            in a copied file list; a simulator that         the testbench's exit 1; with the empty log,
+                            writes nothing                                  "no readable FIGURE" for both figures
+make slvt-check             10,000 LVT cells of final.v renamed to _SL      "SLVT share 26.96% is above the limit of 25%",
+                                                                            exit 1
+make final-floorplan-check  final.def with an M8 wire, a key buffer at      six checks missed, naming the macro at R90,
+                            R90 and res_data[0] on M5; a VIA78 on M7        res_data[0] on M5 and one statement on M8;
+                            alone; the NETS section removed                 "1 vias" above M7; "NETS not found"
 unit testbenches            13 (select), 18 (gather, key buffer) and 18     each fails, with the wrong survivor, bank
                             (score, regs, round) single RTL changes         overlap, latency or register value named
 tests/check_model.py        an edited EXPECT line                           CHECK FAIL
@@ -33,4 +41,5 @@ model/test_tka_model.py     eight single changes to the model               1 to
 ==========================  ==============================================  ==================================================
 
 The unit testbenches' RTL changes were made in copies; the files in rtl/
-were never edited for them.
+were never edited for them. The broken netlist and DEF were copies of a
+routed build on which slvt-check and final-floorplan-check pass.

@@ -1,6 +1,6 @@
 # Netlist simulations
 
-.PHONY: scan-sim xcheck
+.PHONY: scan-sim xcheck latency-check slvt-check final-floorplan-check own-checks
 
 BUILD ?= build/tka
 
@@ -55,3 +55,68 @@ xcheck: $(FINAL_NETLIST) $(NETLIST_CELLS) tests/xcheck/tka_xcheck_tb.sv
 	@printf '%s\n' $(NETLIST_CELLS) $(FINAL_NETLIST) $(SRAM_MODELS) tests/xcheck/tka_xcheck_tb.sv \
 	  > $(XCHECK_DIR)/sources.f
 	$(call run_netlist_test,xcheck,tka_xcheck_tb,$(XCHECK_DIR)/sources.f,$(XCHECK_DIR)/run.log,xcheck)
+
+# Checks of targets that the sign-off command does not measure
+# The latency, SLVT and final floorplan checks read the build as it stands and
+# never remake it, so that they can also run on a copy of the build. A missing
+# input fails the check.
+own-checks: scan-sim xcheck latency-check slvt-check final-floorplan-check
+	@echo "own-checks: PASS, scan-sim xcheck latency-check slvt-check final-floorplan-check"
+
+# Sort and respawn latency, from the latency testbench over two heads
+# The limits are the specification's latency targets, in cycles of clk.
+SORT_LATENCY_LIMIT    ?= 20
+RESPAWN_LATENCY_LIMIT ?= 6
+LATENCY_FILES         ?= tests/latency/files.f
+LATENCY_DIR           ?= $(BUILD)/latency
+
+latency-check:
+	@mkdir -p $(LATENCY_DIR)
+	@echo "latency-check: tka_latency_tb from $(LATENCY_FILES)"
+	@log=$(LATENCY_DIR)/run.log; \
+	$(call SIM_RUN,$(LATENCY_FILES),tka_latency_tb) +sort_bound=$(SORT_LATENCY_LIMIT) \
+	  +respawn_bound=$(RESPAWN_LATENCY_LIMIT) > $$log 2>&1; status=$$?; \
+	grep -E '^(sort|respawn) latency:' $$log; \
+	misses=0; \
+	for pair in sort:$(SORT_LATENCY_LIMIT) respawn:$(RESPAWN_LATENCY_LIMIT); do \
+	  name=$${pair%%:*}; limit=$${pair#*:}; \
+	  lines=$$(grep -cE "^FIGURE $${name}_latency_cycles([[:space:]]|$$)" $$log); \
+	  values=$$(grep -E "^FIGURE $${name}_latency_cycles [0-9]+[[:space:]]*$$" $$log | awk '{print $$3}' | sort -n); \
+	  if [ "$$lines" -eq 0 ] || [ "$$(echo "$$values" | grep -c .)" -ne "$$lines" ]; then \
+	    echo "latency-check: FAIL, no readable FIGURE $${name}_latency_cycles line in $$log"; misses=$$((misses + 1)); \
+	    continue; \
+	  fi; \
+	  worst=$$(echo "$$values" | tail -n 1); \
+	  if [ "$$worst" -gt "$$limit" ]; then \
+	    echo "latency-check: FAIL, $$name latency $$worst cycles, over the limit of $$limit"; misses=$$((misses + 1)); \
+	  else \
+	    echo "latency-check: $$name latency $$worst cycles, limit $$limit"; \
+	  fi; \
+	done; \
+	last=$$(grep -v '^[[:space:]]*$$' $$log | tail -n 1); \
+	if [ $$status -ne 0 ] || [ "$$last" != "TEST PASS" ]; then \
+	  echo "latency-check: FAIL, testbench exit $$status, last line '$$last'"; misses=$$((misses + 1)); \
+	fi; \
+	if [ $$misses -ne 0 ]; then echo "latency-check: FAIL, $$misses misses, log $$log"; exit 1; fi; \
+	echo "latency-check: PASS, log $$log"
+
+# SLVT share of the routed netlist, counted as the layout stages count it
+slvt-check:
+	@test -s $(FINAL_NETLIST) || { echo "slvt-check: FAIL, $(FINAL_NETLIST) is missing or empty"; exit 1; }
+	@python3 flow/count_slvt.py --netlist $(FINAL_NETLIST) --settings flow/settings.tcl || \
+	  { echo "slvt-check: FAIL on $(FINAL_NETLIST)"; exit 1; }
+	@echo "slvt-check: PASS"
+
+# Floorplan, pin, layer and scan targets on the routed DEF
+FINAL_DEF      ?= $(BUILD)/final.def
+FLOORPLAN_JSON ?= $(BUILD)/floorplan.json
+
+final-floorplan-check:
+	@test -n '$(TECH_LEF)' || { echo "final-floorplan-check: FAIL, no LEFs, flow/flow.mk is missing"; exit 1; }
+	@for file in $(FINAL_DEF) $(FLOORPLAN_JSON) $(SCAN_CHAINS); do \
+	  test -s $$file || { echo "final-floorplan-check: FAIL, $$file is missing or empty"; exit 1; }; \
+	done
+	@python3 flow/check_floorplan.py --final --def $(FINAL_DEF) --floorplan $(FLOORPLAN_JSON) \
+	  --settings flow/settings.tcl --chains $(SCAN_CHAINS) --result-order flow/result_pins.txt \
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) || { echo "final-floorplan-check: FAIL on $(FINAL_DEF)"; exit 1; }
+	@echo "final-floorplan-check: PASS"
