@@ -2,21 +2,28 @@
 tka integration notes
 =======================
 
-The tka block is a hardened, flat ASAP7 macro with an L-shaped outline. The
-attention core sits in the notch at its top right, and the result stream leaves
-the block through the notch's vertical edge towards it. You place the block as
-one hard macro and join it by its pins, its M7 supply straps and the timing
-views listed below. Unless a figure says otherwise, it comes from the layout of
-commit ceca3bd, and positions are in um from the block's lower-left corner, with
-the block placed in R0.
+The tka block is a hardened, flat ASAP7 macro with an L-shaped outline, and the
+die carries 64 of them. The attention core that takes an instance's result
+stream sits in the notch at the block's top right, and the stream leaves
+through the notch's vertical edge. You place the block as one hard macro and
+join it by its pins, its M7 supply straps and the views in the hand-off folder.
+Positions are in um from the block's lower-left corner, with the block placed
+in R0.
+
+Every measured figure comes from the layout of commit ceca3bd, which the
+rebuild at commit 70004f4 reproduced byte for byte. Each table names the run
+that measured it: the sign-off run ``f3``, the hand-off views
+(``make handoff``), the clock report (``make clock-report``) or the scan shift
+simulation (``make scan-sim``), all on that layout.
 
 Outline
 =======
 
 The die is a 243.54 by 121.77 um rectangle with the notch cut away above and to
 the right of the point (158.328, 66.96), so the notch is 85.212 by 54.81 um. The
-core lies 1.62 um inside every edge of the die, including both edges of the
-notch. These figures are printed by the floorplan stage (``2_1_floorplan``).
+L is made of a tall leg on the left, 158.328 um wide and of the full height, and
+a bottom leg of the full width and 66.96 um high. The core lies 1.62 um inside
+every edge of the die, including both edges of the notch.
 
 ==================  ========================
 corner of the L     position
@@ -37,32 +44,265 @@ therefore open to your routing and to the attention core. Note that a tool that
 checks macro overlaps by their outlines will report the attention core as
 overlapping the block, although no shapes meet.
 
+Orientation
+-----------
+
+You may place the block in R0, MX, MY or R180. It must never be turned by 90
+degrees, because its M7 straps and M5 pins run vertically and its M4 pins
+horizontally, in the kit's preferred directions, and the SRAMs inside cannot be
+turned either. The abstract carries no ``SYMMETRY`` statement, so your tools
+will not enforce this.
+
+In every orientation the attention core of the engine stands in the notch and
+faces the notch's vertical edge, which carries the result pins. In MX and R180
+the result pins run from bottom to top in the order given below, so the
+attention core must then be mirrored in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 14 20 38
+
+   * - orientation
+     - notch
+     - result pins face
+     - origin modulo 0.048 um (x, y)
+     - your M8 strap centres, above the placed lower edge (um)
+   * - R0
+     - top right
+     - east
+     - 0, 0
+     - 21.6, 43.2, 64.8 across the block, 86.4 and 108.0 over the tall leg only
+   * - MY
+     - top left
+     - west
+     - 0.036, 0
+     - as in R0, with the tall leg on the right
+   * - MX
+     - bottom right
+     - east
+     - 0, 0.030
+     - 56.97, 78.57, 100.17 across the block, 13.77 and 35.37 over the tall leg only
+   * - R180
+     - bottom left
+     - west
+     - 0.036, 0.030
+     - as in MX, with the tall leg on the right
+
+The origin column is the lower-left corner of the placed outline. It keeps every
+pin on your tracks if your M4 and M5 tracks follow the kit's track script
+(offset 0.012 um, pitch 0.048 um). The strap column is explained under Supply.
+
 Pins
 ====
 
-Every signal pin is 0.084 um deep, on the layer of its edge.
-
-==========================================================  ================  =====  =================
-ports                                                       edge              layer  span
-==========================================================  ================  =====  =================
-``axi_ar*``                                                 bottom            M5     x 10.5 to 86.9
-``axi_r*``                                                  bottom            M5     x 102.5 to 238.4
-``scan_out``, ``scan_in``                                   left              M4     y 2.6 to 9.5
-``apb_*``                                                   left              M4     y 12.3 to 41.2
-``scan_en``, ``presetn``, ``pclk``, ``rst_n``, ``clk``      left              M4     y 44.3 to 48.2
-``q_*``                                                     left              M4     y 51.3 to 119.2
-``res_*``                                                   notch, vertical   M4     y 71.0 to 117.8
-==========================================================  ================  =====  =================
-
 The block has 708 signal pins: 360 on the left edge, 313 on the bottom edge and
-35 on the notch edge.
+35 on the notch's vertical edge (x = 158.328). Each pin lies at its edge on a
+track of its layer. An M4 pin is 0.024 um wide and reaches 0.084 um into the
+block, and an M5 pin is 0.024 um wide and 0.084 um deep.
+
+The table gives the centre of each pin along its edge, y on the left and notch
+edges and x on the bottom edge, in the layout of ceca3bd and its abstract. A bus
+runs in index order from its first to its last bit. Its step alternates between
+the two values shown, which are whole numbers of the layer's 0.048 um track
+pitch. The abstract gives every pin exactly.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 10 8 16 16 26
+
+   * - port
+     - edge
+     - layer
+     - first bit
+     - last bit
+     - step
+   * - ``q_valid``
+     - left
+     - M4
+     - 119.196
+     -
+     -
+   * - ``q_ready``
+     - left
+     - M4
+     - 118.956
+     -
+     -
+   * - ``q_data[0:255]``
+     - left
+     - M4
+     - 118.668
+     - 51.276
+     - 0.240 or 0.288 down
+   * - ``clk``
+     - left
+     - M4
+     - 48.204
+     -
+     -
+   * - ``rst_n``
+     - left
+     - M4
+     - 47.244
+     -
+     -
+   * - ``pclk``
+     - left
+     - M4
+     - 46.284
+     -
+     -
+   * - ``presetn``
+     - left
+     - M4
+     - 45.276
+     -
+     -
+   * - ``scan_en``
+     - left
+     - M4
+     - 44.316
+     -
+     -
+   * - ``apb_psel``
+     - left
+     - M4
+     - 41.244
+     -
+     -
+   * - ``apb_penable``
+     - left
+     - M4
+     - 40.860
+     -
+     -
+   * - ``apb_pwrite``
+     - left
+     - M4
+     - 40.476
+     -
+     -
+   * - ``apb_paddr[0:11]``
+     - left
+     - M4
+     - 40.140
+     - 36.156
+     - 0.336 or 0.384 down
+   * - ``apb_pwdata[0:31]``
+     - left
+     - M4
+     - 35.820
+     - 24.636
+     - 0.336 or 0.384 down
+   * - ``apb_prdata[0:31]``
+     - left
+     - M4
+     - 24.252
+     - 13.068
+     - 0.336 or 0.384 down
+   * - ``apb_pready``
+     - left
+     - M4
+     - 12.732
+     -
+     -
+   * - ``apb_pslverr``
+     - left
+     - M4
+     - 12.348
+     -
+     -
+   * - ``scan_in[0:7]``
+     - left
+     - M4
+     - 9.516
+     - 6.300
+     - 0.432 or 0.480 down
+   * - ``scan_out[0:7]``
+     - left
+     - M4
+     - 5.868
+     - 2.652
+     - 0.432 or 0.480 down
+   * - ``axi_arvalid``
+     - bottom
+     - M5
+     - 10.524
+     -
+     -
+   * - ``axi_arready``
+     - bottom
+     - M5
+     - 12.012
+     -
+     -
+   * - ``axi_arid``
+     - bottom
+     - M5
+     - 13.548
+     -
+     -
+   * - ``axi_araddr[0:39]``
+     - bottom
+     - M5
+     - 15.084
+     - 74.700
+     - 1.488 or 1.536 right
+   * - ``axi_arlen[0:7]``
+     - bottom
+     - M5
+     - 76.236
+     - 86.892
+     - 1.488 or 1.536 right
+   * - ``axi_rvalid``
+     - bottom
+     - M5
+     - 102.540
+     -
+     -
+   * - ``axi_rready``
+     - bottom
+     - M5
+     - 103.068
+     -
+     -
+   * - ``axi_rid``
+     - bottom
+     - M5
+     - 103.596
+     -
+     -
+   * - ``axi_rdata[0:255]``
+     - bottom
+     - M5
+     - 104.124
+     - 236.844
+     - 0.480 or 0.528 right
+   * - ``axi_rresp[0:1]``
+     - bottom
+     - M5
+     - 237.372
+     - 237.900
+     - 0.528 right
+   * - ``axi_rlast``
+     - bottom
+     - M5
+     - 238.428
+     -
+     -
+   * - ``res_*``
+     - notch
+     - M4
+     - 117.804
+     - 70.956
+     - see the result pin order
 
 Result pin order
 ----------------
 
 The attention core must present its result pins in this order, top to bottom,
-at the same heights. The order is kept in ``flow/result_pins.txt``, from which
-the pins are placed.
+at the same heights. The pins are 1.344 or 1.392 um apart (28 or 29 M4 tracks),
+1.378 um on average, and span y = 70.956 to 117.804 on the notch edge.
 
 =====  ================  ========
 order  pin               y
@@ -116,8 +356,9 @@ in the functional mode. You must still connect every one of them.
 Supply
 ======
 
-The block's power grid ends on M7. Its supply pins are the M7 straps, which run
-vertically over the whole height of each leg, 0.544 um wide:
+The block's power grid ends on M7. Its supply pins are the M7 straps, 0.544 um
+wide, which run vertically from y = 1.611 to 66.888 under the notch and to
+120.159 over the tall leg.
 
 =====  ======  ============================  ======
 net    straps  centres (x)                   pitch
@@ -127,19 +368,28 @@ VSS    23      4.32 to 241.92                10.8
 =====  ======  ============================  ======
 
 M8 and M9 are left to your grid, and the block puts nothing on them. Your M8
-straps, which run horizontally, should cross the block's M7 straps every
-21.6 um, at y = 21.6, 43.2, 64.8, 86.4 and 108.0 (the last two only over the
-left leg). Sign-off feeds the block at exactly these crossings, 94 points for
-VDD and 99 for VSS, as listed in the sign-off configuration
-(``signoff/tka.power.toml``). If your straps lie elsewhere, the block's drop
-was measured for another feed than yours.
+straps run horizontally at a pitch of 21.6 um, with the first centre 21.6 um
+above the block's lower edge in R0 (the orientation table gives the heights in
+the others). The straps at 21.6, 43.2 and 64.8 cross the whole width, and those
+at 86.4 and 108.0 cross only the tall leg. Sign-off fed the block at exactly
+these crossings with the M7 straps, 94 points on VDD and 99 on VSS, as ideal
+sources. If your straps lie elsewhere, the block's drop was measured for
+another feed than yours.
 
-The specification's limit on static IR drop is 3% of the supply on each rail,
-shared between the block and the parent level, because their drops add. The
-block's own drop, measured by sign-off's ir check on that layout with the feed
-points above, is 1.23% (8.6 mV) on the worse rail, so your grid may take the
-remaining 1.77%. Sign-off charges each of the eight SRAMs its Liberty
-power plus 2 mW.
+The limit on static IR drop is 3% of the supply on each rail, shared between the
+block and your grid, because their drops add. The block's share is its drop in
+sign-off run ``f3`` at the typical corner (0.7 V). The drop rests on the SRAMs'
+power, so it is an estimate.
+
+=====  ======================  ===========  ======================
+rail   block's drop (``f3``)   share of 3%  left to your grid
+=====  ======================  ===========  ======================
+VDD    8.59 mV                 1.23%        1.77% (12.41 mV)
+VSS    5.95 mV                 0.85%        2.15% (15.05 mV)
+=====  ======================  ===========  ======================
+
+Both worst points lie at the candidate bank ``u_select.u_merge.g_bank[1]``
+near (92.6, 98.9).
 
 Clocks
 ======
@@ -155,28 +405,122 @@ The block has its own clock trees, so every register sees its clock later than
 the clock pin. You should balance your trees to the insertion delays below, or
 read them from the views, which carry them as clock-tree arcs.
 
-===========================================  ===================  ==================
-figure                                       ``clk``              ``pclk``
-===========================================  ===================  ==================
-tree latency at the slow corner, as built    236.8 to 253.3 ps    90.1 to 101.1 ps
-mean arrival at the port registers, slow     222.9 ps             88.5 ps
-mean arrival at the port registers, fast     128.0 ps             51.7 ps
-clock-tree arcs of the slow view             185.0 to 231.6 ps    70.2 to 84.3 ps
-clock-tree arcs of the fast view             107.5 to 142.3 ps    42.3 to 50.9 ps
-===========================================  ===================  ==================
+The clock report (``make clock-report`` on the layout of ceca3bd) times each
+corner in a session of its own, on parasitics extracted with the kit's rules,
+under the functional constraints. Those drive each clock port with a
+``BUFx4_ASAP7_75t_L`` and derate cells and nets by 5%, which the early and late
+figures include. The delay runs from the clock port to every register clock pin
+(10,511 on ``clk``, 83 on ``pclk`` with the lockup latch), and the skew is the
+maximum less the minimum at the registers. The reports are
+``clock_report_slow.txt`` and ``clock_report_fast.txt`` in the hand-off folder.
 
-The first row is printed by the clock tree stage (``4_1_cts``) before repair and
-routing. The mean arrivals come from the finish stage (``6_finish``) on the
-extracted layout, with the port's driving cell of the functional constraints.
-The arcs are read from the views at a clock slew of 0, without a driving cell.
+.. list-table:: Insertion delay at the registers, in ps (min / mean / max)
+   :header-rows: 1
+   :widths: 10 14 28 28 20
+
+   * - clock
+     - corner
+     - early
+     - late
+     - skew, early and late
+   * - ``clk``
+     - SS
+     - 186.3 / 201.5 / 213.7
+     - 223.8 / 237.3 / 251.8
+     - 27.4, 28.1
+   * - ``clk``
+     - FF
+     - 107.5 / 116.2 / 125.6
+     - 126.4 / 135.7 / 148.5
+     - 18.1, 22.2
+   * - ``pclk``
+     - SS
+     - 116.5 / 120.4 / 123.0
+     - 134.8 / 139.4 / 141.1
+     - 6.5, 6.3
+   * - ``pclk``
+     - FF
+     - 68.2 / 71.0 / 72.6
+     - 78.2 / 81.4 / 83.6
+     - 4.4, 5.4
+
+The earliest ``pclk`` sink is the lockup latch ``scan_lockup_1``. The SRAMs are
+clocked from ``clk`` only and are listed apart. The candidate banks see the
+clock about 25 ps after the registers' mean, and the key buffers up to 14 ps
+before it.
+
+.. list-table:: Insertion delay at the SRAM clock pins, in ps
+   :header-rows: 1
+   :widths: 44 14 14 14 14
+
+   * - SRAM
+     - SS early
+     - SS late
+     - FF early
+     - FF late
+   * - ``u_gather.u_rep_even.u_ram``
+     - 202.4
+     - 238.3
+     - 117.3
+     - 139.4
+   * - ``u_gather.u_rep_odd.u_ram``
+     - 203.9
+     - 239.4
+     - 117.3
+     - 138.8
+   * - ``u_keybuf.g_macro[0].u_ram.u_ram``
+     - 189.9
+     - 223.6
+     - 109.0
+     - 128.6
+   * - ``u_keybuf.g_macro[1].u_ram.u_ram``
+     - 195.2
+     - 230.6
+     - 113.1
+     - 134.3
+   * - ``u_select.u_merge.g_bank[0].u_bank.u_ram``
+     - 224.9
+     - 264.7
+     - 136.2
+     - 160.3
+   * - ``u_select.u_merge.g_bank[1].u_bank.u_ram``
+     - 224.5
+     - 264.2
+     - 135.8
+     - 159.8
+   * - ``u_select.u_merge.g_bank[2].u_bank.u_ram``
+     - 223.5
+     - 262.9
+     - 134.8
+     - 158.5
+   * - ``u_select.u_merge.g_bank[3].u_bank.u_ram``
+     - 223.9
+     - 263.4
+     - 135.2
+     - 159.1
+
+The port budgets below count from the mean clock arrival at the port registers,
+midway between early and late, which sign-off run ``f3`` measured as follows.
+
+==========  ========  ========  ========
+clock       SS        TT        FF
+==========  ========  ========  ========
+``clk``     220.5 ps  160.8 ps  127.0 ps
+``pclk``    129.3 ps  95.3 ps   75.9 ps
+==========  ========  ========  ========
+
+The timing models carry the trees as clock-tree arcs, which depend on the slew
+at the clock pin. At a slew of 0 the hand-off views give 173.6 to 229.1 ps for
+``clk`` and 113.9 to 125.0 ps for ``pclk`` at SS, and 103.8 to 143.2 ps and
+67.7 to 75.3 ps at FF (rising edge). These are the views written from the
+layout of ceca3bd.
 
 Port budgets
 ============
 
 Each budget is the time that the parent level may spend outside the block, on
 both directions of each handshake. It is counted from the mean clock arrival at
-the block's port registers (the second and third rows above), not from the
-clock pin.
+the block's port registers, not from the clock pin.
 
 =========  ===========  ========================================
 interface  clock        budget, each direction
@@ -209,22 +553,87 @@ reset        minimum length       condition
 ``presetn``  8 ``pclk`` cycles    both clocks running
 ===========  ===================  ==========================================
 
-Assert both together at power-up. Reset the AXI fabric, the attention scheduler
-and the attention core with ``rst_n``, so that no read is outstanding when the
-block leaves reset. What each reset clears is given in *tka specification*,
-section Resets.
+Assert both together at power-up. ``rst_n`` clears the main domain and drops
+a head in progress, and ``presetn`` returns the configuration registers CTRL
+and SHIFT to 0. Reset the AXI fabric, the attention scheduler and the attention
+core with ``rst_n``, so that no read is outstanding when the block leaves
+reset.
 
 Scan
 ====
 
-The block has eight scan chains, from ``scan_in[i]`` to ``scan_out[i]``, of
-1,323 or 1,324 flops each. ``scan_en`` high selects shift in every scan flop and
-opens every clock gate. In shift mode, drive ``clk`` and ``pclk`` from one shift
-clock at 100 MHz, because chain 1 runs from its 80 APB registers into
-main-clock registers through a lockup latch. The scan flops have only an
-inverted output, so the data is inverted at every flop of a chain. The order of
-every chain, flop by flop, is given in ``scan_chains.txt`` among the hand-off
-views. Hold ``scan_en`` at 0 in functional operation.
+The block has eight scan chains, chain i running from ``scan_in[i]`` to
+``scan_out[i]``. ``scan_en`` high selects shift in every scan flop and opens
+every clock gate. The scan flops have only an inverted output, so the data is
+inverted at every flop, and a chain with an odd number of flops returns its
+data inverted. ``scan_chains.txt`` in the hand-off folder gives the order of
+every chain, one line per element (chain, position, kind, instance), with
+position 0 next to ``scan_in``. The four reset synchronizer flops are left off
+the chains. The lengths below come from ``scan_chains.txt`` of the layout of
+ceca3bd, and ``make scan-sim`` on that layout shifted a flush and a random
+pattern through every chain at 10 ns.
+
+=======  ======  ==========================================  ===============
+chain    flops   contents                                    at ``scan_out``
+=======  ======  ==========================================  ===============
+0        1,324   main-clock flops                            as shifted in
+1        1,324   80 APB flops, lockup latch, 1,244 main      as shifted in
+2 to 4   1,324   main-clock flops                            as shifted in
+5 to 7   1,323   main-clock flops                            inverted
+=======  ======  ==========================================  ===============
+
+A full load takes 1,324 shift cycles. The lockup latch ``scan_lockup_1``
+(``DLLx1_ASAP7_75t_L``) sits at position 80 of chain 1, after the last APB
+flop. It is clocked by ``pclk`` and open while ``pclk`` is low, so the first
+main-clock flop sees the last APB flop's change half a shift cycle later. In
+shift mode, drive ``clk`` and ``pclk`` of each instance from one shift clock at
+100 MHz and hold ``scan_en`` at 1. Hold ``scan_en`` at 0 in functional
+operation.
+
+No timing model covers the shift mode, because the views hold ``scan_en`` at 0.
+To time shifting at your level, time the block flat:
+
+1. Read ``tka_top.v`` for the block and each instance's parasitics with
+   ``read_spef -path`` and the instance name.
+2. Define your shift clock at 10 ns where it enters the die, so that it reaches
+   ``clk`` and ``pclk`` of every instance, and set ``scan_en`` to 1 by case
+   analysis.
+3. Repeat the exceptions of ``tka_shift.sdc`` under each instance's name. The
+   hold exception on the six groups of main-domain crossing ends becomes
+   ``set_false_path -hold -to`` on those pins, since one clock now reaches both
+   domains. Those D inputs capture nothing while the chains shift. The bounds on
+   ``rst_n`` and ``presetn`` stay as they are.
+4. Give each ``scan_in`` and ``scan_out`` at most 5 ns outside the block.
+
+The step through the lockup latch stays timed, and so does the skew between an
+instance's ``clk`` and ``pclk`` pins, which your tree adds to the block's own.
+Inside the block, with both pins clocked in phase, sign-off run ``f3`` met hold
+in shift mode by 15.1 ps at SS and 5.0 ps at FF.
+
+Power
+=====
+
+Sign-off run ``f3`` measured the power at the typical corner (0.7 V) with the
+activity of the testbench's workload run (``test=workload``, fabric latency 200
+cycles, 95,961 ns), simulated without cell delays, so glitch power is left out.
+Sign-off charges each of the eight SRAMs its Liberty power plus 2 mW. Both
+SRAM rows, and hence the totals, rest on the SRAMs' typical-only views and are
+estimates.
+
+===============================  ================  ==================
+part                             one engine (mW)   64 engines (mW)
+===============================  ================  ==================
+clock tree                       1.23              79
+registers                        2.20              141
+other standard cells             3.22              206
+standard cells in all            6.66              426
+SRAMs, Liberty power (estimate)  12.49             799
+SRAMs, 2 mW each (estimate)      16.00             1,024
+engine in all (estimate)         35.15             2,249
+===============================  ================  ==================
+
+The four candidate banks take 11.31 mW of the SRAMs' Liberty power. At 0.7 V
+one engine draws about 50 mA and the 64 engines about 3.2 A (estimates).
 
 Hand-off views
 ==============
@@ -232,23 +641,27 @@ Hand-off views
 ``make handoff`` writes the views into ``build/tka/handoff/`` from the final
 layout. It stops with an error if a view is missing, empty or lacks its
 expected content, or if the abstract fails its check against the layout.
+``make clock-report`` adds the two clock reports. The counts below are those of
+the views written from the layout of ceca3bd.
 
-=====================  ==========================================================
-file                   contents
-=====================  ==========================================================
-``tka_top.gds``        final layout (the SRAMs are drawn by their LEF pins only)
-``tka_top.lef``        abstract: 708 signal pins, VDD and VSS on M7, obstructions
-                       on M1 to M7 and the base layers over the L
-``tka_top.v``          final netlist, 46,226 instances with the eight SRAMs,
-                       without fill and tap cells
-``tka_top_slow.lib``   timing model at SS, 0.63 V, 100 C
-``tka_top_fast.lib``   timing model at FF, 0.77 V, 0 C
-``tka_top_slow.spef``  parasitics of 48,823 nets, for the slow corner
-``tka_top_fast.spef``  parasitics of 48,823 nets, for the fast corner
-``tka_func.sdc``       functional constraints
-``tka_shift.sdc``      scan shift constraints
-``scan_chains.txt``    order of the eight scan chains, as stitched by placement
-=====================  ==========================================================
+=========================  ==========================================================
+file                       contents
+=========================  ==========================================================
+``tka_top.gds``            final layout (the SRAMs are drawn by their LEF pins only)
+``tka_top.lef``            abstract: 708 signal pins, VDD and VSS on M7, obstructions
+                           on M1 to M7 and the base layers over the L
+``tka_top.v``              final netlist, 46,566 instances with the eight SRAMs,
+                           without fill and tap cells
+``tka_top_slow.lib``       timing model at SS, 0.63 V, 100 C
+``tka_top_fast.lib``       timing model at FF, 0.77 V, 0 C
+``tka_top_slow.spef``      parasitics of 49,163 nets, for the slow corner
+``tka_top_fast.spef``      parasitics of 49,163 nets, for the fast corner
+``tka_func.sdc``           functional constraints
+``tka_shift.sdc``          scan shift constraints
+``scan_chains.txt``        order of the eight scan chains, as stitched by placement
+``clock_report_slow.txt``  clock insertion delay and skew at SS
+``clock_report_fast.txt``  clock insertion delay and skew at FF
+=========================  ==========================================================
 
 In the abstract, each signal pin is cut out of its layer's obstruction with one
 spacing on either side along its edge, and each supply strap is cut out
@@ -259,7 +672,7 @@ the fast model has the fast clock-to-output. The constraints were read without
 their ``set_driving_cell`` lines, because the model would otherwise count the
 driver of the clock port into every arc. Each model has 547 setup and 545 hold
 arcs on inputs and 206 clock-to-output arcs (an early and a late one on each
-of 103 outputs). The minimum period of ``clk`` is 963.0 ps in the slow model.
+of 103 outputs). The minimum period of ``clk`` is 959.4 ps in the slow model.
 The models were written with the derates of the functional constraints in
 force (5% on cells and nets, 10% on the SRAMs), so a derate that you put on the
 block's own cell would count them twice. The only exceptions that the models
@@ -268,15 +681,19 @@ the block.
 
 Hold at the inputs depends on your drivers. In the sessions that wrote the
 views, with no driver on the inputs and an input delay of 0, the worst hold
-slack was -2.9 ps at the slow corner (``q_data[95]``), while the fast corner
-met hold by 6.6 ps inside the block and by 10.0 ps at ``apb_pwrite``. The block
-meets hold in its own sign-off with the ``BUFx4_ASAP7_75t_L`` driver that its
-constraints assume. The hold arcs of the views hold your driver and wire to
-that margin.
+slack was -8.3 ps at the slow corner and +0.3 ps at the fast corner, both at
+``q_data[168]``, and +8.5 ps at ``apb_penable`` at the fast corner. The block
+meets hold in sign-off run ``f3`` with the ``BUFx4_ASAP7_75t_L`` driver that
+its constraints assume (+15.1 ps at SS, at ``q_data[55]``). The hold arcs of
+the views hold your driver and wire to that margin.
 
 The kit has one set of extraction rules for ASAP7, so both SPEF files come from
 the same rules and differ only in rounding. Read them with ``read_spef -path``
 and the block's instance name for flat timing.
+
+Both constraint files source the sign-off command's port budget procedures
+(``/opt/signoff/sdc.tcl``), so they read only where that command is installed.
+At your level you replace their port delays with your own.
 
 Estimates and gaps
 ==================
@@ -284,9 +701,8 @@ Estimates and gaps
 The SRAMs have abstract views with typical timing and power only. Their timing
 in both models is that view with a 10% derate, and their power in sign-off is
 that view's figure plus 2 mW, so every figure that passes through an SRAM is an
-estimate. No arc of a port passes through an SRAM, since every port has its
-own register.
+estimate, and so are the power and the IR drop. No arc of a port passes through
+an SRAM, since every port has its own register.
 
-No timing model of the shift mode is provided. To time the chains at the
-parent level, time the block's netlist with its parasitics and the shift
-constraints.
+No timing model of the shift mode is provided, so the shift mode is timed flat
+as described under Scan.
