@@ -50,8 +50,8 @@ Orientation
 You may place the block in R0, MX, MY or R180. It must never be turned by 90
 degrees, because its M7 straps and M5 pins run vertically and its M4 pins
 horizontally, in the kit's preferred directions, and the SRAMs inside cannot be
-turned either. The abstract carries no ``SYMMETRY`` statement, so your tools
-will not enforce this.
+turned either. The abstract's ``SYMMETRY X Y`` allows exactly these four
+orientations, so your placer will refuse a turn by 90 degrees.
 
 In every orientation the attention core of the engine stands in the notch and
 faces the notch's vertical edge, which carries the result pins. In MX and R180

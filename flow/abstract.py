@@ -99,6 +99,14 @@ def main():
         lines = handle.readlines()
     start = next(index for index, line in enumerate(lines) if line.strip() == "OBS")
     end = next(index for index in range(start, len(lines)) if lines[index].strip() == "END")
+    # Allow the four orientations that keep the straps and pins in their
+    # preferred directions, and never a turn by 90 degrees
+    size = next(index for index, line in enumerate(lines) if line.strip().startswith("SIZE "))
+    if any(line.strip().startswith("SYMMETRY") for line in lines[:start]):
+        sys.exit("abstract: the written abstract already has a SYMMETRY statement")
+    lines.insert(size + 1, "  SYMMETRY X Y ;\n")
+    start += 1
+    end += 1
     with open(args.output, "w") as handle:
         handle.writelines(lines[:start + 1])
         for layer, rects in obstructions.items():
