@@ -3,17 +3,20 @@
 # The timing views are written one corner a session, from the functional
 # constraints without their input drivers, since a view counts the driver of
 # its clock port into every arc. Both come from the same extraction rules.
+# The constraints are handed off once for each mode and corner, because their
+# port delays hold that corner's clock arrival.
 HANDOFF       := $(BUILD)/handoff
 HANDOFF_WORK  := $(HANDOFF)/work
 SDC_SHIFT     ?= constraints/tka_shift.sdc
+SDC_MODES     := $(basename $(notdir $(SDC_FUNC) $(SDC_SHIFT)))
 VIEW_SDC      := $(HANDOFF_WORK)/$(basename $(notdir $(SDC_FUNC)))_views.sdc
-HANDOFF_SDC   := $(addprefix $(HANDOFF)/,$(notdir $(SDC_FUNC) $(SDC_SHIFT)))
+HANDOFF_SDC   := $(foreach mode,$(SDC_MODES),$(HANDOFF)/$(mode)_slow.sdc $(HANDOFF)/$(mode)_fast.sdc)
 HANDOFF_VIEWS := $(HANDOFF)/$(TOP).gds $(HANDOFF)/$(TOP).lef $(HANDOFF)/$(TOP).v \
                  $(HANDOFF)/$(TOP)_slow.lib $(HANDOFF)/$(TOP)_fast.lib \
                  $(HANDOFF)/$(TOP)_slow.spef $(HANDOFF)/$(TOP)_fast.spef $(HANDOFF_SDC) \
                  $(HANDOFF)/scan_chains.txt
 
-.PHONY: handoff
+.PHONY: handoff check-handoff-sdc views views-built
 
 $(HANDOFF)/$(TOP).gds: $(BUILD)/final.gds
 	@mkdir -p $(HANDOFF)
@@ -27,9 +30,19 @@ $(HANDOFF)/scan_chains.txt: $(BUILD)/scan_chains.txt
 	@mkdir -p $(HANDOFF)
 	cp $< $@
 
-$(HANDOFF_SDC): $(HANDOFF)/%: constraints/%
-	@mkdir -p $(HANDOFF)
-	cp $< $@
+# Constraints of one mode and corner in plain SDC: corner, Liberty files
+define run_handoff_sdc
+	@mkdir -p $(HANDOFF_WORK)
+	FLOW_CORNER=$(1) FLOW_LIBS='$(2)' FLOW_IN=$(BUILD)/final FLOW_SPEF=$(HANDOFF)/$(TOP)_$(1).spef \
+	FLOW_SDC=$< FLOW_OUT=$@ $(PNR_RUN) flow/handoff_sdc.tcl 2>&1 \
+	  | tee $(HANDOFF_WORK)/$(notdir $(basename $@)).log; test $${PIPESTATUS[0]} -eq 0
+endef
+
+$(HANDOFF)/%_slow.sdc: constraints/%.sdc $(BUILD)/final.odb $(HANDOFF)/$(TOP)_slow.spef flow/handoff_sdc.tcl
+	$(call run_handoff_sdc,slow,$(SLOW_LIBS) $(MACRO_LIBS))
+
+$(HANDOFF)/%_fast.sdc: constraints/%.sdc $(BUILD)/final.odb $(HANDOFF)/$(TOP)_fast.spef flow/handoff_sdc.tcl
+	$(call run_handoff_sdc,fast,$(FAST_LIBS) $(MACRO_LIBS))
 
 $(VIEW_SDC): $(SDC_FUNC)
 	@mkdir -p $(HANDOFF_WORK)
@@ -62,7 +75,10 @@ $(HANDOFF)/$(TOP)_fast.lib $(HANDOFF)/$(TOP)_fast.spef &: $(BUILD)/final.odb flo
 	$(call run_handoff,fast,$(FAST_LIBS) $(MACRO_LIBS))
 
 # Every view, each present and of its kind
+# Copies of the project's own constraints, which earlier hand-offs held, are
+# removed, since they read only where the sign-off command is installed.
 handoff: $(HANDOFF_VIEWS)
+	@rm -f $(addprefix $(HANDOFF)/,$(notdir $(SDC_FUNC) $(SDC_SHIFT)))
 	@failed=0; \
 	for view in $(HANDOFF_VIEWS); do \
 	  case $$view in \
@@ -84,3 +100,86 @@ handoff: $(HANDOFF_VIEWS)
 	done; \
 	if [ $$failed -ne 0 ]; then exit 1; fi; \
 	echo "handoff: PASS, $(words $(HANDOFF_VIEWS)) views in $(HANDOFF)"
+
+# Hand-off constraints against the project's own, as the parent level reads them
+# Each mode and corner is timed twice, in fresh sessions on the hand-off
+# netlist, Liberty and parasitics: with the project's file, then with the
+# hand-off file. Worst slack and the slack at every port and every end of a
+# path must agree within 1 ps, and the hand-off file must read without a
+# warning.
+HANDOFF_CHECK := $(HANDOFF_WORK)/sdc_check
+
+check-handoff-sdc: $(HANDOFF_SDC) $(HANDOFF)/$(TOP).v $(HANDOFF)/$(TOP)_slow.spef $(HANDOFF)/$(TOP)_fast.spef \
+    flow/check_handoff_sdc.tcl
+	@rm -rf $(HANDOFF_CHECK) && mkdir -p $(HANDOFF_CHECK)
+	@table=$(HANDOFF_CHECK)/table.md; \
+	echo "| mode | corner | setup, own (ps) | setup, hand-off (ps) | hold, own (ps) | hold, hand-off (ps) | ports and ends | largest gap (ps) | result |" > $$table; \
+	echo "|---|---|---|---|---|---|---|---|---|" >> $$table; \
+	failed=0; \
+	for mode in $(SDC_MODES); do \
+	  for corner in slow fast; do \
+	    if [ $$corner = slow ]; then libs='$(SLOW_LIBS) $(MACRO_LIBS)'; else libs='$(FAST_LIBS) $(MACRO_LIBS)'; fi; \
+	    stem=$(HANDOFF_CHECK)/$${mode}_$$corner; \
+	    echo "check-handoff-sdc: $$mode at $$corner"; \
+	    CHECK_LIBS="$$libs" CHECK_NETLIST=$(HANDOFF)/$(TOP).v CHECK_TOP=$(TOP) CHECK_SPEF=$(HANDOFF)/$(TOP)_$$corner.spef \
+	    CHECK_LABEL="$$mode | $$corner" CHECK_SDC=constraints/$$mode.sdc CHECK_FIGURES=$${stem}_project.txt \
+	      $(PNR_RUN) flow/check_handoff_sdc.tcl > $${stem}_project.log 2>&1; \
+	    if [ $$? -ne 0 ]; then grep '^check_handoff_sdc' $${stem}_project.log; failed=1; continue; fi; \
+	    CHECK_LIBS="$$libs" CHECK_NETLIST=$(HANDOFF)/$(TOP).v CHECK_TOP=$(TOP) CHECK_SPEF=$(HANDOFF)/$(TOP)_$$corner.spef \
+	    CHECK_LABEL="$$mode | $$corner" CHECK_SDC=$(HANDOFF)/$${mode}_$$corner.sdc CHECK_FIGURES=$${stem}_handoff.txt \
+	    CHECK_AGAINST=$${stem}_project.txt CHECK_ROW=$${stem}.row \
+	      $(PNR_RUN) flow/check_handoff_sdc.tcl > $${stem}_handoff.log 2>&1 || failed=1; \
+	    grep '^check_handoff_sdc' $${stem}_handoff.log; \
+	    if [ -s $${stem}.row ]; then cat $${stem}.row >> $$table; else failed=1; fi; \
+	  done; \
+	done; \
+	cat $$table; \
+	if [ $$failed -ne 0 ]; then echo "check-handoff-sdc: FAIL"; exit 1; fi; \
+	echo "check-handoff-sdc: PASS, $(words $(HANDOFF_SDC)) files"
+
+# Committed copies of the abstract and the timing models
+# Each copy starts with a line naming the make target and the last commit to
+# the layout's sources rather than the head, so that committing the copies
+# changes neither that line nor the copy that sign-off rebuilds. Sign-off
+# compares the abstract as text, comments included, and the timing models
+# figure by figure. The tool's own first line is dropped.
+VIEWS         := views
+VIEWS_BUILT   := $(BUILD)/views
+VIEW_FILES    := $(TOP).lef $(TOP)_slow.lib $(TOP)_fast.lib
+VIEW_SOURCES  ?= Makefile design.json rtl constraints flow tools/tools.mk $(SYNTH_SCRIPT)
+
+views-built: $(addprefix $(HANDOFF)/,$(VIEW_FILES))
+	@mkdir -p $(VIEWS_BUILT)
+	@commit=$$(git log -1 --format=%H -- $(VIEW_SOURCES)) && [ -n "$$commit" ] || \
+	  { echo "views: FAIL, no commit of the layout's sources"; exit 1; }; \
+	origin="commit $${commit:0:12} of the layout's sources"; \
+	git diff --quiet HEAD -- $(VIEW_SOURCES) || origin="$$origin with uncommitted changes"; \
+	line="Generated by make views, from $$origin. Do not edit."; \
+	for view in $(VIEW_FILES); do \
+	  case $$view in \
+	    *.lef) header="# $$line" ;; \
+	    *.lib) header="/* $$line */" ;; \
+	  esac; \
+	  { echo "$$header"; awk 'NR == 1 && /generated-by: / {next} {print}' $(HANDOFF)/$$view; } \
+	    > $(VIEWS_BUILT)/$$view.new || exit 1; \
+	  if grep -Eq '$(SYNTH)|$(PNR)' $(VIEWS_BUILT)/$$view.new; then \
+	    echo "views: FAIL, $(VIEWS_BUILT)/$$view names a tool"; exit 1; \
+	  fi; \
+	  mv $(VIEWS_BUILT)/$$view.new $(VIEWS_BUILT)/$$view; \
+	  echo "views: $(VIEWS_BUILT)/$$view from $$origin"; \
+	done
+
+# Copy the views for a commit of their own
+# Copies made with uncommitted sources name the last commit with that remark,
+# so a rebuild after those sources are committed differs from them.
+views: views-built
+	@mkdir -p $(VIEWS)
+	@for view in $(VIEW_FILES); do \
+	  cp $(VIEWS_BUILT)/$$view $(VIEWS)/$$view && echo "views: $(VIEWS)/$$view"; \
+	done
+	@if ! git diff --quiet HEAD -- $(VIEW_SOURCES); then \
+	  echo "views: note, the layout's sources have uncommitted changes, so commit them and run make views again"; \
+	fi
+
+# Sign-off compares the committed copies with freshly built ones
+signoff: views-built

@@ -134,3 +134,16 @@ scheme = "qualified"
 from = ["u_regs.snapshot"]
 to = ["u_regs.apb_prdata"]
 reason = "the STATUS or HEADS snapshot is held in the main domain until the request drops and loaded into PRDATA by the synchronized acknowledge"
+
+# hand-off views, which make views copies into views/
+[[rebuilt]]
+committed = "views/tka_top.lef"
+built = "build/tka/views/tka_top.lef"
+
+[[rebuilt]]
+committed = "views/tka_top_slow.lib"
+built = "build/tka/views/tka_top_slow.lib"
+
+[[rebuilt]]
+committed = "views/tka_top_fast.lib"
+built = "build/tka/views/tka_top_fast.lib"
