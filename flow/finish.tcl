@@ -47,7 +47,7 @@ while {[gets $report line] >= 0} {
 close $report
 puts "finish: $markers design rule markers"
 
-# Save the final views before extraction, which drops the router's patches
+# Save the final views
 write_db $::env(FLOW_OUT).odb
 write_def $::env(FLOW_OUT).def
 set physical_only {}
@@ -60,20 +60,9 @@ foreach lib [[ord::get_db] getLibs] {
 }
 write_verilog -remove_cells $physical_only $::env(FLOW_NETLIST_OUT)
 
-# Report timing on the extracted wires
-extract_parasitics -ext_model_file $::env(FLOW_RCX) -for_timing
-report_corners 6_final
-report_port_registers 6_final
-report_sram_clocks 6_final
-set summary [open $reports/6_final_summary.txt a]
-puts $summary "wiring_faults $faults"
-puts $summary "drc_markers $markers"
-puts $summary "antenna_violations $antennas"
-close $summary
-report_clock_skew
-report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1 \
-  > $reports/6_final_electrical.txt
-report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1 \
-  > $reports/6_final_setup.txt
-report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 \
-  > $reports/6_final_hold.txt
+# Keep the counts for the timing report's summary
+set checks [open $reports/6_final_checks.txt w]
+puts $checks "wiring_faults $faults"
+puts $checks "drc_markers $markers"
+puts $checks "antenna_violations $antennas"
+close $checks

@@ -1,6 +1,6 @@
 # Layout stages
 
-.PHONY: floorplan place check-place picture cts route finish gds layout
+.PHONY: floorplan place check-place picture cts route eco finish gds layout
 
 BUILD    ?= build/tka
 TOP      ?= tka_top
@@ -117,18 +117,77 @@ cts: $(BUILD)/4_cts.odb
 # Global routing, repair on its routes, decaps and detailed routing
 # The global routes are kept in 5_1_grt.odb also where the stage stops before
 # detailed routing, so that file is no target of its own.
+ROUTE_HOLD_REPAIR ?= 1
+
 $(BUILD)/5_route.odb $(BUILD)/5_route.def &: $(BUILD)/4_cts.odb flow/route.tcl flow/corners.tcl
 	$(call run_layout,FLOW_IN=$(BUILD)/4_cts FLOW_GRT=$(BUILD)/5_1_grt FLOW_OUT=$(BUILD)/5_route \
-	  $(FLOW_AFTER_TREE),flow/route.tcl,5_route)
+	  FLOW_ROUTE_HOLD_REPAIR=$(ROUTE_HOLD_REPAIR) $(FLOW_AFTER_TREE),flow/route.tcl,5_route)
 
-route: $(BUILD)/5_route.odb
+route: $(BUILD)/5_route.odb $(FLOW_REPORTS)/5_route_summary.txt
+
+# Extraction of a routed layout
+# The router's own extraction gave 14 to 16% more net capacitance than the
+# sign-off command's OpenROAD extraction of the same DEF, so the flow read
+# setup 8 to 19 ps worse at the slow corner and hold up to 1.4 ps better at
+# the fast one. OpenROAD therefore extracts here exactly as sign-off does, and
+# the router times its SPEF, which then agrees with sign-off within 5 ps.
+$(BUILD)/%.spef: $(BUILD)/%.def flow/extract.tcl
+	@mkdir -p $(FLOW_LOGS)
+	$(FLOW_VIEWS) FLOW_DEF=$< FLOW_SPEF=$@ FLOW_RCX=$(RCX_RULES) \
+	  $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) flow/extract.tcl 2>&1 | tee $(FLOW_LOGS)/$*_extract.log; \
+	test $${PIPESTATUS[0]} -eq 0 && test -s $@
+
+# Timing of a routed layout on its extraction
+define time_layout
+	$(call run_layout,FLOW_IN=$(BUILD)/$(1) FLOW_SPEF=$(BUILD)/$(1).spef FLOW_STAGE=$(2) $(3) \
+	  $(FLOW_AFTER_TREE),flow/timing.tcl,$(2)_timing)
+endef
+
+$(FLOW_REPORTS)/5_route_summary.txt: $(BUILD)/5_route.odb $(BUILD)/5_route.spef flow/timing.tcl flow/corners.tcl
+	$(call time_layout,5_route,5_route)
+
+# ECO on the routed layout
+# Both modes are timed on the extraction. The script decides the changes from
+# the reports, the router makes and routes them, and the layout is extracted
+# and timed again for the report of every change.
+SDC_SHIFT ?= constraints/tka_shift.sdc
+ECO_DIR   := $(BUILD)/eco
+
+define time_eco
+	$(call run_layout,FLOW_IN=$(BUILD)/$(1) FLOW_SPEF=$(BUILD)/$(1).spef FLOW_SDC=$(SDC_FUNC) \
+	  FLOW_STAGE=5_eco_$(2)_func FLOW_ECO_OUT=$(ECO_DIR)/$(2)_func $(3) $(FLOW_AFTER_TREE),flow/eco_time.tcl,5_eco_$(2)_func)
+	$(call run_layout,FLOW_IN=$(BUILD)/$(1) FLOW_SPEF=$(BUILD)/$(1).spef FLOW_SDC=$(SDC_SHIFT) \
+	  FLOW_STAGE=5_eco_$(2)_shift FLOW_ECO_OUT=$(ECO_DIR)/$(2)_shift $(3) $(FLOW_AFTER_TREE),flow/eco_time.tcl,5_eco_$(2)_shift)
+endef
+
+ECO_SCRIPT = $(PYTHON) flow/eco.py --settings $(FLOW_SETTINGS) --folder $(ECO_DIR) --reports $(FLOW_REPORTS)
+
+$(ECO_DIR)/changes.tsv $(ECO_DIR)/watch.txt &: $(BUILD)/5_route.odb $(BUILD)/5_route.spef flow/eco_time.tcl \
+    flow/eco.py flow/corners.tcl $(FLOW_SETTINGS) $(SDC_FUNC) $(SDC_SHIFT)
+	@rm -rf $(ECO_DIR) && mkdir -p $(ECO_DIR)
+	$(call time_eco,5_route,before)
+	$(ECO_SCRIPT) plan --lef $(CELL_LEFS) --dont-use '$(LAYOUT_DONT_USE)'
+
+$(BUILD)/5_eco.odb $(BUILD)/5_eco.def &: $(BUILD)/5_route.odb $(ECO_DIR)/changes.tsv flow/eco.tcl
+	$(call run_layout,FLOW_IN=$(BUILD)/5_route FLOW_OUT=$(BUILD)/5_eco FLOW_CHANGES=$(ECO_DIR)/changes.tsv \
+	  FLOW_APPLIED=$(ECO_DIR)/applied.tsv $(FLOW_AFTER_TREE),flow/eco.tcl,5_eco)
+
+$(FLOW_REPORTS)/5_eco_summary.txt: $(BUILD)/5_eco.odb $(BUILD)/5_eco.spef $(ECO_DIR)/watch.txt
+	$(call time_eco,5_eco,after,FLOW_ECO_WATCH=$(ECO_DIR)/watch.txt)
+	$(ECO_SCRIPT) report
+
+eco: $(FLOW_REPORTS)/5_eco_summary.txt
 
 # Fillers, checks and the final views
-$(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v &: $(BUILD)/5_route.odb flow/finish.tcl flow/corners.tcl
-	$(call run_layout,FLOW_IN=$(BUILD)/5_route FLOW_OUT=$(BUILD)/final FLOW_NETLIST_OUT=$(BUILD)/final.v \
+$(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v &: $(BUILD)/5_eco.odb $(FLOW_REPORTS)/5_eco_summary.txt \
+    flow/finish.tcl flow/corners.tcl
+	$(call run_layout,FLOW_IN=$(BUILD)/5_eco FLOW_OUT=$(BUILD)/final FLOW_NETLIST_OUT=$(BUILD)/final.v \
 	  $(FLOW_AFTER_TREE),flow/finish.tcl,6_finish)
 
-finish: $(BUILD)/final.def
+$(FLOW_REPORTS)/6_final_summary.txt: $(BUILD)/final.odb $(BUILD)/final.spef flow/timing.tcl flow/corners.tcl
+	$(call time_layout,final,6_final,FLOW_CHECKS=$(FLOW_REPORTS)/6_final_checks.txt)
+
+finish: $(BUILD)/final.def $(FLOW_REPORTS)/6_final_summary.txt
 
 # GDS from the final DEF and the kit's cell layouts
 $(BUILD)/final.gds: $(BUILD)/final.def flow/gds.py
@@ -145,4 +204,5 @@ $(BUILD)/layout.png: $(BUILD)/final.def flow/final_picture.tcl
 	test $${PIPESTATUS[0]} -eq 0 && test -s $@
 
 # Every stage through the GDS and the picture
-layout: $(BUILD)/final.gds $(BUILD)/layout.png
+layout: $(BUILD)/final.gds $(BUILD)/layout.png $(FLOW_REPORTS)/5_route_summary.txt \
+    $(FLOW_REPORTS)/6_final_summary.txt

@@ -52,7 +52,13 @@ report_corners 5_1_grt_before_repair
 repair_design
 guard_slvt_share
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+# Hold repair can be held back from make's command line (ROUTE_HOLD_REPAIR=0)
+# to try the ECO stage on real misses.
+if {$::env(FLOW_ROUTE_HOLD_REPAIR)} {
+  repair_timing -hold -hold_margin $hold_margin
+} else {
+  puts "route: hold repair held back"
+}
 detailed_placement
 check_placement
 route_on_grid $reports/5_1_congestion.rpt
@@ -92,17 +98,6 @@ set summary [open $reports/5_route_drc.txt w]
 puts $summary "router_violations $violations"
 close $summary
 
-# Save before extraction, which drops the router's patches
+# Save
 write_db $::env(FLOW_OUT).odb
 write_def $::env(FLOW_OUT).def
-
-# Report timing on the extracted wires
-extract_parasitics -ext_model_file $::env(FLOW_RCX) -for_timing
-report_corners 5_route
-report_clock_skew
-report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1 \
-  > $reports/5_route_electrical.txt
-report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1 \
-  > $reports/5_route_setup.txt
-report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 \
-  > $reports/5_route_hold.txt

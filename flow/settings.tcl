@@ -140,6 +140,44 @@ set route_iterations 64
 set route_setup_floor -50
 set route_hold_floor -20
 
+# ECO after routing
+# The stage mends the routed layout to these slacks in ps, timed on the
+# sign-off extraction in both modes. Setup is mended at the slow corner and
+# hold at both. The flow's timer read the sign-off SPEF within 1 to 5 ps of
+# the sign-off command's own setup at the slow corner, so 5 ps of setup covers
+# that. Hold inside the block reads 4 to 6 ps worse in the parent's flat
+# timing than in the block's own, so the block keeps 6 ps.
+set eco_setup_margin 5
+set eco_hold_margin 6
+# Hold is mended by LVT buffers at the failing load pin. A BUFx2 there took
+# 9 to 15 ps at the fast corner and 16 to 29 ps at the slow one on the routed
+# layout of ecbb3ad with the sign-off SPEF, so buffers are counted by the least
+# delay and charged to setup at the most.
+set eco_hold_cell BUFx2_ASAP7_75t_L
+set eco_hold_cell_delay_fast 9
+set eco_hold_cell_delay_slow 29
+set eco_hold_cells_per_pin 4
+# Setup is mended by upsizing the drivers of the worst path, one step of
+# drive at a time, LVT first, then by their SLVT twins while the share allows.
+# Each step is counted at a fifth of the stage's delay.
+set eco_setup_drivers_per_path 4
+set eco_setup_step_gain 0.2
+# Slew and load limits are mended by upsizing the net's driver, or by a
+# buffer behind it once the driver is at its largest LVT size.
+set eco_drive_buffer BUFx8_ASAP7_75t_L
+# Sizing picks only cells that match these and are not barred.
+set eco_size_cells {*_ASAP7_75t_L *_ASAP7_75t_SL}
+# Besides the clock tree and the SRAMs, these cells keep their master,
+# place and connections: the lockup latch and the synchronizers' flops.
+set eco_keep_cells {scan_lockup_* u_main_reset.stage* u_regs.u_apb_reset.stage* u_regs.u_sync_*.stage*}
+# Decaps and fill this far around a new or resized cell, in um, are taken
+# out to make room, and the gaps are filled again before detailed routing.
+set eco_clear_x 2.16
+set eco_clear_y 0.27
+# A round larger than this is refused, since it means the route stage missed
+# far more than an ECO should take on.
+set eco_max_changes 300
+
 # Fill
 # Decaps go in before detailed routing, with the one-site filler for the
 # odd gaps that no decap fits. Fillers take what later repairs leave open.
