@@ -11,7 +11,7 @@ CLOCK_REPORTS     := $(CLOCK_REPORT_DIR)/clock_report_slow.txt $(CLOCK_REPORT_DI
 define run_clock_report
 	@mkdir -p $(CLOCK_REPORT_WORK)
 	@rm -f $@
-	FLOW_CORNER=$(1) FLOW_LIBS='$(2)' FLOW_IN=$(BUILD)/final FLOW_SDC=$(SDC_FUNC) FLOW_RCX=$(RCX_RULES) \
+	FLOW_CORNER=$(1) FLOW_LIBS='$(2)' FLOW_IN=$(BUILD)/final FLOW_SDC=$(SDC_FUNC) FLOW_SPEF=$(BUILD)/final.spef \
 	FLOW_WORK=$(CLOCK_REPORT_WORK) FLOW_OUT=$@ $(PNR_RUN) flow/clock_report.tcl 2>&1 \
 	  | tee $(CLOCK_REPORT_WORK)/clock_report_$(1).log; test $${PIPESTATUS[0]} -eq 0
 	@if [ ! -s $@ ] || ! grep -q '^clk  *registers ' $@ || ! grep -q '^pclk  *registers ' $@; then \
@@ -19,10 +19,10 @@ define run_clock_report
 	fi
 endef
 
-$(CLOCK_REPORT_DIR)/clock_report_slow.txt: $(BUILD)/final.odb flow/clock_report.tcl $(SDC_FUNC)
+$(CLOCK_REPORT_DIR)/clock_report_slow.txt: $(BUILD)/final.odb $(BUILD)/final.spef flow/clock_report.tcl $(SDC_FUNC)
 	$(call run_clock_report,slow,$(SLOW_LIBS) $(MACRO_LIBS))
 
-$(CLOCK_REPORT_DIR)/clock_report_fast.txt: $(BUILD)/final.odb flow/clock_report.tcl $(SDC_FUNC)
+$(CLOCK_REPORT_DIR)/clock_report_fast.txt: $(BUILD)/final.odb $(BUILD)/final.spef flow/clock_report.tcl $(SDC_FUNC)
 	$(call run_clock_report,fast,$(FAST_LIBS) $(MACRO_LIBS))
 
 clock-report: $(CLOCK_REPORTS)

@@ -2,7 +2,7 @@
 
 set corner $::env(FLOW_CORNER)
 set report $::env(FLOW_OUT)
-set spef $::env(FLOW_WORK)/clock_report_${corner}.spef
+set spef $::env(FLOW_SPEF)
 
 # Read this corner's views only
 # A session with both corners loaded mixes the slow and fast latencies.
@@ -11,9 +11,6 @@ foreach lib $::env(FLOW_LIBS) {
 }
 read_db $::env(FLOW_IN).odb
 
-# Extract the routed wires
-extract_parasitics -ext_model_file $::env(FLOW_RCX)
-write_spef $spef
 
 # Time the block with its tree
 # The loads are set before the parasitics are read, as for the hand-off views.
@@ -119,7 +116,7 @@ if {[llength $unclocked]} {
 # Write the report
 set out [open $report.part w]
 puts $out "Clock insertion delay at the $corner corner, in ps from the clock port"
-puts $out "Layout $::env(FLOW_IN).odb, constraints $::env(FLOW_SDC), parasitics extracted with $::env(FLOW_RCX)"
+puts $out "Layout $::env(FLOW_IN).odb, constraints $::env(FLOW_SDC), parasitics $spef"
 puts $out "Early and late include the derates of the constraints. Skew is max minus min."
 puts $out "An SRAM's from_mean is its late arrival less the late mean of the registers."
 puts $out ""

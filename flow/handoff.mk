@@ -2,7 +2,8 @@
 
 # The timing views are written one corner a session, from the functional
 # constraints without their input drivers, since a view counts the driver of
-# its clock port into every arc. Both come from the same extraction rules.
+# its clock port into every arc. Both read the final layout's extraction,
+# which is the one that sign-off makes.
 # The constraints are handed off once for each mode and corner, because their
 # port delays hold that corner's clock arrival.
 HANDOFF       := $(BUILD)/handoff
@@ -64,14 +65,14 @@ $(HANDOFF)/$(TOP).lef: $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/floorplan.
 define run_handoff
 	@mkdir -p $(HANDOFF_WORK)
 	FLOW_CORNER=$(1) FLOW_TOP='$(TOP)' FLOW_LIBS='$(2)' FLOW_IN=$(BUILD)/final FLOW_SDC=$(VIEW_SDC) \
-	FLOW_RCX=$(RCX_RULES) FLOW_OUT=$(HANDOFF) $(PNR_RUN) flow/handoff.tcl 2>&1 \
+	FLOW_SPEF_IN=$(BUILD)/final.spef FLOW_OUT=$(HANDOFF) $(PNR_RUN) flow/handoff.tcl 2>&1 \
 	  | tee $(HANDOFF_WORK)/handoff_$(1).log; test $${PIPESTATUS[0]} -eq 0
 endef
 
-$(HANDOFF)/$(TOP)_slow.lib $(HANDOFF)/$(TOP)_slow.spef &: $(BUILD)/final.odb flow/handoff.tcl $(VIEW_SDC)
+$(HANDOFF)/$(TOP)_slow.lib $(HANDOFF)/$(TOP)_slow.spef &: $(BUILD)/final.odb $(BUILD)/final.spef flow/handoff.tcl $(VIEW_SDC)
 	$(call run_handoff,slow,$(SLOW_LIBS) $(MACRO_LIBS))
 
-$(HANDOFF)/$(TOP)_fast.lib $(HANDOFF)/$(TOP)_fast.spef &: $(BUILD)/final.odb flow/handoff.tcl $(VIEW_SDC)
+$(HANDOFF)/$(TOP)_fast.lib $(HANDOFF)/$(TOP)_fast.spef &: $(BUILD)/final.odb $(BUILD)/final.spef flow/handoff.tcl $(VIEW_SDC)
 	$(call run_handoff,fast,$(FAST_LIBS) $(MACRO_LIBS))
 
 # Every view, each present and of its kind

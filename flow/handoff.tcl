@@ -12,9 +12,9 @@ foreach lib $::env(FLOW_LIBS) {
 }
 read_db $::env(FLOW_IN).odb
 
-# Extract the routed wires
-extract_parasitics -ext_model_file $::env(FLOW_RCX)
-write_spef $spef
+# Hand off the extraction of the final layout
+# It is the one that sign-off makes, and it serves both corners.
+file copy -force $::env(FLOW_SPEF_IN) $spef
 puts "handoff: $corner parasitics in $spef"
 
 # Time the block with its tree
