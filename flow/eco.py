@@ -13,7 +13,8 @@ from floorplan import read_settings
 
 CELL_NAME = re.compile(r"^(?P<function>.+?)x(?P<drive>\d+(?:p\d+)?|p\d+)(?P<flavour>f?)_ASAP7_75t_(?P<vt>L|SL|R)$")
 SEQUENTIAL = re.compile(r"^(DFF|SDF|DHL|DLL|ICG|ASYNC)")
-CHANGE_FIELDS = ("kind", "target", "cell", "check", "mode", "corner", "endpoint", "slack_ps", "note")
+CHANGE_FIELDS = ("kind", "target", "cell", "check", "mode", "corner", "endpoint", "slack_ps", "group", "note")
+APPLIED_FIELDS = ("kind", "target", "cell", "verdict", "instance", "net", "before", "after")
 
 
 def words(value):
@@ -114,16 +115,14 @@ class Library:
     def drive(text):
         return float(text.replace("p", ".")) if not text.startswith("p") else float("0." + text[1:])
 
-    def larger(self, master):
-        """Next larger drive of the same function and threshold voltage"""
+    def larger(self, master, count=1):
+        """The next larger drives of the same function and threshold voltage"""
         parts = CELL_NAME.match(master)
         if not parts:
-            return None
+            return []
         drive = self.drive(parts["drive"])
-        for size, _, name in self.groups.get((parts["function"], parts["vt"]), []):
-            if size > drive:
-                return name
-        return None
+        sizes = self.groups.get((parts["function"], parts["vt"]), [])
+        return [name for size, _, name in sizes if size > drive][:count]
 
     def slvt(self, master):
         """The SLVT twin of an LVT cell"""
@@ -139,8 +138,6 @@ def plan(args, settings):
     library = Library(args.lef, words(settings["eco_size_cells"]), args.dont_use.split())
     summary = read_summary(os.path.join(args.reports, f"5_eco_before_{before.modes[0]}_summary.txt"))
     cells = int(summary["cells"])
-    slvt_cells = round(float(summary["slvt_pct"]) * cells / 100)
-    slvt_ceiling = settings["slvt_limit_pct"] - settings["slvt_guard_pct"]
     hold_margin = settings["eco_hold_margin"]
     setup_margin = settings["eco_setup_margin"]
     keep_patterns = words(settings["eco_keep_cells"])
@@ -148,7 +145,8 @@ def plan(args, settings):
     changes = []
     left = []
     watch = []
-    resized = {}
+    resized = set()
+    groups = [0]
 
     def kept(instance):
         if instance in before.keep:
@@ -158,7 +156,13 @@ def plan(args, settings):
         return None
 
     def change(kind, target, cell, check, mode, corner, endpoint, value, note=""):
-        changes.append((kind, target, cell, check, mode, corner, endpoint, f"{value:.2f}", note))
+        changes.append((kind, target, cell, check, mode, corner, endpoint, f"{value:.2f}", str(groups[0]), note))
+
+    def choices(master):
+        """Larger sizes, then the SLVT twins of the cell and of those sizes"""
+        larger = library.larger(master, int(settings["eco_sizes_per_driver"]))
+        twins = [library.slvt(name) for name in [master] + larger]
+        return larger + [name for name in twins if name]
 
     # Hold: buffers at the load pin, as many as the worst corner needs and
     # setup in every mode allows
@@ -188,11 +192,13 @@ def plan(args, settings):
             left.append(("hold", pin, f"{value:.2f}", f"setup slack {room:.1f} ps leaves no room"))
             continue
         note = f"{count} of {math.ceil(need / settings['eco_hold_cell_delay_fast'])}"
+        groups[0] += 1
         for _ in range(count):
             change("hold", pin, settings["eco_hold_cell"], "hold", mode, corner, pin, value, note)
         watch.append(pin)
 
-    # Setup: upsize the slowest drivers of each failing path, LVT steps first
+    # Setup: offer sizes for the slowest drivers of each failing path
+    # The router's script times each choice and keeps the best that helps.
     failing = {}
     for check, mode, corner, pin, value in before.ends:
         if check == "setup" and value < setup_margin:
@@ -211,35 +217,26 @@ def plan(args, settings):
             later = points[position + 1][2] if position + 1 < len(points) else arrival
             stages.append((later - points[position - 1][2], instance, info["master"]))
         stages.sort(reverse=True)
-        need = setup_margin - value
-        gained = 0.0
-        steps = 0
-        for step in ("lvt", "slvt"):
-            for delay, instance, master in stages:
-                if gained >= need or steps >= settings["eco_setup_drivers_per_path"]:
-                    break
-                if instance in resized:
-                    continue
-                if step == "lvt":
-                    target = library.larger(master)
-                else:
-                    target = library.slvt(master)
-                    if target and 100.0 * (slvt_cells + 1) / cells > slvt_ceiling:
-                        target = None
-                if not target:
-                    continue
-                if step == "slvt":
-                    slvt_cells += 1
-                resized[instance] = target
-                gained += settings["eco_setup_step_gain"] * delay
-                steps += 1
+        drivers = 0
+        for delay, instance, master in stages:
+            if drivers >= settings["eco_setup_drivers_per_path"]:
+                break
+            if instance in resized:
+                continue
+            targets = choices(master)
+            if not targets:
+                continue
+            resized.add(instance)
+            drivers += 1
+            groups[0] += 1
+            for target in targets:
                 change("size", instance, target, "setup", mode, "slow", endpoint, value,
                        f"from {master}, stage {delay:.1f} ps")
-        if steps == 0:
+        if drivers == 0:
             left.append(("setup", endpoint, f"{value:.2f}", "no driver on the path can be sized"))
         watch.append(endpoint)
 
-    # Slew and load: upsize the driver, or buffer behind it at its largest size
+    # Slew and load: offer sizes for the driver, then a buffer behind it
     seen = set()
     for check, mode, corner, pin, value in sorted(before.ends, key=lambda row: row[4]):
         if check not in ("slew", "capacitance"):
@@ -259,16 +256,16 @@ def plan(args, settings):
             continue
         if driver in resized:
             continue
-        target = library.larger(info["driver_master"])
-        if target and not SEQUENTIAL.match(info["driver_master"]):
-            resized[driver] = target
-            change("size", driver, target, check, mode, corner, pin, value, f"from {info['driver_master']}")
-        else:
-            change("drive", net, settings["eco_drive_buffer"], check, mode, corner, pin, value,
-                   f"behind {driver} ({info['driver_master']})")
+        groups[0] += 1
+        if not SEQUENTIAL.match(info["driver_master"]):
+            resized.add(driver)
+            for target in choices(info["driver_master"]):
+                change("size", driver, target, check, mode, corner, pin, value, f"from {info['driver_master']}")
+        change("drive", net, settings["eco_drive_buffer"], check, mode, corner, pin, value,
+               f"behind {driver} ({info['driver_master']})")
 
-    if len(changes) > settings["eco_max_changes"]:
-        sys.exit(f"eco: {len(changes)} changes, more than the {settings['eco_max_changes']:.0f} a round may make")
+    if groups[0] > settings["eco_max_changes"]:
+        sys.exit(f"eco: {groups[0]} changes, more than the {settings['eco_max_changes']:.0f} a round may make")
 
     with open(os.path.join(args.folder, "changes.tsv"), "w") as handle:
         for row in changes:
@@ -282,8 +279,8 @@ def plan(args, settings):
     kinds = {}
     for row in changes:
         kinds[row[0]] = kinds.get(row[0], 0) + 1
-    print(f"eco: {len(changes)} changes ({', '.join(f'{count} {kind}' for kind, count in sorted(kinds.items())) or 'none'}),"
-          f" {len(left)} misses left alone")
+    print(f"eco: {groups[0]} changes offered as {len(changes)} choices"
+          f" ({', '.join(f'{count} {kind}' for kind, count in sorted(kinds.items())) or 'none'}), {len(left)} misses left alone")
     for row in left:
         print(f"eco: left {row[0]} at {row[1]} ({row[2]} ps): {row[3]}")
 
@@ -292,40 +289,52 @@ def report(args, settings):
     before = Timing(args.folder, "before")
     after = Timing(args.folder, "after")
     changes = read_rows(os.path.join(args.folder, "changes.tsv"), len(CHANGE_FIELDS))
-    applied = read_rows(os.path.join(args.folder, "applied.tsv"), 4) if changes else []
+    applied = read_rows(os.path.join(args.folder, "applied.tsv"), len(APPLIED_FIELDS)) if changes else []
     left = read_rows(os.path.join(args.folder, "left.tsv"), 4)
     if len(applied) != len(changes):
-        sys.exit(f"eco: {len(changes)} changes planned but {len(applied)} applied")
+        sys.exit(f"eco: {len(changes)} changes planned but {len(applied)} judged")
     hold_margin = settings["eco_hold_margin"]
     setup_margin = settings["eco_setup_margin"]
 
-    # Every change with the slack it was made for, before and after
+    # Every choice with its verdict, the slack it was judged by in the
+    # router's session, and the slack after extraction for those kept
     lines = []
-    header = ("change", "cell", "instance", "net", "reason", "before", "after", "setup after")
+    header = ("change", "cell", "verdict", "instance", "net", "reason", "before", "judged", "after", "setup after")
     table = []
-    for number, (row, made) in enumerate(zip(changes, applied), 1):
+    made = []
+    for number, (row, result) in enumerate(zip(changes, applied), 1):
         fields = dict(zip(CHANGE_FIELDS, row))
-        _, _, instance, net = made
+        result = dict(zip(APPLIED_FIELDS, result))
+        if (result["kind"], result["target"], result["cell"]) != (fields["kind"], fields["target"], fields["cell"]):
+            sys.exit(f"eco: change {number} was planned as {fields['kind']} {fields['target']} but judged as"
+                     f" {result['kind']} {result['target']}")
         reason = f"{fields['check']} {fields['mode']} {fields['corner']} at {fields['endpoint']}"
         if fields["note"]:
             reason += f" ({fields['note']})"
-        if fields["check"] in ("hold", "setup"):
-            value = after.watch.get((fields["check"], fields["mode"], fields["corner"], fields["endpoint"]))
-            later = "untimed" if value is None else f"{value:+.1f}"
-        else:
-            still = [end for end in after.ends if end[0] == fields["check"] and end[3] == fields["endpoint"]]
-            later = f"{min(end[4] for end in still):+.1f}" if still else "met"
-        setups = [after.watch.get(("setup", mode, "slow", fields["endpoint"])) for mode in after.modes]
-        setups = [value for value in setups if value is not None]
-        setup_after = f"{min(setups):+.1f}" if setups else "-"
-        table.append((f"{number} {fields['kind']}", fields["cell"], instance, net, reason,
-                      f"{float(fields['slack_ps']):+.1f}", later, setup_after))
+        later = "-"
+        setup_after = "-"
+        if result["verdict"] in ("kept", "applied"):
+            made.append(fields["kind"])
+            if fields["check"] in ("hold", "setup"):
+                value = after.watch.get((fields["check"], fields["mode"], fields["corner"], fields["endpoint"]))
+                later = "untimed" if value is None else f"{value:+.1f}"
+            else:
+                still = [end for end in after.ends if end[0] == fields["check"] and end[3] == fields["endpoint"]]
+                later = f"{min(end[4] for end in still):+.1f}" if still else "met"
+            setups = [after.watch.get(("setup", mode, "slow", fields["endpoint"])) for mode in after.modes]
+            setups = [value for value in setups if value is not None]
+            setup_after = f"{min(setups):+.1f}" if setups else "-"
+        judged = "-" if result["after"] == "-" else f"{result['before']} to {result['after']}"
+        table.append((f"{number} {fields['kind']}", fields["cell"], result["verdict"], result["instance"], result["net"],
+                      reason, f"{float(fields['slack_ps']):+.1f}", judged, later, setup_after))
     if table:
         widths = [max(len(str(row[column])) for row in table + [header]) for column in range(len(header))]
         for row in [header] + table:
             lines.append("  ".join(str(value).ljust(width) for value, width in zip(row, widths)).rstrip())
     else:
         lines.append("No change: every end met its margin, so the routed layout was written unchanged.")
+    if table and not made:
+        lines.append("No change helped, so the routed layout was written unchanged.")
     for row in left:
         lines.append(f"left {row[0]} at {row[1]} ({row[2]} ps): {row[3]}")
 
@@ -350,14 +359,12 @@ def report(args, settings):
         margin = {"hold": hold_margin, "setup": setup_margin}.get(check, 0.0)
         if value < margin:
             remaining[check] += 1
-    kinds = {}
-    for row in changes:
-        kinds[row[0]] = kinds.get(row[0], 0) + 1
     drc = read_summary(os.path.join(args.reports, "5_eco_drc.txt"))
-    summary.append(f"changes {len(changes)}")
-    summary.append(f"hold_buffers {kinds.get('hold', 0)}")
-    summary.append(f"resized_cells {kinds.get('size', 0)}")
-    summary.append(f"drive_buffers {kinds.get('drive', 0)}")
+    summary.append(f"changes {len(made)}")
+    summary.append(f"hold_buffers {made.count('hold')}")
+    summary.append(f"resized_cells {made.count('size')}")
+    summary.append(f"drive_buffers {made.count('drive')}")
+    summary.append(f"refused_choices {sum(1 for row in applied if row[3].startswith('refused'))}")
     summary.append(f"left_alone {len(left)}")
     for check, count in remaining.items():
         summary.append(f"{check}_misses_after {count}")

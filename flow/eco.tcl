@@ -31,22 +31,27 @@ proc write_count {violations} {
   close $summary
 }
 
-# Write the layout unchanged when nothing needs mending
-if {![llength $changes]} {
+# Write the layout unchanged
+proc write_unchanged {reason} {
+  global reports
   detailed_route -check_only -output_drc $reports/5_eco_drc.rpt
   set violations [detailed_route_num_drvs]
   write_count $violations
   if {$violations} {
     error "eco: the routed layout has $violations router violations"
   }
-  close [open $::env(FLOW_APPLIED) w]
   write_db $::env(FLOW_OUT).odb
   write_def $::env(FLOW_OUT).def
-  puts "eco: nothing to mend, [file tail $::env(FLOW_IN)] written unchanged as [file tail $::env(FLOW_OUT)]"
+  puts "eco: $reason, [file tail $::env(FLOW_IN)] written unchanged as [file tail $::env(FLOW_OUT)]"
   exit
 }
 
-# Refuse a change to the clock tree or an SRAM
+if {![llength $changes]} {
+  close [open $::env(FLOW_APPLIED) w]
+  write_unchanged "nothing to mend"
+}
+
+# Refuse a change to the clock tree, an SRAM or a kept cell
 # The plan leaves these out already, so a hit here means a fault in it.
 proc guard_net {net} {
   if {[$net getSigType] eq "CLOCK"} {
@@ -54,14 +59,161 @@ proc guard_net {net} {
   }
 }
 proc guard_inst {inst} {
+  global eco_keep_cells
   if {[[$inst getMaster] isBlock]} {
     error "eco: a change would touch the SRAM [$inst getName]"
+  }
+  foreach pattern $eco_keep_cells {
+    if {[string match $pattern [$inst getName]]} {
+      error "eco: a change would touch the kept cell [$inst getName]"
+    }
   }
   foreach iterm [$inst getITerms] {
     if {[$iterm getNet] ne "NULL" && [$iterm isOutputSignal]} {
       guard_net [$iterm getNet]
     }
   }
+}
+
+# Time the extracted wires at both corners
+# A new master keeps its nets' parasitics, which is close enough to judge a
+# change by. A drive buffer's new net has none until the layout is extracted
+# again after the stage.
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(FLOW_IN).spef
+}
+set scenes [list [scene_named slow] [scene_named fast]]
+lassign [slvt_share] cells slvt_pct
+set slvt_cells [expr {round($slvt_pct * $cells / 100.0)}]
+set slvt_ceiling [expr {($slvt_limit_pct - $slvt_guard_pct) * $cells / 100.0}]
+
+proc worst_slacks {} {
+  global scenes
+  set values {}
+  foreach scene $scenes {
+    foreach side {max min} {
+      lappend values [expr {[sta::worst_slack_scene $scene $side] * 1e12}]
+    }
+  }
+  return $values
+}
+
+proc end_slack {name} {
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    set pin [get_ports $name]
+  }
+  set found [find_timing_paths -to $pin -path_delay max -scenes slow]
+  if {![llength $found]} {
+    return 1e6
+  }
+  get_property [lindex $found 0] slack
+}
+
+# Worst slew or load slack on the net at a pin and on the net named
+proc limit_slack {check name net_name} {
+  global block
+  set nets {}
+  set iterm [$block findITerm $name]
+  if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+    lappend nets [[$iterm getNet] getName]
+  }
+  if {[$block findNet $net_name] ne "NULL"} {
+    lappend nets $net_name
+  }
+  set option [expr {$check eq "slew" ? "-max_slew" : "-max_capacitance"}]
+  set worst 1e6
+  foreach net [lsort -unique $nets] {
+    foreach corner {slow fast} {
+      with_output_to_variable text {
+        report_check_types $option -net [get_nets $net] -scenes $corner -max_count 1000 -digits 3 -no_line_splits
+      }
+      foreach line [split $text \n] {
+        if {[regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+) \((VIOLATED|MET)\)} $line -> pin limit value slack]} {
+          set worst [expr {min($worst, $slack)}]
+        }
+      }
+    }
+  }
+  return $worst
+}
+
+proc limit_count {} {
+  expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}
+}
+
+# Find a net by its driver, whose net may be renamed when a buffer goes
+set drivers [dict create]
+proc drive_net {target} {
+  global block drivers
+  if {![dict exists $drivers $target]} {
+    set net [$block findNet $target]
+    if {$net eq "NULL"} {
+      error "eco: no net $target"
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        dict set drivers $target $iterm
+      }
+    }
+    if {![dict exists $drivers $target]} {
+      error "eco: the net $target has no driving cell"
+    }
+  }
+  [dict get $drivers $target] getNet
+}
+
+# Make and undo one change
+# A change returns what undoes it: the old master, or the new buffer.
+proc make_change {kind target cell} {
+  global block
+  switch $kind {
+    size {
+      set inst [$block findInst $target]
+      if {$inst eq "NULL"} {
+        error "eco: no cell $target"
+      }
+      guard_inst $inst
+      set from [[$inst getMaster] getName]
+      if {![replace_cell $target $cell]} {
+        error "eco: $target could not be changed from $from to $cell"
+      }
+      return $from
+    }
+    drive {
+      set net [drive_net $target]
+      guard_net $net
+      set buffer [insert_buffer -buffer_cell $cell -net [get_nets [$net getName]] \
+        -buffer_name eco_drive -net_name eco_drive_net]
+      return [get_full_name $buffer]
+    }
+  }
+}
+proc undo_change {kind target undo} {
+  global touched
+  switch $kind {
+    size {
+      replace_cell $target $undo
+    }
+    drive {
+      remove_buffers [get_cells $undo]
+      set net [drive_net $target]
+      dict set touched [$net getName] $net
+    }
+  }
+}
+
+# Group the changes
+# Rows of a group are choices for one driver or one net; the choice that
+# helps most is kept. Hold rows are made as planned.
+set groups [dict create]
+set order {}
+foreach change $changes {
+  set group [lindex $change 8]
+  if {![dict exists $groups $group]} {
+    lappend order $group
+  }
+  dict lappend groups $group $change
 }
 
 # Open an incremental global route
@@ -72,14 +224,43 @@ global_route -start_incremental
 
 # Make the changes
 # Hold buffers go in at the load pin, so a second one for the same pin stands
-# between the first and the pin.
+# between the first and the pin. Every other change is timed at once and
+# undone unless its end improves and no worst slack at either corner, setup
+# or hold, gets worse.
 set touched [dict create]
 set placed [dict create]
+set kept 0
 set applied [open $::env(FLOW_APPLIED) w]
-foreach change $changes {
+proc record {verdict change instance net before after} {
+  global applied
   lassign $change kind target cell
-  switch $kind {
-    hold {
+  puts $applied [join [list $kind $target $cell $verdict $instance $net $before $after] \t]
+  puts "eco: $verdict $kind $target $cell ($before to $after)"
+}
+
+proc mark_cell {inst} {
+  global touched placed
+  set output -
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+      if {[$iterm isOutputSignal]} {
+        set output [$net getName]
+      }
+    }
+  }
+  dict set placed [$inst getName] $inst
+  return $output
+}
+
+foreach group $order {
+  set rows [dict get $groups $group]
+  lassign [lindex $rows 0] kind target cell check mode corner endpoint
+
+  if {$kind eq "hold"} {
+    foreach change $rows {
+      lassign $change kind target cell
       set iterm [$block findITerm $target]
       if {$iterm eq "NULL"} {
         error "eco: no pin $target"
@@ -96,57 +277,90 @@ foreach change $changes {
       set new_net [$iterm getNet]
       dict set touched [$new_net getName] $new_net
       dict set placed [$inst getName] $inst
-      puts $applied "$kind\t$target\t[$inst getName]\t[$new_net getName]"
+      record applied $change [$inst getName] [$new_net getName] - -
+      incr kept
     }
-    size {
-      set inst [$block findInst $target]
-      if {$inst eq "NULL"} {
-        error "eco: no cell $target"
-      }
-      guard_inst $inst
-      set from [[$inst getMaster] getName]
-      if {![replace_cell $target $cell]} {
-        error "eco: $target could not be changed from $from to $cell"
-      }
-      set output -
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
-          dict set touched [$net getName] $net
-          if {[$iterm isOutputSignal]} {
-            set output [$net getName]
-          }
-        }
-      }
-      dict set placed $target $inst
-      puts $applied "$kind\t$target\t$target\t$output"
+    continue
+  }
+
+  # Judge each choice against the slack before the group
+  if {$check eq "setup"} {
+    set before [end_slack $endpoint]
+  } else {
+    set before [limit_slack $check $endpoint $target]
+  }
+  set worst [worst_slacks]
+  set count [limit_count]
+  if {$check eq "setup" && $before >= $eco_setup_margin} {
+    foreach change $rows {
+      record met $change - - [format %.2f $before] -
     }
-    drive {
-      set net [$block findNet $target]
-      if {$net eq "NULL"} {
-        error "eco: no net $target"
-      }
-      guard_net $net
-      dict set touched $target $net
-      set buffer [insert_buffer -buffer_cell $cell -net [get_nets $target] \
-        -buffer_name eco_drive -net_name eco_drive_net]
-      set inst [$block findInst [get_full_name $buffer]]
-      foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal]} {
-          set new_net [$iterm getNet]
-        }
-      }
-      dict set touched [$new_net getName] $new_net
-      dict set placed [$inst getName] $inst
-      puts $applied "$kind\t$target\t[$inst getName]\t[$new_net getName]"
+    continue
+  }
+  set best ""
+  set best_after $before
+  set results {}
+  foreach change $rows {
+    lassign $change kind target cell
+    set slvt [expr {[string match *_SL $cell] && $kind eq "size"
+                    && ![string match *_SL [[[$block findInst $target] getMaster] getName]]}]
+    if {$slvt && $slvt_cells + 1 > $slvt_ceiling} {
+      lappend results [list $change slvt -]
+      continue
     }
-    default {
-      error "eco: unknown change $kind"
+    set undo [make_change $kind $target $cell]
+    if {$check eq "setup"} {
+      set after [end_slack $endpoint]
+    } else {
+      set after [limit_slack $check $endpoint $target]
+    }
+    set fine [expr {$after > $before + 0.01 && [limit_count] <= $count}]
+    foreach old $worst new [worst_slacks] {
+      if {$new < $old - 0.01} {
+        set fine 0
+      }
+    }
+    lappend results [list $change [expr {$fine ? "better" : "worse"}] [format %.2f $after]]
+    if {$fine && $after > $best_after} {
+      set best $change
+      set best_after $after
+    }
+    undo_change $kind $target $undo
+  }
+
+  # Keep the best choice and record the others as refused
+  foreach result $results {
+    lassign $result change verdict after
+    if {$change ne $best} {
+      record [expr {$verdict eq "slvt" ? "refused_slvt" : "refused"}] $change - - [format %.2f $before] $after
     }
   }
+  if {$best eq ""} {
+    continue
+  }
+  lassign $best kind target cell
+  set undo [make_change $kind $target $cell]
+  if {$kind eq "size"} {
+    set inst [$block findInst $target]
+    set output [mark_cell $inst]
+    if {[string match *_SL $cell] && ![string match *_SL $undo]} {
+      incr slvt_cells
+    }
+    record kept $best $target $output [format %.2f $before] [format %.2f $best_after]
+  } else {
+    set net [drive_net $target]
+    dict set touched [$net getName] $net
+    set output [mark_cell [$block findInst $undo]]
+    record kept $best $undo $output [format %.2f $before] [format %.2f $best_after]
+  }
+  incr kept
 }
 close $applied
-puts "eco: [llength $changes] changes on [dict size $placed] cells and [dict size $touched] nets"
+puts [format "eco: %d of %d changes kept on %d cells and %d nets, worst slack now %s ps (setup and hold, slow and fast)" \
+  $kept [llength $changes] [dict size $placed] [dict size $touched] [lmap value [worst_slacks] {format %.1f $value}]]
+if {!$kept} {
+  write_unchanged "no change helped"
+}
 
 # Clear decaps and fill around the new and resized cells
 set rows [dict create]
@@ -204,6 +418,10 @@ global_connect
 
 # Route the touched nets again
 dict for {name net} $touched {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    continue
+  }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire

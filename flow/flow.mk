@@ -147,9 +147,10 @@ $(FLOW_REPORTS)/5_route_summary.txt: $(BUILD)/5_route.odb $(BUILD)/5_route.spef 
 	$(call time_layout,5_route,5_route)
 
 # ECO on the routed layout
-# Both modes are timed on the extraction. The script decides the changes from
-# the reports, the router makes and routes them, and the layout is extracted
-# and timed again for the report of every change.
+# Both modes are timed on the extraction. The script plans the changes from
+# the reports, the router times each choice before it keeps it, then places
+# and routes the kept ones, and the layout is extracted and timed again for
+# the report of every change.
 SDC_SHIFT ?= constraints/tka_shift.sdc
 ECO_DIR   := $(BUILD)/eco
 

@@ -157,13 +157,15 @@ set eco_hold_cell BUFx2_ASAP7_75t_L
 set eco_hold_cell_delay_fast 9
 set eco_hold_cell_delay_slow 29
 set eco_hold_cells_per_pin 4
-# Setup is mended by upsizing the drivers of the worst path, one step of
-# drive at a time, LVT first, then by their SLVT twins while the share allows.
-# Each step is counted at a fifth of the stage's delay.
+# Setup is mended by sizing the slowest drivers of each failing path. Each
+# driver is offered its next larger sizes and the SLVT twins of those, and
+# the router keeps the choice that its timer finds best. A choice is undone
+# unless the end's slack rises and no worst slack, setup or hold, at either
+# corner falls. SLVT twins are offered only while the share allows.
 set eco_setup_drivers_per_path 4
-set eco_setup_step_gain 0.2
-# Slew and load limits are mended by upsizing the net's driver, or by a
-# buffer behind it once the driver is at its largest LVT size.
+set eco_sizes_per_driver 3
+# Slew and load limits are mended the same way by sizing the net's driver,
+# or by a buffer behind it.
 set eco_drive_buffer BUFx8_ASAP7_75t_L
 # Sizing picks only cells that match these and are not barred.
 set eco_size_cells {*_ASAP7_75t_L *_ASAP7_75t_SL}
