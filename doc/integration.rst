@@ -10,11 +10,14 @@ join it by its pins, its M7 supply straps and the views in the hand-off folder.
 Positions are in um from the block's lower-left corner, with the block placed
 in R0.
 
-Every measured figure comes from the layout of commit ceca3bd, which the
-rebuild at commit 70004f4 reproduced byte for byte. Each table names the run
-that measured it: the sign-off run ``f3``, the hand-off views
-(``make handoff``), the clock report (``make clock-report``) or the scan shift
-simulation (``make scan-sim``), all on that layout.
+Every measured figure comes from the layout that ``make layout`` builds from
+commit ceeffdf. Its routed parasitics are the OpenROAD extraction that sign-off
+makes, and its post-route ECO stage added one hold buffer, after which sign-off
+run ``f4`` counts 46,559 cells besides the eight SRAMs. Each table names the
+run that measured it: the sign-off run ``f4``, which passed, the hand-off views
+(``make handoff``) and their constraint check (``make check-handoff-sdc``), the
+clock report (``make clock-report``) or the scan shift simulation
+(``make scan-sim``), all on that layout.
 
 Outline
 =======
@@ -101,7 +104,7 @@ track of its layer. An M4 pin is 0.024 um wide and reaches 0.084 um into the
 block, and an M5 pin is 0.024 um wide and 0.084 um deep.
 
 The table gives the centre of each pin along its edge, y on the left and notch
-edges and x on the bottom edge, in the layout of ceca3bd and its abstract. A bus
+edges and x on the bottom edge, in the layout of ceeffdf and its abstract. A bus
 runs in index order from its first to its last bit. Its step alternates between
 the two values shown, which are whole numbers of the layer's 0.048 um track
 pitch. The abstract gives every pin exactly.
@@ -378,18 +381,21 @@ another feed than yours.
 
 The limit on static IR drop is 3% of the supply on each rail, shared between the
 block and your grid, because their drops add. The block's share is its drop in
-sign-off run ``f3`` at the typical corner (0.7 V). The drop rests on the SRAMs'
-power, so it is an estimate.
+sign-off run ``f4`` at the typical corner (0.7 V). The drop rests on the SRAMs'
+power, so it is an estimate. The VDD row holds the figures of ``f4``'s report
+(``ir_drop_mv`` and ``ir_drop_pct``). Those figures cover VDD only, so the VSS
+row comes from the VSS analysis of the same run (``ir/VSS.log`` and
+``ir/VSS.voltage.csv`` in ``build/signoff/f4/``), which its IR check quotes too.
 
-=====  ======================  ===========  ======================
-rail   block's drop (``f3``)   share of 3%  left to your grid
-=====  ======================  ===========  ======================
-VDD    8.59 mV                 1.23%        1.77% (12.41 mV)
-VSS    5.95 mV                 0.85%        2.15% (15.05 mV)
-=====  ======================  ===========  ======================
+=====  ===========================  ===========  ======================
+rail   block's drop (estimate)      share of 3%  left to your grid
+=====  ===========================  ===========  ======================
+VDD    8.59 mV                      1.23%        1.77% (12.41 mV)
+VSS    5.95 mV                      0.85%        2.15% (15.05 mV)
+=====  ===========================  ===========  ======================
 
-Both worst points lie at the candidate bank ``u_select.u_merge.g_bank[1]``
-near (92.6, 98.9).
+Both worst points lie at the candidate bank ``u_select.u_merge.g_bank[1]``,
+at (92.578, 98.928) on VDD and (92.578, 98.544) on VSS.
 
 Clocks
 ======
@@ -405,10 +411,10 @@ The block has its own clock trees, so every register sees its clock later than
 the clock pin. You should balance your trees to the insertion delays below, or
 read them from the views, which carry them as clock-tree arcs.
 
-The clock report (``make clock-report`` on the layout of ceca3bd) times each
-corner in a session of its own, on parasitics extracted with the kit's rules,
-under the functional constraints. Those drive each clock port with a
-``BUFx4_ASAP7_75t_L`` and derate cells and nets by 5%, which the early and late
+The clock report (``make clock-report`` on the layout of ceeffdf) times each
+corner in a session of its own, on the sign-off extraction that is handed off
+as the SPEF, under the functional constraints. Those drive each clock port with
+a ``BUFx4_ASAP7_75t_L`` and derate cells and nets by 5%, which the early and late
 figures include. The delay runs from the clock port to every register clock pin
 (10,511 on ``clk``, 83 on ``pclk`` with the lockup latch), and the skew is the
 maximum less the minimum at the registers. The reports are
@@ -425,29 +431,29 @@ maximum less the minimum at the registers. The reports are
      - skew, early and late
    * - ``clk``
      - SS
-     - 186.3 / 201.5 / 213.7
-     - 223.8 / 237.3 / 251.8
-     - 27.4, 28.1
+     - 187.3 / 202.5 / 215.1
+     - 225.1 / 238.3 / 252.6
+     - 27.8, 27.5
    * - ``clk``
      - FF
-     - 107.5 / 116.2 / 125.6
-     - 126.4 / 135.7 / 148.5
-     - 18.1, 22.2
+     - 108.5 / 117.2 / 128.0
+     - 127.4 / 136.9 / 151.1
+     - 19.6, 23.7
    * - ``pclk``
      - SS
-     - 116.5 / 120.4 / 123.0
-     - 134.8 / 139.4 / 141.1
-     - 6.5, 6.3
+     - 116.0 / 119.7 / 122.2
+     - 134.2 / 138.6 / 140.2
+     - 6.2, 6.0
    * - ``pclk``
      - FF
-     - 68.2 / 71.0 / 72.6
-     - 78.2 / 81.4 / 83.6
-     - 4.4, 5.4
+     - 68.0 / 70.7 / 72.3
+     - 78.0 / 81.1 / 83.2
+     - 4.3, 5.3
 
 The earliest ``pclk`` sink is the lockup latch ``scan_lockup_1``. The SRAMs are
 clocked from ``clk`` only and are listed apart. The candidate banks see the
-clock about 25 ps after the registers' mean, and the key buffers up to 14 ps
-before it.
+clock 25 to 31 ps after the registers' late mean, and the key buffers up to
+13 ps before it.
 
 .. list-table:: Insertion delay at the SRAM clock pins, in ps
    :header-rows: 1
@@ -459,48 +465,48 @@ before it.
      - FF early
      - FF late
    * - ``u_gather.u_rep_even.u_ram``
-     - 202.4
-     - 238.3
-     - 117.3
-     - 139.4
+     - 205.5
+     - 241.7
+     - 119.7
+     - 141.9
    * - ``u_gather.u_rep_odd.u_ram``
-     - 203.9
-     - 239.4
-     - 117.3
-     - 138.8
+     - 207.0
+     - 242.7
+     - 119.6
+     - 141.3
    * - ``u_keybuf.g_macro[0].u_ram.u_ram``
-     - 189.9
-     - 223.6
-     - 109.0
-     - 128.6
+     - 191.8
+     - 225.5
+     - 110.5
+     - 130.3
    * - ``u_keybuf.g_macro[1].u_ram.u_ram``
-     - 195.2
-     - 230.6
-     - 113.1
-     - 134.3
+     - 197.0
+     - 232.5
+     - 114.6
+     - 136.0
    * - ``u_select.u_merge.g_bank[0].u_bank.u_ram``
-     - 224.9
-     - 264.7
-     - 136.2
-     - 160.3
+     - 229.0
+     - 269.1
+     - 139.1
+     - 163.5
    * - ``u_select.u_merge.g_bank[1].u_bank.u_ram``
-     - 224.5
-     - 264.2
-     - 135.8
-     - 159.8
+     - 228.6
+     - 268.6
+     - 138.6
+     - 163.0
    * - ``u_select.u_merge.g_bank[2].u_bank.u_ram``
-     - 223.5
-     - 262.9
-     - 134.8
-     - 158.5
+     - 227.5
+     - 267.3
+     - 137.6
+     - 161.7
    * - ``u_select.u_merge.g_bank[3].u_bank.u_ram``
-     - 223.9
-     - 263.4
-     - 135.2
-     - 159.1
+     - 227.9
+     - 267.8
+     - 138.1
+     - 162.3
 
 The port budgets below count from the mean clock arrival at the port registers,
-midway between early and late, which sign-off run ``f3`` measured as follows.
+midway between early and late, which sign-off run ``f4`` measured as follows.
 
 ==========  ========  ========  ========
 clock       SS        TT        FF
@@ -509,11 +515,16 @@ clock       SS        TT        FF
 ``pclk``    129.3 ps  95.3 ps   75.9 ps
 ==========  ========  ========  ========
 
+Sign-off run ``f4`` also measured a skew of 26.4 ps over the registers of
+``clk`` at SS (206.9 to 233.4 ps) and a port skew of 13.6 ps, which is the
+distance from the mean above to the furthest port register of ``clk``
+(``u_gather.ar_address_q[21]`` at 206.9 ps).
+
 The timing models carry the trees as clock-tree arcs, which depend on the slew
-at the clock pin. At a slew of 0 the hand-off views give 173.6 to 229.1 ps for
-``clk`` and 113.9 to 125.0 ps for ``pclk`` at SS, and 103.8 to 143.2 ps and
-67.7 to 75.3 ps at FF (rising edge). These are the views written from the
-layout of ceca3bd.
+at the clock pin. At a slew of 0 the hand-off views give 174.9 to 233.7 ps for
+``clk`` and 113.7 to 124.5 ps for ``pclk`` at SS, and 105.3 to 146.7 ps and
+67.7 to 75.1 ps at FF (rising edge). These are the views written from the
+layout of ceeffdf.
 
 Port budgets
 ============
@@ -559,6 +570,30 @@ and SHIFT to 0. Reset the AXI fabric, the attention scheduler and the attention
 core with ``rst_n``, so that no read is outstanding when the block leaves
 reset.
 
+Sign-off timing
+===============
+
+Sign-off run ``f4`` timed both modes at SS, TT and FF on its own extraction of
+the layout, which is the SPEF in the hand-off folder, with the
+``BUFx4_ASAP7_75t_L`` drivers that the constraints assume on the inputs.
+
+=======================  ========  ========  ========
+worst slack (ps)         SS        TT        FF
+=======================  ========  ========  ========
+setup, functional        +58.5     +171.6    +224.1
+hold, functional         +15.1     +12.3     +8.0
+setup, shift             +988.5    +993.2    +993.7
+hold, shift              +15.1     +12.3     +8.0
+=======================  ========  ========  ========
+
+The worst setup path at SS runs inside the scoring unit, from
+``u_score.key_operand[113]`` to ``u_score.part_reg[3][16]``. The worst hold at
+SS and TT is at the input ``q_data[55]``, and at FF it is a scan input (SI) fed
+by the neighbouring flop of its chain. In shift mode the worst setup figure is
+the bound of one ``clk`` period on ``rst_n``, since every shift path has more
+than 4.5 ns. None of these paths touches an SRAM. Paths that do are timed on the
+SRAMs' typical views with a 10% derate, so their slacks are estimates.
+
 Scan
 ====
 
@@ -570,7 +605,7 @@ data inverted. ``scan_chains.txt`` in the hand-off folder gives the order of
 every chain, one line per element (chain, position, kind, instance), with
 position 0 next to ``scan_in``. The four reset synchronizer flops are left off
 the chains. The lengths below come from ``scan_chains.txt`` of the layout of
-ceca3bd, and ``make scan-sim`` on that layout shifted a flush and a random
+ceeffdf, and ``make scan-sim`` on that layout shifted a flush and a random
 pattern through every chain at 10 ns.
 
 =======  ======  ==========================================  ===============
@@ -598,22 +633,23 @@ To time shifting at your level, time the block flat:
 2. Define your shift clock at 10 ns where it enters the die, so that it reaches
    ``clk`` and ``pclk`` of every instance, and set ``scan_en`` to 1 by case
    analysis.
-3. Repeat the exceptions of ``tka_shift.sdc`` under each instance's name. The
-   hold exception on the six groups of main-domain crossing ends becomes
-   ``set_false_path -hold -to`` on those pins, since one clock now reaches both
-   domains. Those D inputs capture nothing while the chains shift. The bounds on
-   ``rst_n`` and ``presetn`` stay as they are.
+3. Repeat the exceptions of ``tka_shift_slow.sdc`` or ``tka_shift_fast.sdc``
+   under each instance's name. The hold exception on the six groups of
+   main-domain crossing ends becomes ``set_false_path -hold -to`` on those
+   pins, since one clock now reaches both domains. Those D inputs capture
+   nothing while the chains shift. The bounds on ``rst_n`` and ``presetn`` stay
+   as they are.
 4. Give each ``scan_in`` and ``scan_out`` at most 5 ns outside the block.
 
 The step through the lockup latch stays timed, and so does the skew between an
 instance's ``clk`` and ``pclk`` pins, which your tree adds to the block's own.
-Inside the block, with both pins clocked in phase, sign-off run ``f3`` met hold
-in shift mode by 15.1 ps at SS and 5.0 ps at FF.
+Inside the block, with both pins clocked in phase, sign-off run ``f4`` met hold
+in shift mode at every corner (see Sign-off timing).
 
 Power
 =====
 
-Sign-off run ``f3`` measured the power at the typical corner (0.7 V) with the
+Sign-off run ``f4`` measured the power at the typical corner (0.7 V) with the
 activity of the testbench's workload run (``test=workload``, fabric latency 200
 cycles, 95,961 ns), simulated without cell delays, so glitch power is left out.
 Sign-off charges each of the eight SRAMs its Liberty power plus 2 mW. Both
@@ -642,7 +678,7 @@ Hand-off views
 layout. It stops with an error if a view is missing, empty or lacks its
 expected content, or if the abstract fails its check against the layout.
 ``make clock-report`` adds the two clock reports. The counts below are those of
-the views written from the layout of ceca3bd.
+the views written from the layout of ceeffdf.
 
 =========================  ==========================================================
 file                       contents
@@ -650,18 +686,26 @@ file                       contents
 ``tka_top.gds``            final layout (the SRAMs are drawn by their LEF pins only)
 ``tka_top.lef``            abstract: 708 signal pins, VDD and VSS on M7, obstructions
                            on M1 to M7 and the base layers over the L
-``tka_top.v``              final netlist, 46,566 instances with the eight SRAMs,
-                           without fill and tap cells
+``tka_top.v``              final netlist, 46,567 instances with the eight SRAMs,
+                           without fill, decap and tap cells
 ``tka_top_slow.lib``       timing model at SS, 0.63 V, 100 C
 ``tka_top_fast.lib``       timing model at FF, 0.77 V, 0 C
-``tka_top_slow.spef``      parasitics of 49,163 nets, for the slow corner
-``tka_top_fast.spef``      parasitics of 49,163 nets, for the fast corner
-``tka_func.sdc``           functional constraints
-``tka_shift.sdc``          scan shift constraints
+``tka_top_slow.spef``      parasitics of 49,134 nets, for the slow corner
+``tka_top_fast.spef``      parasitics of 49,134 nets, for the fast corner
+``tka_func_slow.sdc``      functional constraints at SS
+``tka_func_fast.sdc``      functional constraints at FF
+``tka_shift_slow.sdc``     scan shift constraints at SS
+``tka_shift_fast.sdc``     scan shift constraints at FF
 ``scan_chains.txt``        order of the eight scan chains, as stitched by placement
 ``clock_report_slow.txt``  clock insertion delay and skew at SS
 ``clock_report_fast.txt``  clock insertion delay and skew at FF
 =========================  ==========================================================
+
+The abstract and both timing models are also committed in ``views/``
+(``make views``), each with a first line that names the commit of the layout's
+sources (ceeffdf). Sign-off builds the three views again and compares them
+with the committed copies, the abstract as text and the models figure by
+figure, so a committed view that no longer matches the layout fails sign-off.
 
 In the abstract, each signal pin is cut out of its layer's obstruction with one
 spacing on either side along its edge, and each supply strap is cut out
@@ -672,28 +716,60 @@ the fast model has the fast clock-to-output. The constraints were read without
 their ``set_driving_cell`` lines, because the model would otherwise count the
 driver of the clock port into every arc. Each model has 547 setup and 545 hold
 arcs on inputs and 206 clock-to-output arcs (an early and a late one on each
-of 103 outputs). The minimum period of ``clk`` is 959.4 ps in the slow model.
+of 103 outputs). The minimum period of ``clk`` is 942.6 ps in the slow model.
 The models were written with the derates of the functional constraints in
 force (5% on cells and nets, 10% on the SRAMs), so a derate that you put on the
 block's own cell would count them twice. The only exceptions that the models
 leave out are the bounds between ``clk`` and ``pclk``, which lie wholly inside
 the block.
 
-Hold at the inputs depends on your drivers. In the sessions that wrote the
-views, with no driver on the inputs and an input delay of 0, the worst hold
-slack was -8.3 ps at the slow corner and +0.3 ps at the fast corner, both at
-``q_data[168]``, and +8.5 ps at ``apb_penable`` at the fast corner. The block
-meets hold in sign-off run ``f3`` with the ``BUFx4_ASAP7_75t_L`` driver that
-its constraints assume (+15.1 ps at SS, at ``q_data[55]``). The hold arcs of
-the views hold your driver and wire to that margin.
+Hold at the inputs depends on your drivers. The sessions that wrote the views
+(``make handoff``) timed the block with no driver on the inputs and an input
+delay of 0, and found these worst slacks.
 
-The kit has one set of extraction rules for ASAP7, so both SPEF files come from
-the same rules and differ only in rounding. Read them with ``read_spef -path``
-and the block's instance name for flat timing.
+==============================  ========  ========
+worst slack (ps)                SS        FF
+==============================  ========  ========
+setup                           +57.4     +226.8
+hold, at ``q_data[168]``        -4.6      +3.2
+hold, at ``apb_penable``        +32.4     +8.5
+==============================  ========  ========
 
-Both constraint files source the sign-off command's port budget procedures
-(``/opt/signoff/sdc.tcl``), so they read only where that command is installed.
-At your level you replace their port delays with your own.
+The block meets hold in sign-off run ``f4`` with the ``BUFx4_ASAP7_75t_L``
+driver that its constraints assume, and its worst input at SS (``q_data[55]``)
+sets the functional hold slack at SS in the table under Sign-off timing. The
+hold arcs of the views hold your driver and wire to that margin.
+
+Both SPEF files hold the extraction of the final layout that sign-off makes
+(OpenROAD with the kit's rules), and they are the same file under two names,
+because the kit has one set of extraction rules for ASAP7. Read them with
+``read_spef -path`` and the block's instance name for flat timing.
+
+The constraints are handed off as plain SDC, one file for each mode and
+corner, with every value resolved on the layout of ceeffdf, so any SDC reader
+takes them. Their port delays count from the clock edge at the clock port.
+Each holds its budget and that corner's clock arrival at a reference register
+near the mean, and each output delay also gives back the clock path that its
+register shares with the reference register, which is why every corner has a
+file of its own. The header of each file names the reference registers and
+their arrivals. At your level you replace their port delays with your own.
+
+``make check-handoff-sdc`` times each mode and corner twice in fresh sessions
+on the hand-off netlist and SPEF, once with the project's constraints and once
+with the hand-off file. Worst slack and the slack at each of the 22,783 ports
+and path ends must agree within 1 ps, and the hand-off file must read without
+a warning. The check times with the router's timer, so its slacks differ from
+those of sign-off by up to 1.0 ps.
+
+==========  ======  =================  =================  =================
+mode        corner  setup, own and     hold, own and      largest gap (ps)
+                    hand-off (ps)      hand-off (ps)
+==========  ======  =================  =================  =================
+functional  SS      57.450, 57.450     14.938, 14.938     0.000
+functional  FF      224.390, 224.389   7.976, 7.976       0.001
+shift       SS      988.461, 988.461   14.938, 14.938     0.001
+shift       FF      993.721, 993.721   7.976, 7.976       0.001
+==========  ======  =================  =================  =================
 
 Estimates and gaps
 ==================

@@ -21,7 +21,17 @@ f1     01b42de   full sign-off              46,218          +51.9     0      +6.
 f2     ceca3bd   full sign-off              46,558          +58.5     0      +5.0       0         0      7,367.2      r05
 f3     d8f7e70   full sign-off, PASS        46,558          +58.5     0      +5.0       0         0      7,367.2      r05
 c1     c85cbd6   make signoff, clean, PASS  46,558          +58.5     0      +5.0       0         0      7,367.2      r05
+t1     70004f4   final, frozen outline      46,558          +40.6     0      +6.5       0         0      7,367.2      r08
+e1     1a71e71   layout with ECO            46,559          +57.5     0      +8.0       0         0      7,367.3      r09
+e2     1a71e71   ECO, no route hold repair  45,700          +56.0     0      +6.4       0         0      n/a          r09
+e3     ceeffdf   ECO on a degraded layout   46,560          +7.9      0      +8.0       0         0      n/a          r09
+f4     1a71e71   full sign-off, PASS        46,559          +58.5     0      +8.0       0         0      7,367.3      r08
+c2     7449cc9   make signoff, clean, PASS  46,559          +58.5     0      +8.0       0         0      7,367.3      r10
 =====  ========  =========================  ==============  ========  =====  =========  ========  =====  ===========  ======
+
+Rows t1 and e1 to e3 give the flow's own final report; t1 still timed the
+router's own extraction, and from e1 on the flow times the extraction that
+sign-off uses. The ECO rows give the figures after the ECO stage.
 
 The synthesis slacks are the timer's report before placement, where the
 high-fanout nets are still unbuffered; synthesis's own layout estimate met
@@ -36,3 +46,6 @@ Records:
 - r05_first_signoff.rst: the first whole sign-off runs
 - r06_surviving_mutants.rst: three surviving mutants and the tests that catch them
 - r07_own_checks.rst: each of the project's own checks seen to fail on a broken input
+- r08_timing_correlation.rst: the flow's setup and hold after routing against sign-off's, and the extraction that parted them
+- r09_eco_stage.rst: the post-route ECO stage mending hold, setup, slew and load
+- r10_clean_signoff.rst: make signoff from a clean checkout with the ECO stage and the new own checks

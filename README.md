@@ -17,49 +17,58 @@ the upper arm and the representative-index buffers at the bottom left.
 
 ## Targets and results
 
-Figures come from the sign-off command's whole run `f3` (SIGNOFF PASS) on the
-layout of commit ceca3bd with the constraints of d8f7e70 (RTL of 9e104e1),
-unless the row says otherwise. SRAM timing and power rest on the macros'
-typical-only abstract views and are estimates.
+Figures come from `make signoff` run `c2` on a clean checkout of commit
+7449cc9 (SIGNOFF PASS), whose layout and sign-off figures equal those of the
+whole sign-off run `f4`, unless the row says otherwise. SRAM timing and power
+rest on the macros' typical-only abstract views and are estimates.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| main clock, SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | 1.0 ns | setup slack +58.5 ps (func, SS) | f3 |
-| hold at FF, 8 ps uncertainty | 0 ps | +5.0 ps (func, FF) | f3 |
-| APB clock, asynchronous | 10 ns | met | f3 |
-| scan shift, eight chains | 10 ns | setup +988 ps, hold +15 ps (SS); every chain shifts a flush and a random pattern | f3, `make scan-sim` |
-| port budgets (AXI 550 ps, query 400 ps, result 350 ps, APB 5 ns) | from mean clock arrival | met; port register skew 14 ps | f3 |
-| starting utilization | 46% | 46.06% of the L core at the floorplan, 50.7% placed | layout of ceca3bd, floorplan and placement stages |
-| SLVT share | 25% of cells | 5.5% | layout of ceca3bd, finish stage |
-| static IR drop on each rail | 3% | 1.23% | f3 |
-| head time at 200 cycles of fabric latency | 45,000 cycles | 31,681 | f3 bench `FIGURE head_cycles` |
-| sort latency, last key beat to sorted run | 20 cycles | 17 | `tests/latency` |
-| respawn latency, survivor to its first read | 6 cycles | 5 | `tests/latency` |
-| size | about 50,000 cells | 37,613 synthesized, 46,558 placed | f3 |
-| DRC and LVS | clean | 0 markers, LVS pass | f3 |
-| coverage, lines and branches | 90% | 99.7%, 99.7% | f3 |
-| mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | f3 |
-| power of the workload | none | 35.1 mW, 28.5 mW of it in the SRAMs | f3 (estimate) |
+| main clock, SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | 1.0 ns | setup slack +58.5 ps (func, SS) | c2 |
+| hold at FF, 8 ps uncertainty | 0 ps | +8.0 ps (func and shift, FF) | c2 |
+| APB clock, asynchronous | 10 ns | met | c2 |
+| scan shift, eight chains | 10 ns | setup +988 ps (SS), hold +8.0 ps (FF); every chain shifts a flush and a random pattern | c2, `make signoff` (scan-sim) |
+| port budgets (AXI 550 ps, query 400 ps, result 350 ps, APB 5 ns) | from mean clock arrival | met; port register skew 14 ps | c2 |
+| outline fixed at RTL freeze | 29,656 um2 (bounding box) | 243.54 x 121.77 um, 29,655.9 um2 | c2 |
+| starting utilization | 46% | 46.06% of the L core at the frozen outline; 53.4% routed, without fill and decaps | `make signoff` (final-floorplan-check), c2 |
+| keep-outs, pin edges and layers, macro orientation, eight chains, layers M1 to M7 | as specified | met on the final DEF: no cell in a halo or the notch, R0 and MY only, chains of 1,323 and 1,324 flops, nothing above M7 | `make signoff` (final-floorplan-check), c2 |
+| SLVT share | 25% of cells | 5.48% of 46,559 | `make signoff` (slvt-check), c2 |
+| static IR drop on each rail | 3% | 1.23% | c2 |
+| head time at 200 cycles of fabric latency | 45,000 cycles | 31,681 | c2 bench `FIGURE head_cycles` |
+| sort latency, last key beat to sorted run | 20 cycles | 17 | `make signoff` (latency-check), c2 |
+| respawn latency, survivor to its first read | 6 cycles | 5 | `make signoff` (latency-check), c2 |
+| size | about 50,000 cells | 37,613 synthesized, 46,559 placed | c2 |
+| DRC and LVS | clean | 0 markers, LVS pass | c2 |
+| coverage, lines and branches | 90% | 99.7%, 99.7% | c2 |
+| mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | c2 |
+| power of the workload | none | 35.1 mW, 28.5 mW of it in the SRAMs | c2 (estimate) |
 
 ## State
 
-The whole sign-off run `f3` ends in SIGNOFF PASS, and the project's own
-scan shift and four-state checks pass on the same routed netlist, so nothing
-stands in `signoff/pending`. A `make signoff` from a clean checkout of commit
-c85cbd6 rebuilt the layout to GDS in the same 46,558 cells and gave SIGNOFF
-PASS (29 checks, the record included) with both own checks passing, in
-10.5 minutes. The records in `runs/` say how each failure on
-the way was found and what was done. The block is flat, so the sign-off
-command's own timing is its flat timing. The constraints set no slew limit
-on clock paths, so no own clock-slew script is needed. The sign-off clock
-check measured 43 ps at the clock pins at the typical corner, against its
-60 ps.
+The clean-checkout run `c2` ends in SIGNOFF PASS, with the die-area goal met
+and every own check passing: scan shift, four-state reset, latency, SLVT
+share and the floorplan targets on the final DEF (`runs/r10_clean_signoff.rst`).
+Its checkout lay outside the project's folder, where the lock comparison does
+not apply; the whole run `f4` on the same layout passed it, and the record. Nothing stands in
+`signoff/pending`. The records in `runs/` say how each failure on the way
+was found and what was done. The block is flat, so the sign-off command's
+own timing is its flat timing. The constraints set no slew limit on clock
+paths, so no own clock-slew script is needed. The sign-off clock check
+measured 43 ps at the clock pins at the typical corner, against its 60 ps.
+
+The layout flow extracts the routed layout as sign-off does, so its own
+slack after routing is the slack that sign-off reports (within 5 ps of
+setup, equal hold on register ends, `runs/r08_timing_correlation.rst`). A
+post-route ECO stage then mends what is left. On this layout it adds one
+hold buffer, which takes hold at FF from +5.0 to +8.0 ps. Its mending of
+setup, slew and load was shown on a deliberately degraded copy of the
+routed layout (`runs/r09_eco_stage.rst`).
 
 RTL freeze is declared at commit 9e104e1: 5,748.7 um2 of standard cells and
-5,218.9 um2 of macros (by their LEF outlines) at
-46% utilization give the outline above, with the notch from (158.328, 66.960).
-From there on an RTL change needs a reason from a report, a review or a
-failing test.
+5,218.9 um2 of macros (by their LEF outlines) at 46% utilization give the
+outline above, with the notch from (158.328, 66.960). The flow settings fix
+that width. From there on an RTL change needs a reason from a report, a
+review or a failing test.
 
 ## Use
 
@@ -67,8 +76,13 @@ failing test.
                      # and mutants; model and unit tests; the flow through
                      # placement with its checks; equivalence; early sign-off
     make layout      # the whole layout to GDS in build/tka
-    make signoff     # layout, the sign-off command, scan shift and four-state checks
+    make signoff     # layout, the sign-off command, then make own-checks:
+                     # scan shift, four-state, latency, SLVT share and
+                     # the floorplan targets on the final DEF
     make handoff     # GDS, LEF, Liberty, netlist, SPEF and SDC in build/tka/handoff
+    make check-handoff-sdc  # hand-off SDC against the project's, within 1 ps
+    make clock-report       # clock insertion and skew at SS and FF
+    make views       # the committed LEF and Liberty views in views/
 
 The project needs the `signoff` command, which is the project's sign-off,
 and the tools named in `tools/README.rst`. `build/` may be a link to a
