@@ -27,6 +27,8 @@ e2     1a71e71   ECO, no route hold repair  45,700          +56.0     0      +6.
 e3     ceeffdf   ECO on a degraded layout   46,560          +7.9      0      +8.0       0         0      n/a          r09
 f4     1a71e71   full sign-off, PASS        46,559          +58.5     0      +8.0       0         0      7,367.3      r08
 c2     7449cc9   make signoff, clean, PASS  46,559          +58.5     0      +8.0       0         0      7,367.3      r10
+rel1   3bbb132   make signoff, release      46,559          +58.5     0      +8.0       0         0      7,367.3      r11
+rel2   3bbb132   sign-off --release, PASS   46,559          +58.5     0      +8.0       0         0      7,367.3      r11
 =====  ========  =========================  ==============  ========  =====  =========  ========  =====  ===========  ======
 
 Rows t1 and e1 to e3 give the flow's own final report; t1 still timed the
@@ -49,3 +51,4 @@ Records:
 - r08_timing_correlation.rst: the flow's setup and hold after routing against sign-off's, and the extraction that parted them
 - r09_eco_stage.rst: the post-route ECO stage mending hold, setup, slew and load
 - r10_clean_signoff.rst: make signoff from a clean checkout with the ECO stage and the new own checks
+- r11_release_1_0.rst: the release runs of 1.0 and the check of the hand-off constraints

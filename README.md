@@ -70,6 +70,33 @@ outline above, with the notch from (158.328, 66.960). The flow settings fix
 that width. From there on an RTL change needs a reason from a report, a
 review or a failing test.
 
+## Release
+
+Release 1.0 is commit 3bbb132. On a clean checkout of it, `make signoff`
+gave SIGNOFF PASS (30 checks, the lock, the record and the rebuilt views
+included) with every own check passing, `make handoff` wrote every view,
+and `signoff run signoff/tka.toml --release` gave SIGNOFF PASS with nothing
+open (`runs/r11_release_1_0.rst`). Its figures are those of the table above.
+
+Signed off: function on RTL and on the synthesized and final netlists,
+equivalence, crossings, setup and hold in both modes at SS, TT and FF on the
+sign-off extraction, electrical limits, port budgets, placement, routing,
+the power grid and static IR drop, DRC and LVS, the die-area and head-time
+goals, and the project's own scan, four-state, latency, SLVT and floorplan
+checks.
+
+Estimates: every path into or out of an SRAM, the SRAMs' share of power
+(28.5 of 35.1 mW) and the IR drop, which rest on the macros' typical-only
+abstract views. The GDS holds the SRAMs as black boxes drawn from their LEF
+pins, so DRC and LVS cover the block around them only.
+
+The hand-off (`make handoff`) holds the GDS, the LEF abstract, the final
+netlist, Liberty and SPEF at SS and FF, plain SDC for each mode and corner,
+and the scan chain order; `doc/integration.rst` explains them. It does not
+hold timing models of the shift mode or of the typical corner, the SRAMs'
+own views or layout, a power-intent file, or noise and current-source
+models.
+
 ## Use
 
     make test        # what CI runs: sign-off's lock, design, bench, coverage
