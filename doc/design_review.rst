@@ -6,8 +6,9 @@ Before any design work, the plan was read against the requirements to find
 faults that a concrete case could show. The first reading worked such cases
 through it and recomputed its budgets by hand and with small arithmetic models,
 without running a flow, and gave the cases S1 to F3 below. A second reading of
-the revised plan gave R1 to R5. Every fix is part of *tka specification* and
-*tka interface*.
+the revised plan gave R1 to R5, and a reading of the plan of revision 1.1, which
+puts the score into the result word by an ECO on the routed layout, gave E1 to
+E4. Every fix is part of *tka specification* and *tka interface*.
 
 The last column names the tests and runs that cover each case. Their results
 are kept with the runs, and a case counts as closed only when they pass.
@@ -175,3 +176,38 @@ are kept with the runs, and a case counts as closed only when they pass.
        word when the main reset ends. Until it arrives, the main copy holds
        ENABLE at 0.
      - ``test=reset_main``
+   * - E1
+     - Each new flop stitched into the chain of its strip puts 34 on chain 6,
+       where the result, skid and survivor registers lie, and 14 on chain 5.
+       Chain lengths then differ by 34 flops, against at most one.
+     - serious
+     - Every chain gains exactly six. Runs of flops at the heads of the chains'
+       main-clock sections move to the neighbouring chain, which changes scan
+       links only.
+     - final-floorplan-check (chain balance) and scan-sim on the ECO level
+   * - E2
+     - The ID constant has no tie cell to rewire. Synthesis folded it into the
+       read-data logic, where the ID address match sets bit 0 and blocks bit
+       1, so rewiring constants leaves ID at 0x544B4101 and equivalence fails
+       on ``apb_prdata[1:0]``.
+     - serious
+     - The gates of the two D cones are taken from the synthesis of the
+       changed RTL and proven by equivalence.
+     - sign-off equiv and rtl on the ECO level; the ID read of the testbench
+       on its netlists and of xcheck
+   * - E3
+     - Two tie cells drive the ``res_data[31:16]`` port buffers, not one, and
+       fill cells are not compared by the frozen check, so an except list of
+       one tie cell and the fill fails both ways.
+     - minor
+     - The except list names exactly the two tie cells and the replaced gates
+       of the ID.
+     - sign-off frozen on the ECO level
+   * - E4
+     - The estimate of 120 added cells counted multiplexers that the kit lacks,
+       and no inverters for the QN-only scan flops or hold buffers. The token
+       path of the same 48 bits holds about 115 cells besides its flops.
+     - minor
+     - The estimate is about 200 cells, and the goal on added cells is at most
+       400.
+     - the ECO level's cells_added goal

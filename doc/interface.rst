@@ -126,15 +126,23 @@ port           dir  width  description
 =============  ===  =====  ===================================================
 ``res_valid``  out  1      result valid
 ``res_ready``  in   1      result accepted when both are high
-``res_data``   out  32     token index in bits 15:0, bits 31:16 are 0
+``res_data``   out  32     token index in bits 15:0, its score in bits 31:16
 ``res_last``   out  1      high on the 256th result of a head
 =============  ===  =====  ===================================================
 
 Each head returns 256 words, best first, with ``res_last`` high on the 256th.
-``res_data`` is {16'b0, token}. ``res_valid`` stays high with stable
+``res_data`` is {score, token}, where score is the token's score in round 8 as
+*tka specification*, section Keys and scores, defines it: the exact dot product,
+shifted right arithmetically by SHIFT and saturated to signed 16 bits, in two's
+complement. The first word's score is therefore the highest of the head.
+``res_valid`` stays high with stable
 ``res_data`` and ``res_last`` until ``res_ready`` is high, and the engine holds
 the rest of the head for as long as ``res_ready`` stays low. The head is
 complete, and HEADS counts it, when the word with ``res_last`` is transferred.
+
+Revision 1.0 of the engine (ID 0x544B4101) returns {16'b0, token}, with bits
+31:16 always 0. Bits 15:0, ``res_last``, the order of the words and the timing
+of the port are the same in both revisions.
 
 Registers
 =========
@@ -162,7 +170,7 @@ offset  name      access     reset        fields
 0x008   STATUS    RO, W1C    0            bit 0 BUSY (RO), bit 1 INDEX_ERR (W1C), bit 2
                                           READ_ERR (W1C)
 0x00C   HEADS     RO         0            heads completed, 32 bits, wraps to 0
-0x010   ID        RO         0x544B4101   constant
+0x010   ID        RO         0x544B4102   constant, the revision (0x544B4101 in 1.0)
 ======  ========  =========  ===========  ===============================================
 
 Bits that a row does not name read 0, and writes to them are ignored. BUSY is 1

@@ -471,3 +471,74 @@ LANES is set at the first synthesis to the value (16 or 32) that comes nearest
 cells at 32 lanes and 35,657 at 16 (with the sorter unchanged), so LANES is 32.
 The placed and routed design holds 46,558 cells. Synthesis may give up to 1.5 times the
 estimate, and the sign-off ceiling is 100,000 cells.
+
+Revision 1.1
+============
+
+Revision 1.1 returns each token's score beside it, as *tka interface*, section
+Result port, gives. It is built as a functional ECO on the routed layout of
+release 1.0, whose RTL, testbench and layout scripts stay as they are, so that
+``make signoff`` still rebuilds and signs off release 1.0 as well.
+
+Logic
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 62 10
+
+   * - unit
+     - change
+     - registers
+   * - merge engine
+     - ``survivor_key`` beside ``survivor_cand``, under the same clock gate,
+       loaded from the chosen output entry's upper half with the sign bit
+       restored (the sorter stores it inverted)
+     - 16
+   * - round controller
+     - ``res_key`` beside ``res_token`` and ``skid_key`` beside
+       ``skid_token``, under the result and skid clock gates, with
+       ``res_data`` = {``res_key``, ``res_token``}
+     - 32
+   * - APB registers
+     - ID reads 0x544B4102
+     - none
+
+No clock gate, pipeline stage or port is added, so the sort and respawn
+latencies and the head time are those of release 1.0. In rounds 1 to 7
+``survivor_key`` is loaded and not read.
+
+Build
+-----
+
+The RTL, model and testbench changes stand as one patch,
+eco/result_key/result_key.patch, which make applies to a copy of the sources in
+build/tka_result_key/src. The copy is synthesized with release 1.0's script
+and settings. That netlist is the ECO level's reference for equivalence.
+
+The change is then made on the routed database of release 1.0:
+
+1. A script compares the new netlist with the routed one. The 48 new registers
+   go onto the clock nets of the registers they extend. The D cones of the new
+   registers, of ``res_data[31:16]`` and of ``apb_prdata[1:0]`` are copied from
+   the new netlist, reusing every routed gate of the same function on the same
+   nets. The ID constant has no tie cell, because synthesis folded it into
+   the read-data logic, so the two ``apb_prdata`` cones are replaced. Cells
+   that then drive nothing are removed, which are the two tie cells behind
+   ``res_data[31:16]`` and the old gates of the ID.
+2. Each new register is stitched after the one it extends. This puts 14 new
+   flops on chain 5 and 34 on chain 6, so runs of flops at the heads of the
+   chains' main-clock sections move to the neighbouring chain until every chain
+   has gained six. Only scan links change.
+3. The router places the new cells in free sites next to their registers and
+   gates with every other cell held, refills decaps and routes the changed nets.
+4. The layout is extracted and timed, and the flow's ECO stage repairs setup,
+   hold, slew and load with new buffers. It resizes only new cells, since a
+   resized cell of release 1.0 could move. Fill, the final checks and the GDS
+   follow as in release 1.0.
+
+The ECO level's sign-off configuration compares the result with release 1.0's
+routed layout. Ports, pins, pin order, outline and the place of every cell are
+kept, except for the cells that the change removes. No cell may move and at
+most 400 cells may be added, twice the estimate of about 200. Every other limit
+is release 1.0's.
