@@ -5,6 +5,11 @@ TOP     := tka_top
 BUILD   := build/tka
 SIGNOFF := signoff
 CONFIG  := signoff/tka.toml
+DESIGN_JSON := design.json
+
+# ECO level tka_result_key, revision 1.1 on the routed release 1.0
+ECO_BUILD  := build/tka_result_key
+ECO_CONFIG := signoff/tka_result_key.toml
 
 .DELETE_ON_ERROR:
 .PHONY: test signoff model lock-design-bench flow-place equiv check-floorplan signoff-early \
@@ -14,9 +19,9 @@ CONFIG  := signoff/tka.toml
 include tools/tools.mk
 
 # RTL sources, from design.json where it exists
-ifneq ($(wildcard design.json),)
-RTL_FILES   ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-RTL_INCLUDE ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json")).get("inc") or []))')
+ifneq ($(wildcard $(DESIGN_JSON)),)
+RTL_FILES   ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
+RTL_INCLUDE ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)")).get("inc") or []))')
 else
 RTL_FILES   ?= $(wildcard rtl/*.sv)
 RTL_INCLUDE ?=
@@ -61,18 +66,36 @@ PLACED_DEF     ?= $(BUILD)/3_place.def
 # Netlist simulations of the routed layout
 -include tests/tests.mk
 
-# Whole sign-off from a clean checkout: layout to GDS, the sign-off command,
-# then the project's own checks: scan shift, four-state, latency, SLVT share
-# and the floorplan targets on the final DEF
-# A failing sign-off run does not stop the own checks, so that every miss shows.
-signoff: layout
+# ECO level
+# Its rules stay out of the runs that make starts on its build, where the
+# layout stages' rules name the same files.
+ifneq ($(abspath $(BUILD)),$(abspath $(ECO_BUILD)))
+include eco/result_key/result_key.mk
+handoff: eco-handoff
+views: eco-views
+endif
+
+# Whole sign-off from a clean checkout: both levels' layouts to GDS, the
+# sign-off command on each, then the project's own checks on each: scan shift,
+# four-state, latency, SLVT share and the floorplan targets on the final DEF
+# A failing sign-off run does not stop the other or the own checks, so that
+# every miss shows.
+signoff: layout eco-layout eco-views-built
 	@status=0; \
+	echo "signoff: $(CONFIG)"; \
 	$(SIGNOFF) run $(CONFIG) || status=1; \
+	echo "signoff: $(ECO_CONFIG)"; \
+	$(SIGNOFF) run $(ECO_CONFIG) || status=1; \
+	echo "signoff: own checks on $(BUILD)"; \
 	$(MAKE) own-checks || status=1; \
+	echo "signoff: own checks on $(ECO_BUILD)"; \
+	$(MAKE) eco-own-checks || status=1; \
+	if [ $$status -ne 0 ]; then echo "signoff: FAIL, see the lines above"; fi; \
 	exit $$status
 
 # CI entry, in this order
-test: lock-design-bench model unit flow-place equiv check-floorplan signoff-early
+test: lock-design-bench model unit flow-place equiv check-floorplan signoff-early \
+      eco-lock-design-bench eco-signoff-early
 
 # Reference model tests
 model:

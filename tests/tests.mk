@@ -11,6 +11,7 @@ KIT_MODELS    ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 OWN_CELLS     := $(wildcard sim/cells/*.v)
 NETLIST_CELLS := $(BUILD)/netlist_cells.v
 SRAM_MODELS   := sim/fakeram7_64x256.sv sim/fakeram7_256x32.sv
+TESTS_DIR     ?= tests
 
 SCAN_SIM_DIR := $(BUILD)/scan_sim
 XCHECK_DIR   := $(BUILD)/xcheck
@@ -41,18 +42,18 @@ $(NETLIST_CELLS): $(FINAL_NETLIST) sim/cells/kit_cells.py $(OWN_CELLS)
 	  $(if $(OWN_CELLS),--own $(OWN_CELLS)) -o $@
 
 # Scan shift through every chain
-scan-sim: $(FINAL_NETLIST) $(SCAN_CHAINS) $(NETLIST_CELLS) tests/scan/chains.py tests/scan/tka_scan_tb.sv
+scan-sim: $(FINAL_NETLIST) $(SCAN_CHAINS) $(NETLIST_CELLS) $(TESTS_DIR)/scan/chains.py $(TESTS_DIR)/scan/tka_scan_tb.sv
 	@mkdir -p $(SCAN_SIM_DIR)
-	python3 tests/scan/chains.py --chains $(SCAN_CHAINS) --package $(SCAN_SIM_DIR)/tka_scan_chains.sv \
+	python3 $(TESTS_DIR)/scan/chains.py --chains $(SCAN_CHAINS) --package $(SCAN_SIM_DIR)/tka_scan_chains.sv \
 	  --state $(SCAN_SIM_DIR)/tka_scan_state.sv
 	@printf '%s\n' $(NETLIST_CELLS) $(FINAL_NETLIST) $(SRAM_MODELS) $(SCAN_SIM_DIR)/tka_scan_chains.sv \
-	  $(SCAN_SIM_DIR)/tka_scan_state.sv tests/scan/tka_scan_tb.sv > $(SCAN_SIM_DIR)/sources.f
+	  $(SCAN_SIM_DIR)/tka_scan_state.sv $(TESTS_DIR)/scan/tka_scan_tb.sv > $(SCAN_SIM_DIR)/sources.f
 	$(call run_netlist_test,scan-sim,tka_scan_tb,$(SCAN_SIM_DIR)/sources.f,$(SCAN_SIM_DIR)/run.log,scan)
 
 # Four-state run through both resets from an unknown start
-xcheck: $(FINAL_NETLIST) $(NETLIST_CELLS) tests/xcheck/tka_xcheck_tb.sv
+xcheck: $(FINAL_NETLIST) $(NETLIST_CELLS) $(TESTS_DIR)/xcheck/tka_xcheck_tb.sv
 	@mkdir -p $(XCHECK_DIR)
-	@printf '%s\n' $(NETLIST_CELLS) $(FINAL_NETLIST) $(SRAM_MODELS) tests/xcheck/tka_xcheck_tb.sv \
+	@printf '%s\n' $(NETLIST_CELLS) $(FINAL_NETLIST) $(SRAM_MODELS) $(TESTS_DIR)/xcheck/tka_xcheck_tb.sv \
 	  > $(XCHECK_DIR)/sources.f
 	$(call run_netlist_test,xcheck,tka_xcheck_tb,$(XCHECK_DIR)/sources.f,$(XCHECK_DIR)/run.log,xcheck)
 
