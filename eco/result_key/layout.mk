@@ -97,6 +97,7 @@ $(ECO_BUILD)/floorplan.json: $(BUILD)/floorplan.json
 	cp $< $@
 
 eco-layout: $(ECO_BUILD)/final.gds $(ECO_BUILD)/final.spef $(ECO_BUILD)/layout.png $(ECO_BUILD)/floorplan.json \
+    $(ECO_REPORTS)/changes.tsv $(ECO_REPORTS)/paths_before.tsv $(ECO_REPORTS)/paths_after.tsv \
     $(ECO_REPORTS)/6_final_summary.txt
 
 # Timing of the changed paths before the repair and on the final layout
@@ -117,3 +118,7 @@ $(ECO_REPORTS)/paths_after.tsv: $(ECO_BUILD)/final.odb $(ECO_BUILD)/final.spef $
 	$(call time_changed_paths,final)
 
 eco-paths: $(ECO_REPORTS)/paths_before.tsv $(ECO_REPORTS)/paths_after.tsv
+
+# Every cell added, removed, resized or rewired, by the edit and the repair
+$(ECO_REPORTS)/changes.tsv: $(ECO_BUILD)/changes.tsv $(ECO_REPORTS)/5_eco_summary.txt eco/result_key/repairs.py
+	$(PYTHON) eco/result_key/repairs.py --edit $(ECO_BUILD)/changes.tsv --applied $(ECO_REPAIR)/applied.tsv --out $@
