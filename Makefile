@@ -90,6 +90,7 @@ signoff: layout eco-layout eco-views-built
 	$(MAKE) own-checks || status=1; \
 	echo "signoff: own checks on $(ECO_BUILD)"; \
 	$(MAKE) eco-own-checks || status=1; \
+	$(MAKE) eco-check-cones || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: FAIL, see the lines above"; fi; \
 	exit $$status
 

@@ -19,6 +19,39 @@ run that measured it: the sign-off run ``f4``, which passed, the hand-off views
 clock report (``make clock-report``) or the scan shift simulation
 (``make scan-sim``), all on that layout.
 
+Revision 1.1
+============
+
+Revision 1.1 (ID 0x544B4102) returns each token's score in ``res_data[31:16]``,
+as *tka interface*, section Result port, gives. It is an ECO on the routed
+layout of release 1.0, so the outline, the pins, the supply straps and the
+place of every cell of release 1.0 stay as they are, and the rest of these
+notes holds for both revisions except where this section says otherwise. Its
+views come from ``make handoff`` in ``build/tka_result_key/handoff/``, and its
+abstract and timing models are committed in ``views/tka_result_key/``. The
+figures below come from sign-off run ``k1`` and ``make handoff``,
+``make check-handoff-sdc`` and ``make clock-report`` on the same layout.
+
+What changes for your level:
+
+- ``res_data[31:16]`` are driven from the result register and carry
+  clock-to-output arcs like bits 15:0, with the same 350 ps budget. Time them,
+  and drop any tie or constant that you gave them for release 1.0. The timing
+  models have 238 clock-to-output arcs on 119 outputs, against 206 on 103.
+- The scan chains are longer by six flops each: chains 0 to 4 hold 1,330 flops
+  and chains 5 to 7 hold 1,329, so a full load takes 1,330 shift cycles. Runs
+  of flops at the heads of the main-clock sections moved between neighbouring
+  chains, so take the order from this revision's ``scan_chains.txt``. Chain 1
+  still starts with the 80 APB flops and the lockup latch.
+- Hold at FF is +6.5 ps in both modes (release 1.0: +8.0 ps), at a scan input
+  fed by the neighbouring flop of its chain. Setup at SS stays +58.5 ps, and
+  the hand-off constraints agree with the project's within 0.001 ps at every
+  one of 22,880 ports and path ends.
+- The netlist holds 46,745 instances with the eight SRAMs (46,737 cells, 178
+  more than release 1.0), and the SPEF 49,311 nets. Clock insertion, skew,
+  the minimum period of ``clk`` (942.5 ps), power and IR drop are those of
+  release 1.0 within 0.3 ps, 0.3 ps, 0.1 ps, 0.02 mW and 0.001 mV.
+
 Outline
 =======
 
@@ -351,8 +384,9 @@ Constant and unread pins
 ------------------------
 
 Some pins carry no timing arc in the views, because the block ties them or
-never reads them. The outputs ``res_data[31:16]``, ``axi_araddr[2:0]`` and
-``axi_arlen[7:2]`` are always 0. The inputs ``apb_pwdata[31:4]``,
+never reads them. The outputs ``axi_araddr[2:0]`` and ``axi_arlen[7:2]`` are
+always 0, and so are ``res_data[31:16]`` in release 1.0 (revision 1.1 drives
+them). The inputs ``apb_pwdata[31:4]``,
 ``axi_rresp[0]`` and ``axi_rlast`` are not read, and ``scan_en`` is held at 0
 in the functional mode. You must still connect every one of them.
 

@@ -29,8 +29,11 @@ f4     1a71e71   full sign-off, PASS        46,559          +58.5     0      +8.
 c2     7449cc9   make signoff, clean, PASS  46,559          +58.5     0      +8.0       0         0      7,367.3      r10
 rel1   3bbb132   make signoff, release      46,559          +58.5     0      +8.0       0         0      7,367.3      r11
 rel2   3bbb132   sign-off --release, PASS   46,559          +58.5     0      +8.0       0         0      7,367.3      r11
+k1     36e89f3   1.1 ECO, layout sign-off   46,737          +58.5     0      +6.5       0         0      7,395.9      r12
+k2     36e89f3   1.1 bench, mutants, gates  n/a             n/a       n/a    n/a        n/a       n/a    n/a          r12
 =====  ========  =========================  ==============  ========  =====  =========  ========  =====  ===========  ======
 
+Rows starting with k are of the ECO level tka_result_key (revision 1.1).
 Rows t1 and e1 to e3 give the flow's own final report; t1 still timed the
 router's own extraction, and from e1 on the flow times the extraction that
 sign-off uses. The ECO rows give the figures after the ECO stage.
@@ -52,3 +55,4 @@ Records:
 - r09_eco_stage.rst: the post-route ECO stage mending hold, setup, slew and load
 - r10_clean_signoff.rst: make signoff from a clean checkout with the ECO stage and the new own checks
 - r11_release_1_0.rst: the release runs of 1.0 and the check of the hand-off constraints
+- r12_result_key_eco.rst: revision 1.1 built as an ECO on the routed layout of 1.0, and its undecided equivalence

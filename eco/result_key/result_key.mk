@@ -4,7 +4,7 @@ ifeq ($(strip $(ECO_BUILD)),)
 $(error ECO_BUILD is empty)
 endif
 
-.PHONY: eco-copy eco-synth eco-layout eco-handoff eco-views-built eco-views eco-own-checks \
+.PHONY: eco-copy eco-synth eco-layout eco-handoff eco-views-built eco-views eco-own-checks eco-check-cones \
         eco-lock-design-bench eco-signoff-early eco-clean FORCE
 
 ECO_SRC          := $(ECO_BUILD)/src
@@ -91,6 +91,16 @@ eco-own-checks: $(ECO_COPY)
 	  SCAN_CHAINS=$(ECO_BUILD)/scan_chains.txt FINAL_DEF=$(ECO_BUILD)/final.def \
 	  FLOORPLAN_JSON=$(BUILD)/floorplan.json LATENCY_FILES=$(ECO_SRC)/tests/latency/files.f \
 	  TESTS_DIR=$(ECO_SRC)/tests)
+
+# Score array as release 1.0 built it
+# The sign-off command's equivalence against the synthesis of revision 1.1
+# leaves some sums of products in the score array undecided, since synthesis
+# built them anew (see signoff/pending). The change leaves every register of
+# the score array with release 1.0's cone, cell for cell, and this shows it.
+eco-check-cones: $(BUILD)/final.v $(ECO_BUILD)/final.v eco/result_key/check_cones.py
+	@echo "eco-check-cones: cones of u_score.* in $(ECO_BUILD)/final.v against $(BUILD)/final.v"
+	@$(PYTHON) eco/result_key/check_cones.py --start $(BUILD)/final.v --final $(ECO_BUILD)/final.v \
+	  --registers 'u_score.*' --lef $(CELL_LEFS) $(MACRO_LEFS)
 
 # Sign-off of the sources and of the synthesized netlist, for CI
 eco-lock-design-bench: $(ECO_COPY)
