@@ -171,3 +171,26 @@ final-floorplan-check (chain balance, no cell in a halo or the notch, pins
 and layers as in 1.0). An earlier xcheck, run before the patch gave its
 testbench the new ID, failed on exactly that read (0x544b4102 against
 0x544b4101).
+
+Whole sign-off from a clean checkout
+====================================
+
+Run ``k3`` was ``make signoff`` on a clean checkout of 1b97e1e in the
+project's folder, with an empty build folder and both configurations
+recording their figures into runs/signoff.csv (44 minutes). It rebuilt
+release 1.0's layout, the ECO and both levels' views, ran the sign-off
+command on each level and then every own check on each::
+
+  SIGNOFF PASS tka: 29 passed; not applicable: frozen, antenna, levels, faults, record
+  OPEN  equiv        5 of 6 items passed, 1208 s
+          error registers: 29 of 10646 registers' next states are undecided: u_score.part_reg[1][10], ...
+  SIGNOFF OPEN tka_result_key (not signed off): 29 passed; open: equiv; not applicable: antenna, levels, faults, record
+  own-checks: PASS, scan-sim xcheck latency-check slvt-check final-floorplan-check
+  own-checks: PASS, scan-sim xcheck latency-check slvt-check final-floorplan-check
+  check_cones: PASS, 1783 registers with 72578 cells in their cones, each cell as it was
+
+The layout and every figure of both levels equal those of ``rel1`` and
+``k1``. The undecided registers were 29 this time, all among the 32 of
+``k1``, and the final routed utilization of the ECO level was 53.48%
+(53.36% for 1.0).
+

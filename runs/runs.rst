@@ -31,6 +31,7 @@ rel1   3bbb132   make signoff, release      46,559          +58.5     0      +8.
 rel2   3bbb132   sign-off --release, PASS   46,559          +58.5     0      +8.0       0         0      7,367.3      r11
 k1     36e89f3   1.1 ECO, layout sign-off   46,737          +58.5     0      +6.5       0         0      7,395.9      r12
 k2     36e89f3   1.1 bench, mutants, gates  n/a             n/a       n/a    n/a        n/a       n/a    n/a          r12
+k3     1b97e1e   make signoff, both, clean  46,737          +58.5     0      +6.5       0         0      7,395.9      r12
 =====  ========  =========================  ==============  ========  =====  =========  ========  =====  ===========  ======
 
 Rows starting with k are of the ECO level tka_result_key (revision 1.1).

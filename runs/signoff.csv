@@ -13,3 +13,17 @@ tka,setup_slack_ns,0.058465
 tka,synth_cells,37613
 tka,timed_endpoints,44332
 tka,wire_length_um,346771
+tka_result_key,bench_head_cycles,31681
+tka_result_key,cell_area_um2,7395.85
+tka_result_key,core_area_um2,28482.8
+tka_result_key,die_area_um2,29655.9
+tka_result_key,excepted_endpoints,120
+tka_result_key,exceptions,11
+tka_result_key,hold_slack_ns,0.006545
+tka_result_key,max_delays_ns,1
+tka_result_key,period_ns,1
+tka_result_key,power_mw,35.1595
+tka_result_key,setup_slack_ns,0.058476
+tka_result_key,synth_cells,37618
+tka_result_key,timed_endpoints,44556
+tka_result_key,wire_length_um,349832

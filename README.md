@@ -9,6 +9,13 @@ index tables are read over a 256-bit AXI4 read port, the query arrives on a
 attention core. It is one flat block on ASAP7 at 1.0 GHz with eight SRAM
 macros, and the die carries 64 of them.
 
+Two revisions are built from this repository. Release 1.0
+returns each token index as {16'b0, token}. Revision 1.1 returns {score,
+token}, so that the attention core gets each token's score with it, and
+reads ID 0x544B4102. It is made as an ECO on the routed layout of 1.0 (level
+`tka_result_key`, `eco/result_key/`), which keeps every cell of 1.0 where it
+was.
+
 ![Routed layout of tka](doc/tka_layout.png)
 
 The L-shaped outline is 243.54 um by 121.77 um with the attention core's notch
@@ -17,44 +24,57 @@ the upper arm and the representative-index buffers at the bottom left.
 
 ## Targets and results
 
-Figures come from `make signoff` run `c2` on a clean checkout of commit
-7449cc9 (SIGNOFF PASS), whose layout and sign-off figures equal those of the
-whole sign-off run `f4`, unless the row says otherwise. SRAM timing and power
-rest on the macros' typical-only abstract views and are estimates.
+The 1.0 column comes from `make signoff` run `c2` on a clean checkout of
+commit 7449cc9 (SIGNOFF PASS), whose figures the release run `rel1` at
+3bbb132 repeated. The 1.1 column comes from `make signoff` run `k3` on a
+clean checkout of commit 1b97e1e, which also repeated 1.0's figures. SRAM timing
+and power rest on the macros' typical-only abstract views and are estimates.
 
-| target | limit | measured | source |
-|---|---|---|---|
-| main clock, SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | 1.0 ns | setup slack +58.5 ps (func, SS) | c2 |
-| hold at FF, 8 ps uncertainty | 0 ps | +8.0 ps (func and shift, FF) | c2 |
-| APB clock, asynchronous | 10 ns | met | c2 |
-| scan shift, eight chains | 10 ns | setup +988 ps (SS), hold +8.0 ps (FF); every chain shifts a flush and a random pattern | c2, `make signoff` (scan-sim) |
-| port budgets (AXI 550 ps, query 400 ps, result 350 ps, APB 5 ns) | from mean clock arrival | met; port register skew 14 ps | c2 |
-| outline fixed at RTL freeze | 29,656 um2 (bounding box) | 243.54 x 121.77 um, 29,655.9 um2 | c2 |
-| starting utilization | 46% | 46.06% of the L core at the frozen outline; 53.4% routed, without fill and decaps | `make signoff` (final-floorplan-check), c2 |
-| keep-outs, pin edges and layers, macro orientation, eight chains, layers M1 to M7 | as specified | met on the final DEF: no cell in a halo or the notch, R0 and MY only, chains of 1,323 and 1,324 flops, nothing above M7 | `make signoff` (final-floorplan-check), c2 |
-| SLVT share | 25% of cells | 5.48% of 46,559 | `make signoff` (slvt-check), c2 |
-| static IR drop on each rail | 3% | 1.23% | c2 |
-| head time at 200 cycles of fabric latency | 45,000 cycles | 31,681 | c2 bench `FIGURE head_cycles` |
-| sort latency, last key beat to sorted run | 20 cycles | 17 | `make signoff` (latency-check), c2 |
-| respawn latency, survivor to its first read | 6 cycles | 5 | `make signoff` (latency-check), c2 |
-| size | about 50,000 cells | 37,613 synthesized, 46,559 placed | c2 |
-| DRC and LVS | clean | 0 markers, LVS pass | c2 |
-| coverage, lines and branches | 90% | 99.7%, 99.7% | c2 |
-| mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | c2 |
-| power of the workload | none | 35.1 mW, 28.5 mW of it in the SRAMs | c2 (estimate) |
+| target | limit | 1.0 (`c2`) | 1.1 (`k3`) | source |
+|---|---|---|---|---|
+| main clock, SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | 1.0 ns | setup slack +58.5 ps | +58.5 ps | sign-off slack |
+| hold at FF, 8 ps uncertainty | 0 ps | +8.0 ps (func and shift) | +6.5 ps | sign-off slack |
+| APB clock, asynchronous | 10 ns | met | met | sign-off slack, crossings |
+| scan shift, eight chains | 10 ns | setup +988 ps (SS), hold +8.0 ps (FF); every chain shifts | setup +988 ps, hold +6.5 ps; every chain shifts | sign-off slack, `make signoff` (scan-sim) |
+| port budgets (AXI 550 ps, query 400 ps, result 350 ps, APB 5 ns) | from mean clock arrival | met, port register skew 14 ps | met, also on `res_data[31:16]`; 14 ps | sign-off clocks, sdc |
+| outline fixed at RTL freeze | 29,656 um2 (bounding box) | 243.54 x 121.77 um, 29,655.9 um2 | the same outline | sign-off goals, frozen |
+| starting utilization | 46% | 46.06% of the L core; 53.4% routed, without fill and decaps | 46.06%; 53.5% routed | `make signoff` (final-floorplan-check) |
+| keep-outs, pin edges and layers, macro orientation, eight chains, layers M1 to M7 | as specified | met: no cell in a halo or the notch, R0 and MY only, chains of 1,323 and 1,324 flops, nothing above M7 | met, chains of 1,329 and 1,330 flops | `make signoff` (final-floorplan-check) |
+| SLVT share | 25% of cells | 5.48% of 46,559 | 5.47% of 46,737 | `make signoff` (slvt-check) |
+| static IR drop on each rail | 3% | 1.23% | 1.23% | sign-off ir |
+| head time at 200 cycles of fabric latency | 45,000 cycles | 31,681 | 31,681 | bench `FIGURE head_cycles` |
+| sort latency, last key beat to sorted run | 20 cycles | 17 | 17 | `make signoff` (latency-check) |
+| respawn latency, survivor to its first read | 6 cycles | 5 | 5 | `make signoff` (latency-check) |
+| size | about 50,000 cells | 37,613 synthesized, 46,559 placed | 37,618 synthesized, 46,737 placed | sign-off size |
+| change on the routed layout of 1.0 | none moved, at most 400 added | | 0 moved, 189 added, 11 removed | sign-off frozen, goals |
+| DRC and LVS | clean | 0 markers, LVS pass | 0 markers, LVS pass | sign-off drc, lvs |
+| equivalence with the synthesized netlist | proved | proved | 10,617 of 10,646 registers proved, 29 undecided (see State) | sign-off equiv |
+| coverage, lines and branches | 90% | 99.7%, 99.7% | 99.7%, 99.7% | sign-off coverage |
+| mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | sign-off mutants |
+| power of the workload | none | 35.1 mW, 28.5 mW of it in the SRAMs | 35.2 mW, 28.5 mW in the SRAMs | sign-off power (estimate) |
 
 ## State
 
-The clean-checkout run `c2` ends in SIGNOFF PASS, with the die-area goal met
-and every own check passing: scan shift, four-state reset, latency, SLVT
-share and the floorplan targets on the final DEF (`runs/r10_clean_signoff.rst`).
-Its checkout lay outside the project's folder, where the lock comparison does
-not apply; the whole run `f4` on the same layout passed it, and the record. Nothing stands in
-`signoff/pending`. The records in `runs/` say how each failure on the way
-was found and what was done. The block is flat, so the sign-off command's
+Release 1.0 is signed off: the clean-checkout run `c2` and the release run
+`rel1` end in SIGNOFF PASS, with the die-area goal met and every own check
+passing (scan shift, four-state reset, latency, SLVT share and the floorplan
+targets on the final DEF, `runs/r10_clean_signoff.rst`). Run `k3` repeated
+that verdict for level `tka`. The block is flat, so the sign-off command's
 own timing is its flat timing. The constraints set no slew limit on clock
-paths, so no own clock-slew script is needed. The sign-off clock check
-measured 43 ps at the clock pins at the typical corner, against its 60 ps.
+paths, so no own clock-slew script is needed.
+
+Revision 1.1 is not signed off. Run `k3` ends in SIGNOFF OPEN for level
+`tka_result_key`: every check passes except equiv, which leaves 29 of
+10,646 registers undecided (32 in run `k1`), and that item stands in
+`signoff/pending` as a fault of the tool. They are sums of four 8x8 products in the score array,
+whose RTL the change does not touch. Synthesis of the patched copy built
+them anew, while the layout keeps release 1.0's gates, and neither the
+check's own search nor the equivalence tool decides the two forms in 30
+minutes. In its place `make eco-check-cones`, which `make signoff` runs,
+shows that every one of the 1,783 score-array registers keeps release 1.0's
+cone cell for cell, and release 1.0's sign-off proved those cones equal to
+its synthesis (`runs/r12_result_key_eco.rst`). Every own check passes on
+both levels.
 
 The layout flow extracts the routed layout as sign-off does, so its own
 slack after routing is the slack that sign-off reports (within 5 ps of
@@ -101,15 +121,21 @@ models.
 
     make test        # what CI runs: sign-off's lock, design, bench, coverage
                      # and mutants; model and unit tests; the flow through
-                     # placement with its checks; equivalence; early sign-off
-    make layout      # the whole layout to GDS in build/tka
-    make signoff     # layout, the sign-off command, then make own-checks:
-                     # scan shift, four-state, latency, SLVT share and
-                     # the floorplan targets on the final DEF
-    make handoff     # GDS, LEF, Liberty, netlist, SPEF and SDC in build/tka/handoff
+                     # placement with its checks; equivalence; early sign-off;
+                     # then lock, design, bench, coverage, mutants and early
+                     # sign-off of revision 1.1 on its patched copy
+    make layout      # the whole layout of 1.0 to GDS in build/tka
+    make eco-layout  # revision 1.1 on 1.0's routed layout, in build/tka_result_key
+    make signoff     # both layouts, the sign-off command on each level, then
+                     # the own checks on each: scan shift, four-state, latency,
+                     # SLVT share and the floorplan targets on the final DEF,
+                     # and make eco-check-cones
+    make handoff     # GDS, LEF, Liberty, netlist, SPEF and SDC of both levels,
+                     # in build/tka/handoff and build/tka_result_key/handoff
     make check-handoff-sdc  # hand-off SDC against the project's, within 1 ps
     make clock-report       # clock insertion and skew at SS and FF
-    make views       # the committed LEF and Liberty views in views/
+    make views       # the committed LEF and Liberty views in views/ and
+                     # views/tka_result_key/
 
 The project needs the `signoff` command, which is the project's sign-off,
 and the tools named in `tools/README.rst`. `build/` may be a link to a
@@ -122,3 +148,4 @@ cache folder.
 - `doc/integration.rst`: notes for the top level
 - `doc/design_review.rst`: the review of the plan and where each case is tested
 - `runs/`: the table of runs and a record of each that decided something
+- `eco/result_key/`: the patch of revision 1.1 and the scripts that build it on the routed layout of 1.0
