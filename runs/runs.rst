@@ -32,6 +32,9 @@ rel2   3bbb132   sign-off --release, PASS   46,559          +58.5     0      +8.
 k1     36e89f3   1.1 ECO, layout sign-off   46,737          +58.5     0      +6.5       0         0      7,395.9      r12
 k2     36e89f3   1.1 bench, mutants, gates  n/a             n/a       n/a    n/a        n/a       n/a    n/a          r12
 k3     1b97e1e   make signoff, both, clean  46,737          +58.5     0      +6.5       0         0      7,395.9      r12
+rel3   fbf3883   make signoff, release      46,737          +58.5     0      +6.5       0         0      7,395.9      r13
+rel4   fbf3883   1.0 --release, PASS        46,559          +58.5     0      +8.0       0         0      7,367.3      r13
+rel5   fbf3883   1.1 --release, FAIL        46,737          +58.5     0      +6.5       0         0      7,395.9      r13
 =====  ========  =========================  ==============  ========  =====  =========  ========  =====  ===========  ======
 
 Rows starting with k are of the ECO level tka_result_key (revision 1.1).
@@ -57,3 +60,4 @@ Records:
 - r10_clean_signoff.rst: make signoff from a clean checkout with the ECO stage and the new own checks
 - r11_release_1_0.rst: the release runs of 1.0 and the check of the hand-off constraints
 - r12_result_key_eco.rst: revision 1.1 built as an ECO on the routed layout of 1.0, and its undecided equivalence
+- r13_release_1_1.rst: the release runs of 1.1, with 1.0 signed off again and 1.1 open on equivalence

@@ -90,7 +90,7 @@ outline above, with the notch from (158.328, 66.960). The flow settings fix
 that width. From there on an RTL change needs a reason from a report, a
 review or a failing test.
 
-## Release
+## Release 1.0
 
 Release 1.0 is commit 3bbb132. On a clean checkout of it, `make signoff`
 gave SIGNOFF PASS (30 checks, the lock, the record and the rebuilt views
@@ -116,6 +116,35 @@ and the scan chain order; `doc/integration.rst` explains them. It does not
 hold timing models of the shift mode or of the typical corner, the SRAMs'
 own views or layout, a power-intent file, or noise and current-source
 models.
+
+## Release 1.1
+
+Release 1.1 is commit fbf3883. It holds release 1.0 unchanged and revision
+1.1 as the ECO level `tka_result_key`. On a clean checkout of it in the
+project's folder (`runs/r13_release_1_1.rst`):
+
+- `make signoff` (run `rel3`) rebuilt both levels and gave SIGNOFF PASS for
+  `tka` (30 checks, lock, record and rebuilt views included) and SIGNOFF
+  OPEN for `tka_result_key` (30 checks passed, equiv open with 32 undecided
+  registers). Every own check and `make eco-check-cones` passed on both
+  levels.
+- `make handoff` wrote the twelve views of each level.
+- `signoff run signoff/tka.toml --release` (run `rel4`) gave SIGNOFF PASS,
+  and `signoff run signoff/tka_result_key.toml --release` (run `rel5`) gave
+  SIGNOFF FAIL, since the release bars let nothing stay open: "30 passed;
+  failed: equiv".
+
+Revision 1.1 is therefore handed off without the sign-off command's PASS.
+The one item that it lacks is the equivalence of 29 to 32 score-array
+registers with the synthesis of the patched copy, which stands in
+`signoff/pending` as a fault of the tool, as State explains. Its timing,
+layout, function, crossings, frozen figures and goals pass, and its
+figures are those of the 1.1 column above.
+
+The hand-off of revision 1.1 is in `build/tka_result_key/handoff`, with the
+same views as 1.0's. `doc/integration.rst`, section Revision 1.1, says what
+changes for the top level: the new arcs on `res_data[31:16]`, the longer
+scan chains and their new order, and the hold slack at FF of +6.5 ps.
 
 ## Use
 
