@@ -123,7 +123,10 @@ copy as golden and the final netlist as candidate, ended after 30 minutes::
 
 Against the RTL instead, with release 1.0's or the new synthesis stages as
 hints, it found no relation between the registers and ended inconclusive
-after 11 minutes. The sign-off command's rtl check of ``k1`` passed, with
+after 11 minutes. Later, after ``rel3``, a run of the check alone with
+``patience = 4`` in a copy of the configuration ended after 12 minutes with
+29 registers still undecided, so the check's time-out is not what stops
+it. The sign-off command's rtl check of ``k1`` passed, with
 155 of 32,860 compare points, all in ``u_score.part_reg`` and
 ``u_score.slice_reg``, resting on 20,000 random cycles, as in release 1.0.
 
