@@ -70,7 +70,32 @@ release 1.0::
   eco: 40 of 40 changes kept on 40 cells and 57 nets, worst slack now 57.5 14.5 223.9 6.6 ps (setup and hold, slow and fast)
 
 ``reports/changes.tsv`` lists each change: 189 cells added (48 scan
-flops, 101 gates, 40 hold buffers), 11 removed and 114 pins rewired.
+flops, 101 gates, 40 hold buffers), 11 removed and 114 pins rewired. Some
+of its rows, with every removed cell::
+
+  change   cell                          master                 pin  from             to
+  added    u_round.res_key[0]$_DFF_P_    SDFHx1_ASAP7_75t_L     -    -                -
+  added    result_key_cell_49            OR2x2_ASAP7_75t_L      -    -                -
+  added    eco_hold11129                 BUFx2_ASAP7_75t_L      -    -                eco_hold_net11094
+  removed  _42306_                       OA211x2_ASAP7_75t_L
+  removed  _42305_                       OA21x2_ASAP7_75t_L
+  removed  _42289_                       INVxp33_ASAP7_75t_L
+  removed  _42287_                       AO331x1_ASAP7_75t_L
+  removed  _42283_                       OAI22xp5_ASAP7_75t_L
+  removed  _42280_                       INVxp33_ASAP7_75t_L
+  removed  _42316_                       NOR2xp33_ASAP7_75t_L
+  removed  _42315_                       OA331x1_ASAP7_75t_L
+  removed  _42314_                       NAND2xp33_ASAP7_75t_L
+  removed  _66435__4607                  TIELOx1_ASAP7_75t_L
+  removed  _66427__4608                  TIELOx1_ASAP7_75t_L
+  rewired  u_regs.apb_prdata[0]$_DFF_P_  SDFHx1_ASAP7_75t_L     D    _14194_          result_key_net_214
+  rewired  _66424_                       BUFx2_ASAP7_75t_L      A    net4600          result_key_net_220
+  rewired  hold10869                     BUFx2_ASAP7_75t_L      A    _14823_          _08390_
+  rewired  u_regs.snapshot[24]$_DFF_P_   SDFHx1_ASAP7_75t_L     SI   scan_lockup_q_1  _00062_
+
+A relinked scan input keeps the hold buffers in front of it: the first
+buffer of such a chain (``hold10869`` above) takes the new source, so no
+buffer of 1.0 is removed.
 
 Sign-off
 ========
