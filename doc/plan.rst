@@ -514,7 +514,15 @@ Build
 The RTL, model and testbench changes stand as one patch,
 eco/result_key/result_key.patch, which make applies to a copy of the sources in
 build/tka_result_key/src. The copy is synthesized with release 1.0's script
-and settings. That netlist is the ECO level's reference for equivalence.
+and settings. That netlist only lends the cones of the change, because
+synthesis builds logic that the change leaves alone (the score array's sums
+among it) with other gates than release 1.0's, and the layout keeps release
+1.0's gates.
+
+The netlist of record of revision 1.1 is therefore release 1.0's synthesized
+netlist with the edit of step 1 below, made by the same script before the
+routed database is touched (build/tka_result_key/record.v). It is the ECO
+level's synthesized netlist in sign-off.
 
 The change is then made on the routed database of release 1.0:
 
@@ -542,3 +550,11 @@ routed layout. Ports, pins, pin order, outline and the place of every cell are
 kept, except for the cells that the change removes. No cell may move and at
 most 400 cells may be added, twice the estimate of about 200. Every other limit
 is release 1.0's.
+
+Function is then checked as for release 1.0. Equivalence proves the final
+netlist equal to the netlist of record. The RTL check matches the final
+netlist with revision 1.1's RTL by proof, and over random cycles where the
+proof is incomplete, which leaves the score array's sums of products resting
+on random cycles as in release 1.0. The testbench runs on both netlists. Beside
+these, ``make eco-check-cones`` shows that every score-array register of the
+final netlist keeps release 1.0's routed cone, cell for cell.

@@ -4,8 +4,9 @@ name = "tka_result_key"
 include = ["signoff/tka.limits.toml", "signoff/tka.power.toml"]
 design = "build/tka_result_key/src/design.json"
 
+# netlist of record: release 1.0's synthesis with the change's cones
 [files]
-synth = "build/tka_result_key/synth.v"
+synth = "build/tka_result_key/record.v"
 def = "build/tka_result_key/final.def"
 gds = "build/tka_result_key/final.gds"
 

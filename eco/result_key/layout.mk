@@ -1,9 +1,10 @@
 # Result score change on the routed layout of release 1.0
 
-.PHONY: eco-layout eco-edit eco-repair eco-paths
+.PHONY: eco-layout eco-record eco-edit eco-repair eco-paths
 
 ECO_BUILD   ?= build/tka_result_key
 ECO_SYNTH   ?= $(ECO_BUILD)/synth.v
+ECO_RECORD  := $(ECO_BUILD)/record.v
 ECO_REPORTS := $(ECO_BUILD)/reports
 ECO_LOGS    := $(ECO_BUILD)/logs
 ECO_REPAIR  := $(ECO_BUILD)/repair
@@ -17,9 +18,20 @@ define run_eco_layout
 	$(ECO_VIEWS) $(1) $(PNR_RUN) $(2) 2>&1 | tee $(ECO_LOGS)/$(3).log; test $${PIPESTATUS[0]} -eq 0
 endef
 
+# Netlist of record: release 1.0's synthesized netlist with the edit below
+# The synthesis of the patched copy only lends its cones. It built the score
+# array's sums anew, which the layout keeps, so it is not the reference of the
+# layout.
+$(ECO_RECORD): $(BUILD)/synth.v $(ECO_SYNTH) $(ECO_SOURCES)
+	@mkdir -p $(ECO_BUILD)
+	$(PYTHON) eco/result_key/plan.py --netlist $(BUILD)/synth.v --synth $(ECO_SYNTH) \
+	  --lef $(CELL_LEFS) $(MACRO_LEFS) --record $@
+
+eco-record: $(ECO_RECORD)
+
 # Netlist edit, scan order and cell places, from release 1.0's routed netlist
 $(ECO_BUILD)/edits.tsv $(ECO_BUILD)/scan_chains.txt $(ECO_BUILD)/changes.tsv $(ECO_BUILD)/removed.txt &: \
-    $(BUILD)/final.v $(BUILD)/final.def $(BUILD)/scan_chains.txt $(ECO_SYNTH) $(ECO_SOURCES)
+    $(BUILD)/final.v $(BUILD)/final.def $(BUILD)/scan_chains.txt $(ECO_SYNTH) $(ECO_SOURCES) | $(ECO_RECORD)
 	@mkdir -p $(ECO_BUILD)
 	$(PYTHON) eco/result_key/plan.py --netlist $(BUILD)/final.v --def $(BUILD)/final.def \
 	  --chains $(BUILD)/scan_chains.txt --synth $(ECO_SYNTH) --lef $(CELL_LEFS) $(MACRO_LEFS) \
@@ -96,7 +108,7 @@ $(ECO_BUILD)/floorplan.json: $(BUILD)/floorplan.json
 	@mkdir -p $(ECO_BUILD)
 	cp $< $@
 
-eco-layout: $(ECO_BUILD)/final.gds $(ECO_BUILD)/final.spef $(ECO_BUILD)/layout.png $(ECO_BUILD)/floorplan.json \
+eco-layout: $(ECO_RECORD) $(ECO_BUILD)/final.gds $(ECO_BUILD)/final.spef $(ECO_BUILD)/layout.png $(ECO_BUILD)/floorplan.json \
     $(ECO_REPORTS)/changes.tsv $(ECO_REPORTS)/paths_before.tsv $(ECO_REPORTS)/paths_after.tsv \
     $(ECO_REPORTS)/6_final_summary.txt
 

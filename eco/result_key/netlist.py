@@ -5,6 +5,8 @@ import re
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*(?:\[\d+\])?|\d+'[bh][0-9a-fA-F]+|\d+|[().,;\[\]:{}]")
 CELL_NAME = re.compile(r"^(?P<function>.+?)x(?P<drive>\d+(?:p\d+)?|p\d+)(?P<flavour>f?)_ASAP7_75t_(?P<vt>L|SL|R)$")
 DECLARATIONS = {"input", "output", "inout", "wire"}
+SIMPLE = re.compile(r"^[A-Za-z_][A-Za-z0-9_$]*$")
+BUS_PIN = re.compile(r"^(?P<pin>[A-Za-z_][A-Za-z0-9_]*)\[(?P<bit>\d+)\]$")
 
 
 def plain(name):
@@ -29,6 +31,9 @@ class Netlist:
     """One module: ports, instances and the pins on every net"""
 
     def __init__(self, path):
+        self.module = None
+        self.port_list = []
+        self.declarations = []
         self.ports = {}
         self.instances = {}
         self.order = []
@@ -42,7 +47,13 @@ class Netlist:
         text = re.sub(r"/\*.*?\*/", "", text, flags=re.S)
         tokens = TOKEN.findall(text)
         position = 0
+        while tokens[position] != "module":
+            position += 1
+        self.module = tokens[position + 1]
+        position += 2
         while tokens[position] != ";":
+            if tokens[position] not in ("(", ")", ","):
+                self.port_list.append(plain(tokens[position]))
             position += 1
         position += 1
         while position < len(tokens):
@@ -61,9 +72,11 @@ class Netlist:
         if tokens[position] == "[":
             width = (int(tokens[position + 1]), int(tokens[position + 3]))
             position += 5
+        names = []
         while tokens[position] != ";":
             if tokens[position] != ",":
                 name = plain(tokens[position])
+                names.append(name)
                 if kind != "wire":
                     if width is None:
                         self.ports[name] = kind
@@ -72,6 +85,8 @@ class Netlist:
                         for bit in range(min(high, low), max(high, low) + 1):
                             self.ports[f"{name}[{bit}]"] = kind
             position += 1
+        if kind != "wire":
+            self.declarations.append((kind, width, names))
         return position + 1
 
     def _instance(self, tokens, position):
@@ -131,6 +146,48 @@ class Netlist:
                     self.driver[net] = (instance.name, pin)
                 else:
                     self.loads.setdefault(net, []).append((instance.name, pin))
+
+
+def verilog_name(name, ports=()):
+    """A name as Verilog writes it, escaped where it is not a plain identifier"""
+    if name in ports or SIMPLE.match(name):
+        return name
+    return f"\\{name} "
+
+
+def write_verilog(netlist, path, title):
+    """The module again, with its instances in order and every net declared"""
+    nets = set()
+    for instance in netlist.instances.values():
+        for net in instance.pins.values():
+            if net is not None and net not in netlist.ports:
+                nets.add(net)
+    with open(path, "w") as handle:
+        handle.write(f"/* {title} */\n")
+        handle.write(f"module {netlist.module}(" + ", ".join(netlist.port_list) + ");\n")
+        for kind, width, names in netlist.declarations:
+            bits = f" [{width[0]}:{width[1]}]" if width else ""
+            for name in names:
+                handle.write(f"  {kind}{bits} {verilog_name(name)};\n")
+        for net in sorted(nets):
+            handle.write(f"  wire {verilog_name(net)};\n")
+        for name, instance in netlist.instances.items():
+            buses = {}
+            lines = []
+            for pin, net in instance.pins.items():
+                match = BUS_PIN.match(pin)
+                if match:
+                    buses.setdefault(match.group("pin"), {})[int(match.group("bit"))] = net
+                    continue
+                text = verilog_name(net, netlist.ports) if net is not None else ""
+                lines.append(f"    .{pin}({text})")
+            for pin, bits in buses.items():
+                if sorted(bits) != list(range(len(bits))):
+                    raise ValueError(f"netlist: bus {pin} of {name} has gaps")
+                members = [verilog_name(bits[bit], netlist.ports) for bit in reversed(range(len(bits)))]
+                lines.append(f"    .{pin}({{ " + ", ".join(members) + " })")
+            handle.write(f"  {instance.master} {verilog_name(name)} (\n" + ",\n".join(lines) + "\n  );\n")
+        handle.write("endmodule\n")
 
 
 def read_lef_cells(paths):

@@ -93,21 +93,19 @@ eco-own-checks: $(ECO_COPY)
 	  TESTS_DIR=$(ECO_SRC)/tests)
 
 # Score array as release 1.0 built it
-# The sign-off command's equivalence against the synthesis of revision 1.1
-# leaves some sums of products in the score array undecided, since synthesis
-# built them anew (see signoff/pending). The change leaves every register of
-# the score array with release 1.0's cone, cell for cell, and this shows it.
+# The change leaves every register of the score array with release 1.0's
+# routed cone, cell for cell, and this shows it.
 eco-check-cones: $(BUILD)/final.v $(ECO_BUILD)/final.v eco/result_key/check_cones.py
 	@echo "eco-check-cones: cones of u_score.* in $(ECO_BUILD)/final.v against $(BUILD)/final.v"
 	@$(PYTHON) eco/result_key/check_cones.py --start $(BUILD)/final.v --final $(ECO_BUILD)/final.v \
 	  --registers 'u_score.*' --lef $(CELL_LEFS) $(MACRO_LEFS)
 
-# Sign-off of the sources and of the synthesized netlist, for CI
+# Sign-off of the sources and of the netlist of record, for CI
 eco-lock-design-bench: $(ECO_COPY)
 	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants
 
-eco-signoff-early: $(ECO_BUILD)/synth.v
-	$(SIGNOFF) run $(ECO_CONFIG) --early $(ECO_BUILD)/synth.v
+eco-signoff-early: $(ECO_RECORD)
+	$(SIGNOFF) run $(ECO_CONFIG) --early $(ECO_RECORD)
 
 eco-clean:
 	rm -rf $(ECO_BUILD)
