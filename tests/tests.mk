@@ -101,15 +101,17 @@ latency-check:
 	if [ $$misses -ne 0 ]; then echo "latency-check: FAIL, $$misses misses, log $$log"; exit 1; fi; \
 	echo "latency-check: PASS, log $$log"
 
-# SLVT share of the routed netlist, counted as the layout stages count it
+# Cells by threshold voltage on the final DEF, and the SLVT share, counted as
+# the layout stages count them
+FINAL_DEF      ?= $(BUILD)/final.def
+
 slvt-check:
-	@test -s $(FINAL_NETLIST) || { echo "slvt-check: FAIL, $(FINAL_NETLIST) is missing or empty"; exit 1; }
-	@python3 flow/count_slvt.py --netlist $(FINAL_NETLIST) --settings flow/settings.tcl || \
-	  { echo "slvt-check: FAIL on $(FINAL_NETLIST)"; exit 1; }
+	@test -s $(FINAL_DEF) || { echo "slvt-check: FAIL, $(FINAL_DEF) is missing or empty"; exit 1; }
+	@python3 flow/count_slvt.py --def $(FINAL_DEF) --settings flow/settings.tcl || \
+	  { echo "slvt-check: FAIL on $(FINAL_DEF)"; exit 1; }
 	@echo "slvt-check: PASS"
 
 # Floorplan, pin, layer and scan targets on the routed DEF
-FINAL_DEF      ?= $(BUILD)/final.def
 FLOORPLAN_JSON ?= $(BUILD)/floorplan.json
 
 final-floorplan-check:
