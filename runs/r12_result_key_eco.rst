@@ -155,8 +155,10 @@ it. The sign-off command's rtl check of ``k1`` passed, with
 155 of 32,860 compare points, all in ``u_score.part_reg`` and
 ``u_score.slice_reg``, resting on 20,000 random cycles, as in release 1.0.
 
-The item therefore stands in signoff/pending as a fault of the tool,
-``tka_result_key:equiv:registers``. In its place, ``make
+The item was therefore listed in signoff/pending as a fault of the tool,
+``tka_result_key:equiv:registers``. That was wrong: the check compared the
+layout with the reference it was given, and a fresh synthesis of the patched
+copy was the wrong reference (see Later finding). In its place, ``make
 eco-check-cones`` (``eco/result_key/check_cones.py``) compares the D cone
 of every register of the score array in the two routed netlists, cell by
 cell, with each input named by what drives it::
@@ -222,3 +224,13 @@ The layout and every figure of both levels equal those of ``rel1`` and
 ``k1``, and the final routed utilization of the ECO level was 53.48%
 (53.36% for 1.0).
 
+Later finding
+=============
+
+The check did what it states. It compared the final netlist with
+``files.synth``, which was a new synthesis of the patched copy, and that
+netlist rebuilt logic that the change leaves alone. The reference of an ECO
+layout is the previous netlist of record with the same edit. Record r14
+builds that netlist (``build/tka_result_key/record.v``) with the edit of
+``plan.py``, and equiv then proves all 10,646 registers in 74 s on the same
+layout, so the pending row was removed.

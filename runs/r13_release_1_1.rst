@@ -66,8 +66,10 @@ bits. ``signoff run signoff/tka.toml --release`` (run
 
 Release 1.0 is thus signed off again in release 1.1's commit. Revision 1.1
 is not: at the release bars its one open item, the undecided equivalence
-of score-array registers that signoff/pending lists as a fault of the tool
-(record r12), fails the run, as it must. Every other check passed at both
+of score-array registers, fails the run, as it must. signoff/pending listed
+that item as a fault of the tool, which it was not, since equiv had been given
+a fresh synthesis of the patched copy as reference; record r14 proves the
+same layout against its netlist of record. Every other check passed at both
 levels, and so did the cone check that stands in for the open item.
 
 Not applicable, with the command's reasons: frozen at level tka (its
