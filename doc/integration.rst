@@ -47,6 +47,12 @@ What changes for your level:
   fed by the neighbouring flop of its chain. Setup at SS stays +58.5 ps, and
   the hand-off constraints agree with the project's within 0.001 ps at every
   one of 22,880 ports and path ends.
+- In the sessions that write the timing models, with no driver on the inputs
+  and no input delay, the worst hold at SS is -9.2 ps at ``q_data[168]``
+  (release 1.0: -4.6 ps), and at FF +3.3 ps. With the ``BUFx4_ASAP7_75t_L``
+  driver that the constraints assume, sign-off run ``k4`` measures +16.7 ps at
+  SS (``q_data[55]``). Check hold at ``q_data`` with your own drivers, as
+  for release 1.0.
 - The netlist holds 46,745 instances with the eight SRAMs (46,737 cells, 178
   more than release 1.0), and the SPEF 49,311 nets. Clock insertion, skew,
   the minimum period of ``clk`` (942.5 ps), power and IR drop are those of
@@ -659,8 +665,12 @@ shift mode, drive ``clk`` and ``pclk`` of each instance from one shift clock at
 100 MHz and hold ``scan_en`` at 1. Hold ``scan_en`` at 0 in functional
 operation.
 
-No timing model covers the shift mode, because the views hold ``scan_en`` at 0.
-To time shifting at your level, time the block flat:
+The shift models ``tka_top_shift_slow.lib`` and ``tka_top_shift_fast.lib``
+time the scan ports against your shift clock (see Hand-off views). They leave
+out the step from the last APB flop of chain 1 through the lockup latch to the
+first main-clock flop, because it runs between ``clk`` and ``pclk`` inside the
+block. To time that step with your own skew between the two pins, time the
+block flat:
 
 1. Read ``tka_top.v`` for the block and each instance's parasitics with
    ``read_spef -path`` and the instance name.
@@ -710,34 +720,45 @@ Hand-off views
 
 ``make handoff`` writes the views into ``build/tka/handoff/`` from the final
 layout. It stops with an error if a view is missing, empty or lacks its
-expected content, or if the abstract fails its check against the layout.
-``make clock-report`` adds the two clock reports. The counts below are those of
-the views written from the layout of ceeffdf.
+expected content, if a timing model holds another library than its file's
+name, if the abstract fails its check against the layout, or if the router
+finds the power intent at odds with the layout. ``make clock-report`` adds the
+two clock reports. The counts below are those of the views written from the
+layout of ceeffdf.
 
-=========================  ==========================================================
-file                       contents
-=========================  ==========================================================
-``tka_top.gds``            final layout (the SRAMs are drawn by their LEF pins only)
-``tka_top.lef``            abstract: 708 signal pins, VDD and VSS on M7, obstructions
-                           on M1 to M7 and the base layers over the L
-``tka_top.v``              final netlist, 46,567 instances with the eight SRAMs,
-                           without fill, decap and tap cells
-``tka_top_slow.lib``       timing model at SS, 0.63 V, 100 C
-``tka_top_fast.lib``       timing model at FF, 0.77 V, 0 C
-``tka_top_slow.spef``      parasitics of 49,134 nets, for the slow corner
-``tka_top_fast.spef``      parasitics of 49,134 nets, for the fast corner
-``tka_func_slow.sdc``      functional constraints at SS
-``tka_func_fast.sdc``      functional constraints at FF
-``tka_shift_slow.sdc``     scan shift constraints at SS
-``tka_shift_fast.sdc``     scan shift constraints at FF
-``scan_chains.txt``        order of the eight scan chains, as stitched by placement
-``clock_report_slow.txt``  clock insertion delay and skew at SS
-``clock_report_fast.txt``  clock insertion delay and skew at FF
-=========================  ==========================================================
+A view is written again only when the content of one of its inputs or
+settings changes, so a second ``make handoff`` on the same layout rewrites
+nothing, and a layout rebuilt to the same files leaves the views as they are.
+``build/tka/handoff/work/inputs/`` holds the checksums that it compares.
 
-The abstract and both timing models are also committed in ``views/``
-(``make views``), each with a first line that names the commit of the layout's
-sources (ceeffdf). Sign-off builds the three views again and compares them
+==========================  ==========================================================
+file                        contents
+==========================  ==========================================================
+``tka_top.gds``             final layout (the SRAMs are drawn by their LEF pins only)
+``tka_top.lef``             abstract: 708 signal pins, VDD and VSS on M7, obstructions
+                            on M1 to M7 and the base layers over the L
+``tka_top.v``               final netlist, 46,567 instances with the eight SRAMs,
+                            without fill, decap and tap cells
+``tka_top_slow.lib``        timing model of the functional mode at SS, 0.63 V, 100 C
+``tka_top_fast.lib``        timing model of the functional mode at FF, 0.77 V, 0 C
+``tka_top_typical.lib``     timing model of the functional mode at TT, 0.70 V, 25 C
+``tka_top_shift_slow.lib``  timing model of the shift mode at SS, 0.63 V, 100 C
+``tka_top_shift_fast.lib``  timing model of the shift mode at FF, 0.77 V, 0 C
+``tka_top_slow.spef``       parasitics of 49,134 nets, for the slow corner
+``tka_top_fast.spef``       parasitics of 49,134 nets, for the fast corner
+``tka_func_slow.sdc``       functional constraints at SS
+``tka_func_fast.sdc``       functional constraints at FF
+``tka_shift_slow.sdc``      scan shift constraints at SS
+``tka_shift_fast.sdc``      scan shift constraints at FF
+``tka_top.upf``             power intent: one always-on domain on VDD and VSS
+``scan_chains.txt``         order of the eight scan chains, as stitched by placement
+``clock_report_slow.txt``   clock insertion delay and skew at SS
+``clock_report_fast.txt``   clock insertion delay and skew at FF
+==========================  ==========================================================
+
+The abstract and the five timing models are also committed in ``views/``
+(``make views``), each with a first line that names the last commit of the
+layout's sources. Sign-off builds the six views again and compares them
 with the committed copies, the abstract as text and the models figure by
 figure, so a committed view that no longer matches the layout fails sign-off.
 
@@ -746,16 +767,32 @@ spacing on either side along its edge, and each supply strap is cut out
 exactly. M8 and M9 carry no obstruction, so your grid can cross the block.
 
 Each timing model was written in a session with only its own corner loaded, so
-the fast model has the fast clock-to-output. The constraints were read without
-their ``set_driving_cell`` lines, because the model would otherwise count the
-driver of the clock port into every arc. Each model has 547 setup and 545 hold
-arcs on inputs and 206 clock-to-output arcs (an early and a late one on each
-of 103 outputs). The minimum period of ``clk`` is 942.6 ps in the slow model.
-The models were written with the derates of the functional constraints in
-force (5% on cells and nets, 10% on the SRAMs), so a derate that you put on the
-block's own cell would count them twice. The only exceptions that the models
-leave out are the bounds between ``clk`` and ``pclk``, which lie wholly inside
-the block.
+the fast model has the fast clock-to-output. The functional models come from
+``tka_func.sdc`` and the shift models from ``tka_shift.sdc``, each read without
+its ``set_driving_cell`` lines, because the model would otherwise count the
+driver of the clock port into every arc. The typical model uses the kit's TT
+cell libraries. The SRAMs have typical views only, and every model uses them.
+Each model has 547 setup and 545 hold arcs on inputs and 206 clock-to-output
+arcs (an early and a late one on each of 103 outputs). The models were written
+with the derates of their constraints in force (5% on cells and nets, 10% on
+the SRAMs, the same in both modes), so a derate that you put on the block's
+own cell would count them twice. The only exceptions that the models leave out
+are the bounds between ``clk`` and ``pclk``, which lie wholly inside the block.
+
+A model holds neither the port delays nor the clock period of its mode, and
+the router's timer keeps the D and SI checks of every scan flop whatever the
+value of ``scan_en``. Each shift model therefore has the same arcs as the
+functional model of its corner, within 0.001 ps, and you time shifting by
+giving it your shift clock and the 5 ns scan budgets. The minimum periods
+below are those of the models that ``make handoff`` wrote.
+
+=======================  ============  =============
+model                    ``clk`` (ps)  ``pclk`` (ps)
+=======================  ============  =============
+``tka_top_slow.lib``     942.6         522.1
+``tka_top_typical.lib``  680.4         374.9
+``tka_top_fast.lib``     547.2         291.5
+=======================  ============  =============
 
 Hold at the inputs depends on your drivers. The sessions that wrote the views
 (``make handoff``) timed the block with no driver on the inputs and an input
@@ -767,6 +804,17 @@ worst slack (ps)                SS        FF
 setup                           +57.4     +226.8
 hold, at ``q_data[168]``        -4.6      +3.2
 hold, at ``apb_penable``        +32.4     +8.5
+==============================  ========  ========
+
+The sessions that wrote the typical and shift models (``make handoff``, in
+the same setting) found their worst hold at ``q_data[168]`` too.
+
+==============================  ========  ========
+worst slack (ps)                setup     hold
+==============================  ========  ========
+functional, TT                  +178.3    +1.4
+shift, SS                       +993.9    -4.6
+shift, FF                       +996.2    +3.2
 ==============================  ========  ========
 
 The block meets hold in sign-off run ``f4`` with the ``BUFx4_ASAP7_75t_L``
@@ -787,6 +835,15 @@ near the mean, and each output delay also gives back the clock path that its
 register shares with the reference register, which is why every corner has a
 file of its own. The header of each file names the reference registers and
 their arrivals. At your level you replace their port delays with your own.
+
+``tka_top.upf`` describes the block as one power domain, ``PD_TOP``, whose
+primary supplies are the supply pins ``VDD`` and ``VSS``. Both must stay on
+while the block is in use. The file declares no isolation, no retention and no
+level shifter, because no supply inside the block is switched and every port
+works at ``VDD``. ``make handoff`` has the router read it on the final layout
+and write back what it read, and it stops unless that names exactly the
+layout's supply nets and pins, with ``VDD`` as power and ``VSS`` as ground,
+and holds no switch, isolation, level shifter or retention.
 
 ``make check-handoff-sdc`` times each mode and corner twice in fresh sessions
 on the hand-off netlist and SPEF, once with the project's constraints and once
@@ -809,10 +866,17 @@ Estimates and gaps
 ==================
 
 The SRAMs have abstract views with typical timing and power only. Their timing
-in both models is that view with a 10% derate, and their power in sign-off is
+in every model is that view with a 10% derate, and their power in sign-off is
 that view's figure plus 2 mW, so every figure that passes through an SRAM is an
 estimate, and so are the power and the IR drop. No arc of a port passes through
 an SRAM, since every port has its own register.
 
-No timing model of the shift mode is provided, so the shift mode is timed flat
-as described under Scan.
+Two kinds of view are not handed off:
+
+- Noise and current-source models. The kit's cell and SRAM Liberty files hold
+  NLDM tables only, with no noise or current-source data, so none can be
+  written for the block, and its timing models are NLDM tables too.
+- The SRAMs' own views. The SRAMs sit inside the block, so your level sees
+  them only through the block's views. The kit gives them an abstract LEF, a
+  typical Liberty file and a behavioural model but no layout, which is why the
+  GDS draws them by their LEF pins.

@@ -1,58 +1,94 @@
 # Hand-off views for the parent level
 
-# The timing views are written one corner a session, from the functional
-# constraints without their input drivers, since a view counts the driver of
-# its clock port into every arc. Both read the final layout's extraction,
-# which is the one that sign-off makes.
+# The timing models are written one mode and corner a session, from the
+# mode's constraints without their input drivers, since a model counts the
+# driver of its clock port into every arc. They read the final layout's
+# extraction, which is the one that sign-off makes.
 # The constraints are handed off once for each mode and corner, because their
 # port delays hold that corner's clock arrival.
 HANDOFF       := $(BUILD)/handoff
 HANDOFF_WORK  := $(HANDOFF)/work
+HANDOFF_SUMS  := $(HANDOFF_WORK)/inputs
 SDC_SHIFT     ?= constraints/tka_shift.sdc
 SDC_MODES     := $(basename $(notdir $(SDC_FUNC) $(SDC_SHIFT)))
-VIEW_SDC      := $(HANDOFF_WORK)/$(basename $(notdir $(SDC_FUNC)))_views.sdc
+TYPICAL_LIBS  ?= $(subst _SS_,_TT_,$(SLOW_LIBS))
+POWER_INTENT  ?= flow/tka_top.upf
+VIEW_SDC_FUNC := $(HANDOFF_WORK)/$(basename $(notdir $(SDC_FUNC)))_views.sdc
+VIEW_SDC_SHIFT := $(HANDOFF_WORK)/$(basename $(notdir $(SDC_SHIFT)))_views.sdc
+MODEL_VIEWS   := slow fast shift_slow shift_fast typical
 HANDOFF_SDC   := $(foreach mode,$(SDC_MODES),$(HANDOFF)/$(mode)_slow.sdc $(HANDOFF)/$(mode)_fast.sdc)
 HANDOFF_VIEWS := $(HANDOFF)/$(TOP).gds $(HANDOFF)/$(TOP).lef $(HANDOFF)/$(TOP).v \
-                 $(HANDOFF)/$(TOP)_slow.lib $(HANDOFF)/$(TOP)_fast.lib \
+                 $(foreach view,$(MODEL_VIEWS),$(HANDOFF)/$(TOP)_$(view).lib) \
                  $(HANDOFF)/$(TOP)_slow.spef $(HANDOFF)/$(TOP)_fast.spef $(HANDOFF_SDC) \
-                 $(HANDOFF)/scan_chains.txt
+                 $(HANDOFF)/$(TOP).upf $(HANDOFF)/scan_chains.txt
 
 .PHONY: handoff check-handoff-sdc views views-built
 
-$(HANDOFF)/$(TOP).gds: $(BUILD)/final.gds
-	@mkdir -p $(HANDOFF)
-	cp $< $@
+# Checksums of the inputs
+# Each step depends on a list of its inputs' checksums and settings, which is
+# rewritten only when one of them changes. A step therefore reruns for new
+# content and not for a new date, and it also sees a layout that the ECO
+# level's make takes as it stands (-o).
+define note_inputs
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^) && echo '$(strip $(1))'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@ && echo "handoff: new inputs in $@"; fi
+endef
 
-$(HANDOFF)/$(TOP).v: $(BUILD)/final.v
-	@mkdir -p $(HANDOFF)
-	cp $< $@
+FORCE:
 
-$(HANDOFF)/scan_chains.txt: $(BUILD)/scan_chains.txt
-	@mkdir -p $(HANDOFF)
-	cp $< $@
+$(HANDOFF_SUMS)/%.sum: $(BUILD)/% FORCE
+	$(call note_inputs)
 
-# Constraints of one mode and corner in plain SDC: corner, Liberty files
+LAYOUT_SUMS := $(addprefix $(HANDOFF_SUMS)/,final.odb.sum final.spef.sum)
+
+# Copies of the layout's files
+$(HANDOFF)/$(TOP).gds: $(HANDOFF_SUMS)/final.gds.sum
+	@mkdir -p $(HANDOFF)
+	cp $(BUILD)/final.gds $@
+
+$(HANDOFF)/$(TOP).v: $(HANDOFF_SUMS)/final.v.sum
+	@mkdir -p $(HANDOFF)
+	cp $(BUILD)/final.v $@
+
+$(HANDOFF)/scan_chains.txt: $(HANDOFF_SUMS)/scan_chains.txt.sum
+	@mkdir -p $(HANDOFF)
+	cp $(BUILD)/scan_chains.txt $@
+
+# Both SPEF files are the final extraction, which serves every corner
+$(HANDOFF)/$(TOP)_slow.spef $(HANDOFF)/$(TOP)_fast.spef: $(HANDOFF_SUMS)/final.spef.sum
+	@mkdir -p $(HANDOFF)
+	cp $(BUILD)/final.spef $@
+
+# Constraints of one mode and corner in plain SDC: corner, Liberty files, project's file
 define run_handoff_sdc
 	@mkdir -p $(HANDOFF_WORK)
 	FLOW_CORNER=$(1) FLOW_LIBS='$(2)' FLOW_IN=$(BUILD)/final FLOW_SPEF=$(HANDOFF)/$(TOP)_$(1).spef \
-	FLOW_SDC=$< FLOW_OUT=$@ $(PNR_RUN) flow/handoff_sdc.tcl 2>&1 \
+	FLOW_SDC=$(3) FLOW_OUT=$@ $(PNR_RUN) flow/handoff_sdc.tcl 2>&1 \
 	  | tee $(HANDOFF_WORK)/$(notdir $(basename $@)).log; test $${PIPESTATUS[0]} -eq 0
 endef
 
-$(HANDOFF)/%_slow.sdc: constraints/%.sdc $(BUILD)/final.odb $(HANDOFF)/$(TOP)_slow.spef flow/handoff_sdc.tcl
-	$(call run_handoff_sdc,slow,$(SLOW_LIBS) $(MACRO_LIBS))
+# Rules of one hand-off constraints file: project's file, corner, Liberty files
+define handoff_sdc
+$(HANDOFF_SUMS)/$(basename $(notdir $(1)))_$(2).sdc.inputs: $(1) $(LAYOUT_SUMS) flow/handoff_sdc.tcl FORCE
+	$$(call note_inputs,$(3))
 
-$(HANDOFF)/%_fast.sdc: constraints/%.sdc $(BUILD)/final.odb $(HANDOFF)/$(TOP)_fast.spef flow/handoff_sdc.tcl
-	$(call run_handoff_sdc,fast,$(FAST_LIBS) $(MACRO_LIBS))
+$(HANDOFF)/$(basename $(notdir $(1)))_$(2).sdc: $(HANDOFF_SUMS)/$(basename $(notdir $(1)))_$(2).sdc.inputs \
+    $(HANDOFF)/$(TOP)_$(2).spef
+	$$(call run_handoff_sdc,$(2),$(3),$(1))
+endef
 
-$(VIEW_SDC): $(SDC_FUNC)
-	@mkdir -p $(HANDOFF_WORK)
-	grep -v '^ *set_driving_cell' $< > $@
-	test -s $@ && ! grep -q set_driving_cell $@
+$(foreach sdc,$(SDC_FUNC) $(SDC_SHIFT),\
+  $(eval $(call handoff_sdc,$(sdc),slow,$(SLOW_LIBS) $(MACRO_LIBS)))\
+  $(eval $(call handoff_sdc,$(sdc),fast,$(FAST_LIBS) $(MACRO_LIBS))))
 
 # Abstract, with its obstructions fitted to the L and checked
-$(HANDOFF)/$(TOP).lef: $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/floorplan.json flow/abstract.tcl \
-    flow/abstract.py flow/check_abstract.py $(FLOW_SETTINGS)
+$(HANDOFF_SUMS)/$(TOP).lef.inputs: $(HANDOFF_SUMS)/final.odb.sum $(HANDOFF_SUMS)/final.def.sum \
+    $(HANDOFF_SUMS)/floorplan.json.sum flow/abstract.tcl flow/abstract.py flow/check_abstract.py \
+    $(FLOW_SETTINGS) FORCE
+	$(call note_inputs,$(TECH_LEF))
+
+$(HANDOFF)/$(TOP).lef: $(HANDOFF_SUMS)/$(TOP).lef.inputs
 	@mkdir -p $(HANDOFF_WORK)
 	FLOW_IN=$(BUILD)/final FLOW_OUT=$(HANDOFF_WORK)/$(TOP)_raw.lef $(PNR_RUN) flow/abstract.tcl 2>&1 \
 	  | tee $(HANDOFF_WORK)/abstract.log; test $${PIPESTATUS[0]} -eq 0
@@ -61,19 +97,55 @@ $(HANDOFF)/$(TOP).lef: $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/floorplan.
 	$(PYTHON) flow/check_abstract.py --lef $@ --def $(BUILD)/final.def --floorplan $(BUILD)/floorplan.json \
 	  --settings $(FLOW_SETTINGS) --tech-lef $(TECH_LEF) --top $(TOP)
 
-# Timing model and parasitics of one corner: name, Liberty files
+# Constraints of each mode for the timing models, without input drivers
+define strip_drivers
+	@mkdir -p $(HANDOFF_WORK)
+	grep -v '^ *set_driving_cell' $< > $@
+	test -s $@ && ! grep -q set_driving_cell $@
+endef
+
+$(VIEW_SDC_FUNC): $(SDC_FUNC)
+	$(call strip_drivers)
+
+$(VIEW_SDC_SHIFT): $(SDC_SHIFT)
+	$(call strip_drivers)
+
+# Timing model of one mode and corner: view, constraints, Liberty files
 define run_handoff
 	@mkdir -p $(HANDOFF_WORK)
-	FLOW_CORNER=$(1) FLOW_TOP='$(TOP)' FLOW_LIBS='$(2)' FLOW_IN=$(BUILD)/final FLOW_SDC=$(VIEW_SDC) \
-	FLOW_SPEF_IN=$(BUILD)/final.spef FLOW_OUT=$(HANDOFF) $(PNR_RUN) flow/handoff.tcl 2>&1 \
+	FLOW_VIEW=$(1) FLOW_TOP='$(TOP)' FLOW_LIBS='$(3)' FLOW_IN=$(BUILD)/final FLOW_SDC=$(2) \
+	FLOW_SPEF=$(BUILD)/final.spef FLOW_OUT=$@ $(PNR_RUN) flow/handoff.tcl 2>&1 \
 	  | tee $(HANDOFF_WORK)/handoff_$(1).log; test $${PIPESTATUS[0]} -eq 0
 endef
 
-$(HANDOFF)/$(TOP)_slow.lib $(HANDOFF)/$(TOP)_slow.spef &: $(BUILD)/final.odb $(BUILD)/final.spef flow/handoff.tcl $(VIEW_SDC)
-	$(call run_handoff,slow,$(SLOW_LIBS) $(MACRO_LIBS))
+# Rules of one timing model: view, constraints, Liberty files
+define timing_model
+$(HANDOFF_SUMS)/$(TOP)_$(1).lib.inputs: $(2) $(LAYOUT_SUMS) flow/handoff.tcl FORCE
+	$$(call note_inputs,$(3))
 
-$(HANDOFF)/$(TOP)_fast.lib $(HANDOFF)/$(TOP)_fast.spef &: $(BUILD)/final.odb $(BUILD)/final.spef flow/handoff.tcl $(VIEW_SDC)
-	$(call run_handoff,fast,$(FAST_LIBS) $(MACRO_LIBS))
+$(HANDOFF)/$(TOP)_$(1).lib: $(HANDOFF_SUMS)/$(TOP)_$(1).lib.inputs
+	$$(call run_handoff,$(1),$(2),$(3))
+endef
+
+# The SRAMs have typical views only, which serve every corner
+$(eval $(call timing_model,slow,$(VIEW_SDC_FUNC),$(SLOW_LIBS) $(MACRO_LIBS)))
+$(eval $(call timing_model,fast,$(VIEW_SDC_FUNC),$(FAST_LIBS) $(MACRO_LIBS)))
+$(eval $(call timing_model,typical,$(VIEW_SDC_FUNC),$(TYPICAL_LIBS) $(MACRO_LIBS)))
+$(eval $(call timing_model,shift_slow,$(VIEW_SDC_SHIFT),$(SLOW_LIBS) $(MACRO_LIBS)))
+$(eval $(call timing_model,shift_fast,$(VIEW_SDC_SHIFT),$(FAST_LIBS) $(MACRO_LIBS)))
+
+# Power intent, handed off once the router has read it on the final layout
+$(HANDOFF_SUMS)/$(TOP).upf.inputs: $(POWER_INTENT) $(HANDOFF_SUMS)/final.odb.sum flow/check_upf.tcl FORCE
+	$(call note_inputs)
+
+$(HANDOFF)/$(TOP).upf: $(HANDOFF_SUMS)/$(TOP).upf.inputs
+	@mkdir -p $(HANDOFF_WORK)
+	FLOW_IN=$(BUILD)/final FLOW_UPF=$(POWER_INTENT) FLOW_READBACK=$(HANDOFF_WORK)/$(TOP)_read.upf \
+	  $(PNR_RUN) flow/check_upf.tcl 2>&1 | tee $(HANDOFF_WORK)/check_upf.log; test $${PIPESTATUS[0]} -eq 0
+	@if grep -E '^\[(WARNING|ERROR)' $(HANDOFF_WORK)/check_upf.log; then \
+	  echo "handoff: FAIL, the router warned on $(POWER_INTENT)"; exit 1; \
+	fi
+	cp $(POWER_INTENT) $@
 
 # Every view, each present and of its kind
 # Copies of the project's own constraints, which earlier hand-offs held, are
@@ -89,12 +161,15 @@ handoff: $(HANDOFF_VIEWS)
 	    *.v)    pattern='^module $(TOP) ' ;; \
 	    *.sdc)  pattern='create_clock' ;; \
 	    *.txt)  pattern='^[0-9]+ [0-9]+ flop ' ;; \
+	    *.upf)  pattern='^set_domain_supply_net ' ;; \
 	    *)      pattern='' ;; \
 	  esac; \
 	  if [ ! -s $$view ]; then \
 	    echo "handoff: FAIL $$view is missing or empty"; failed=1; \
 	  elif [ -n "$$pattern" ] && ! grep -Eq "$$pattern" $$view; then \
 	    echo "handoff: FAIL $$view holds no '$$pattern'"; failed=1; \
+	  elif [ $${view##*.} = lib ] && ! grep -Eq "^library *\( *\"?$$(basename $$view .lib)\"? *\)" $$view; then \
+	    echo "handoff: FAIL $$view is not the library $$(basename $$view .lib)"; failed=1; \
 	  else \
 	    echo "handoff: $$view $$(stat -c %s $$view) bytes"; \
 	  fi; \
@@ -146,7 +221,7 @@ check-handoff-sdc: $(HANDOFF_SDC) $(HANDOFF)/$(TOP).v $(HANDOFF)/$(TOP)_slow.spe
 # figure by figure. The tool's own first line is dropped.
 VIEWS         := views
 VIEWS_BUILT   := $(BUILD)/views
-VIEW_FILES    := $(TOP).lef $(TOP)_slow.lib $(TOP)_fast.lib
+VIEW_FILES    := $(TOP).lef $(foreach view,$(MODEL_VIEWS),$(TOP)_$(view).lib)
 VIEW_SOURCES  ?= Makefile design.json rtl constraints flow tools/tools.mk $(SYNTH_SCRIPT)
 
 views-built: $(addprefix $(HANDOFF)/,$(VIEW_FILES))

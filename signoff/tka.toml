@@ -147,3 +147,15 @@ built = "build/tka/views/tka_top_slow.lib"
 [[rebuilt]]
 committed = "views/tka_top_fast.lib"
 built = "build/tka/views/tka_top_fast.lib"
+
+[[rebuilt]]
+committed = "views/tka_top_shift_slow.lib"
+built = "build/tka/views/tka_top_shift_slow.lib"
+
+[[rebuilt]]
+committed = "views/tka_top_shift_fast.lib"
+built = "build/tka/views/tka_top_shift_fast.lib"
+
+[[rebuilt]]
+committed = "views/tka_top_typical.lib"
+built = "build/tka/views/tka_top_typical.lib"

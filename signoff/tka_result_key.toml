@@ -160,3 +160,15 @@ built = "build/tka_result_key/views/tka_top_slow.lib"
 [[rebuilt]]
 committed = "views/tka_result_key/tka_top_fast.lib"
 built = "build/tka_result_key/views/tka_top_fast.lib"
+
+[[rebuilt]]
+committed = "views/tka_result_key/tka_top_shift_slow.lib"
+built = "build/tka_result_key/views/tka_top_shift_slow.lib"
+
+[[rebuilt]]
+committed = "views/tka_result_key/tka_top_shift_fast.lib"
+built = "build/tka_result_key/views/tka_top_shift_fast.lib"
+
+[[rebuilt]]
+committed = "views/tka_result_key/tka_top_typical.lib"
+built = "build/tka_result_key/views/tka_top_typical.lib"

@@ -55,19 +55,22 @@ endif
 
 # Make on the level's build: name, target, variables
 # That run takes the final files as they stand (-o), so it never starts the
-# layout stages on them, and it never sees them change either. What it made
-# from an older layout is therefore removed first.
+# layout stages on them, and it never sees their dates either. The hand-off
+# follows their contents by itself. The cell models made from an older layout
+# are removed first, when a checksum of the final files has changed.
 ECO_FINAL := $(addprefix $(ECO_BUILD)/,final.odb final.def final.v final.gds final.spef scan_chains.txt \
                floorplan.json)
-ECO_MADE  := $(ECO_BUILD)/layout.stamp
+ECO_MADE  := $(ECO_BUILD)/layout.sha256
 
 define eco_make
 	@for file in $(ECO_FINAL); do \
 	  test -s $$file || { echo "$(1): FAIL, $$file is missing or empty, and make eco-layout writes it"; exit 1; }; \
 	done
-	@if [ ! -e $(ECO_MADE) ] || [ -n "$$(find $(ECO_FINAL) -newer $(ECO_MADE))" ]; then \
-	  echo "$(1): the layout in $(ECO_BUILD) is new, so its hand-off and cell models are made again"; \
-	  rm -rf $(ECO_BUILD)/handoff $(ECO_BUILD)/netlist_cells.v && touch $(ECO_MADE); \
+	@sha256sum $(ECO_FINAL) > $(ECO_MADE).new && if cmp -s $(ECO_MADE).new $(ECO_MADE); then \
+	  rm $(ECO_MADE).new; \
+	else \
+	  echo "$(1): the layout in $(ECO_BUILD) is new, so its cell models are made again"; \
+	  rm -f $(ECO_BUILD)/netlist_cells.v && mv $(ECO_MADE).new $(ECO_MADE); \
 	fi
 	@echo "$(1): make $(2) on $(ECO_BUILD)"
 	+$(MAKE) $(2) BUILD=$(ECO_BUILD) $(3) $(addprefix -o ,$(ECO_FINAL))
@@ -76,8 +79,11 @@ endef
 # Hand-off views and their committed copies in views/tka_result_key
 ECO_VIEW_SETTINGS = VIEWS=views/tka_result_key VIEW_SOURCES='$(VIEW_SOURCES) eco/result_key'
 
+# The hand-off's constraint check runs with ECO_HANDOFF_TARGETS='handoff check-handoff-sdc'.
+ECO_HANDOFF_TARGETS ?= handoff
+
 eco-handoff: eco-layout
-	$(call eco_make,eco-handoff,handoff)
+	$(call eco_make,eco-handoff,$(ECO_HANDOFF_TARGETS))
 
 eco-views-built: eco-layout
 	$(call eco_make,eco-views-built,views-built,$(ECO_VIEW_SETTINGS))
