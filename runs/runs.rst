@@ -36,6 +36,7 @@ rel3   fbf3883   make signoff, release      46,737          +58.5     0      +6.
 rel4   fbf3883   1.0 --release, PASS        46,559          +58.5     0      +8.0       0         0      7,367.3      r13
 rel5   fbf3883   1.1 --release, FAIL        46,737          +58.5     0      +6.5       0         0      7,395.9      r13
 k4     7bd71d7   1.1 record sign-off, PASS  46,737          +58.5     0      +6.5       0         0      7,395.9      r14
+rel6   bd18b34   make signoff, both, PASS   46,737          +58.5     0      +6.5       0         0      7,395.9      r15
 =====  ========  =========================  ==============  ========  =====  =========  ========  =====  ===========  ======
 
 Rows starting with k are of the ECO level tka_result_key (revision 1.1).
@@ -63,3 +64,4 @@ Records:
 - r12_result_key_eco.rst: revision 1.1 built as an ECO on the routed layout of 1.0, and its undecided equivalence
 - r13_release_1_1.rst: the release runs of 1.1, with 1.0 signed off again and 1.1 open on equivalence
 - r14_netlist_of_record.rst: revision 1.1 proved against its netlist of record, and signed off
+- r15_release_1_1_1.rst: the release runs of 1.1.1, with both levels signed off on release 1.1's layouts

@@ -24,6 +24,6 @@ tka_result_key,max_delays_ns,1
 tka_result_key,period_ns,1
 tka_result_key,power_mw,35.1595
 tka_result_key,setup_slack_ns,0.058476
-tka_result_key,synth_cells,37618
+tka_result_key,synth_cells,37751
 tka_result_key,timed_endpoints,44556
 tka_result_key,wire_length_um,349832

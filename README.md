@@ -24,13 +24,14 @@ the upper arm and the representative-index buffers at the bottom left.
 
 ## Targets and results
 
-The 1.0 column comes from `make signoff` run `c2` on a clean checkout of
-commit 7449cc9 (SIGNOFF PASS), whose figures the release run `rel1` at
-3bbb132 repeated. The 1.1 column comes from `make signoff` run `k3` on a
-clean checkout of commit 1b97e1e, which also repeated 1.0's figures. SRAM timing
-and power rest on the macros' typical-only abstract views and are estimates.
+Both columns come from `make signoff` run `rel6` on a clean checkout of
+commit bd18b34 (release 1.1.1), which gave SIGNOFF PASS at both levels. The
+1.0 figures are those of the earlier runs `c2` (7449cc9) and `rel1`
+(3bbb132), and the 1.1 layout is that of release 1.1 (`k3`, 1b97e1e), cell
+for cell. SRAM timing and power rest on the macros' typical-only abstract
+views and are estimates.
 
-| target | limit | 1.0 (`c2`) | 1.1 (`k3`) | source |
+| target | limit | 1.0 (`rel6`, bd18b34) | 1.1 (`rel6`, bd18b34) | source |
 |---|---|---|---|---|
 | main clock, SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | 1.0 ns | setup slack +58.5 ps | +58.5 ps | sign-off slack |
 | hold at FF, 8 ps uncertainty | 0 ps | +8.0 ps (func and shift) | +6.5 ps | sign-off slack |
@@ -45,36 +46,55 @@ and power rest on the macros' typical-only abstract views and are estimates.
 | head time at 200 cycles of fabric latency | 45,000 cycles | 31,681 | 31,681 | bench `FIGURE head_cycles` |
 | sort latency, last key beat to sorted run | 20 cycles | 17 | 17 | `make signoff` (latency-check) |
 | respawn latency, survivor to its first read | 6 cycles | 5 | 5 | `make signoff` (latency-check) |
-| size | about 50,000 cells | 37,613 synthesized, 46,559 placed | 37,618 synthesized, 46,737 placed | sign-off size |
+| size | about 50,000 cells | 37,613 synthesized, 46,559 placed | 37,751 in the netlist of record, 46,737 placed | sign-off size |
 | change on the routed layout of 1.0 | none moved, at most 400 added | | 0 moved, 189 added, 11 removed | sign-off frozen, goals |
 | DRC and LVS | clean | 0 markers, LVS pass | 0 markers, LVS pass | sign-off drc, lvs |
-| equivalence with the synthesized netlist | proved | proved | 10,617 of 10,646 registers proved, 29 undecided (see State) | sign-off equiv |
+| equivalence of the final netlist | proved | with the synthesized netlist: 10,598 of 10,598 registers | with the netlist of record: 10,646 of 10,646 registers | sign-off equiv |
 | coverage, lines and branches | 90% | 99.7%, 99.7% | 99.7%, 99.7% | sign-off coverage |
 | mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | sign-off mutants |
 | power of the workload | none | 35.1 mW, 28.5 mW of it in the SRAMs | 35.2 mW, 28.5 mW in the SRAMs | sign-off power (estimate) |
 
+### Power and threshold voltage
+
+Power is sign-off's figure for the workload run (`test=workload,lat=200`)
+at its power corner, TT, in run `rel6`. Leakage at SS 0.63 V 100 C comes
+from the flow's own final timing (`6_final_summary.txt`) in the same run,
+and needs no activity. The SRAMs' parts come from their typical-only
+views and are estimates. Cells are counted by threshold voltage on each
+final DEF by `make signoff` (slvt-check), without fill, decaps, taps and
+the SRAMs.
+
+| figure | 1.0 | 1.1 |
+|---|---|---|
+| total power, TT | 35.15 mW | 35.16 mW |
+| leakage, TT | 1.106 mW | 1.106 mW |
+| clock network, TT | 1.232 mW | 1.234 mW |
+| SRAMs, TT | 28.49 mW | 28.49 mW |
+| leakage, SS 0.63 V 100 C | 1.640 mW (cells 0.609, SRAMs 1.031) | 1.643 mW (cells 0.611, SRAMs 1.031) |
+| LVT cells | 44,007 (94.52%) | 44,182 (94.53%) |
+| SLVT cells | 2,552 (5.48%) | 2,555 (5.47%) |
+
 ## State
 
-Release 1.0 is signed off: the clean-checkout run `c2` and the release run
-`rel1` end in SIGNOFF PASS, with the die-area goal met and every own check
-passing (scan shift, four-state reset, latency, SLVT share and the floorplan
-targets on the final DEF, `runs/r10_clean_signoff.rst`). Run `k3` repeated
-that verdict for level `tka`. The block is flat, so the sign-off command's
-own timing is its flat timing. The constraints set no slew limit on clock
+Both levels are signed off. Run `rel6`, `make signoff` from a clean
+checkout of bd18b34, gave SIGNOFF PASS for `tka` (29 checks) and for
+`tka_result_key` (30 checks), and every own check passed on both levels:
+scan shift, four-state reset, latency, SLVT share and the floorplan targets
+on the final DEF, and `make eco-check-cones`. `signoff/pending` is empty
+and has been removed. The block is flat, so the sign-off command's own
+timing is its flat timing. The constraints set no slew limit on clock
 paths, so no own clock-slew script is needed.
 
-Revision 1.1 is not signed off. Run `k3` ends in SIGNOFF OPEN for level
-`tka_result_key`: every check passes except equiv, which leaves 29 of
-10,646 registers undecided (32 in run `k1`), and that item stands in
-`signoff/pending` as a fault of the tool. They are sums of four 8x8 products in the score array,
-whose RTL the change does not touch. Synthesis of the patched copy built
-them anew, while the layout keeps release 1.0's gates, and neither the
-check's own search nor the equivalence tool decides the two forms in 30
-minutes. In its place `make eco-check-cones`, which `make signoff` runs,
-shows that every one of the 1,783 score-array registers keeps release 1.0's
-cone cell for cell, and release 1.0's sign-off proved those cones equal to
-its synthesis (`runs/r12_result_key_eco.rst`). Every own check passes on
-both levels.
+Revision 1.1 is proved against its netlist of record: release 1.0's
+synthesized netlist with the same edit that `eco/result_key/plan.py` makes
+on the routed one (`build/tka_result_key/record.v`). Release 1.1 had
+given sign-off a new synthesis of the patched copy as the reference
+instead, which rebuilt the score array's sums with other gates than the
+layout keeps, so 29 to 32 registers stayed undecided and the item was
+wrongly listed as a fault of the tool (`runs/r14_netlist_of_record.rst`).
+The rtl check matches the final netlist with the RTL of each revision,
+with 155 compare points of the score array's sums resting on 20,000
+random cycles, as in release 1.0.
 
 The layout flow extracts the routed layout as sign-off does, so its own
 slack after routing is the slack that sign-off reports (within 5 ps of
@@ -110,12 +130,9 @@ Estimates: every path into or out of an SRAM, the SRAMs' share of power
 abstract views. The GDS holds the SRAMs as black boxes drawn from their LEF
 pins, so DRC and LVS cover the block around them only.
 
-The hand-off (`make handoff`) holds the GDS, the LEF abstract, the final
-netlist, Liberty and SPEF at SS and FF, plain SDC for each mode and corner,
-and the scan chain order; `doc/integration.rst` explains them. It does not
-hold timing models of the shift mode or of the typical corner, the SRAMs'
-own views or layout, a power-intent file, or noise and current-source
-models.
+Release 1.0's hand-off held the GDS, the LEF abstract, the final netlist,
+Liberty and SPEF at SS and FF, plain SDC for each mode and corner, and the
+scan chain order. Release 1.1.1 adds to it (see below).
 
 ## Release 1.1
 
@@ -134,17 +151,44 @@ project's folder (`runs/r13_release_1_1.rst`):
   SIGNOFF FAIL, since the release bars let nothing stay open: "30 passed;
   failed: equiv".
 
-Revision 1.1 is therefore handed off without the sign-off command's PASS.
-The one item that it lacks is the equivalence of 29 to 32 score-array
-registers with the synthesis of the patched copy, which stands in
-`signoff/pending` as a fault of the tool, as State explains. Its timing,
-layout, function, crossings, frozen figures and goals pass, and its
-figures are those of the 1.1 column above.
+Revision 1.1 was therefore handed off without the sign-off command's PASS.
+The item that it lacked, the equivalence of 29 to 32 score-array registers
+with a new synthesis of the patched copy, was listed in `signoff/pending`
+as a fault of the tool. It was not: the check had been given the wrong
+reference, and release 1.1.1 proves the same layout against its netlist of
+record.
 
 The hand-off of revision 1.1 is in `build/tka_result_key/handoff`, with the
 same views as 1.0's. `doc/integration.rst`, section Revision 1.1, says what
 changes for the top level: the new arcs on `res_data[31:16]`, the longer
 scan chains and their new order, and the hold slack at FF of +6.5 ps.
+
+## Release 1.1.1
+
+Release 1.1.1 is commit bd18b34. Its layouts of both levels are those of
+release 1.1: on a clean checkout of it, `final.def` of each level is byte
+for byte that of release 1.1, and `strmcmp` finds no difference between
+the GDS files (cells, placement and routing). What changes is the
+reference of revision 1.1's equivalence (State) and the hand-off. On that
+checkout, with an empty build folder (`runs/r15_release_1_1_1.rst`):
+
+- `make signoff` (run `rel6`, 44 minutes) gave "SIGNOFF PASS tka: 29
+  passed" and "SIGNOFF PASS tka_result_key: 30 passed", and every own check
+  and `make eco-check-cones` passed on both levels. runs/signoff.csv was
+  written again with `--record`, where only revision 1.1's `synth_cells`
+  moved (37,618 to 37,751, the netlist of record).
+- `make handoff` wrote sixteen views of each level.
+
+The hand-off now holds, for each level, timing models of the functional
+mode at SS, FF and TT and of the shift mode at SS and FF, and a power-intent
+file for the block's one always-on domain on VDD and VSS, beside the views
+of release 1.0. The shift models have the same arcs as the functional ones,
+since the timer keeps every scan flop's data and scan checks whatever
+`scan_en` is, and a model holds no port delays or period. A view is written
+again only when the content of one of its inputs changes.
+`doc/integration.rst` explains every view and lists what is not handed
+off: noise and current-source models, for which the kit's NLDM-only
+libraries give no data, and the SRAMs' own views.
 
 ## Use
 
@@ -159,8 +203,10 @@ scan chains and their new order, and the hold slack at FF of +6.5 ps.
                      # the own checks on each: scan shift, four-state, latency,
                      # SLVT share and the floorplan targets on the final DEF,
                      # and make eco-check-cones
-    make handoff     # GDS, LEF, Liberty, netlist, SPEF and SDC of both levels,
-                     # in build/tka/handoff and build/tka_result_key/handoff
+    make handoff     # GDS, LEF, Liberty (functional at SS, FF and TT, shift
+                     # at SS and FF), netlist, SPEF, SDC and power intent of
+                     # both levels, in build/tka/handoff and
+                     # build/tka_result_key/handoff
     make check-handoff-sdc  # hand-off SDC against the project's, within 1 ps
     make clock-report       # clock insertion and skew at SS and FF
     make views       # the committed LEF and Liberty views in views/ and
