@@ -25,6 +25,18 @@ committed views of each level with the rebuilt ones and passed.
 
 ``make handoff`` then gave ``handoff: PASS, 16 views`` for each level.
 
+The two release runs, ``signoff run`` with ``--release -j 6`` on each
+configuration side by side (runs ``rel7`` and ``rel8``, 19 minutes each),
+let nothing stay open::
+
+  SIGNOFF PASS tka: 30 passed; not applicable: frozen, antenna, levels, faults
+  SIGNOFF PASS tka_result_key: 31 passed; not applicable: antenna, levels, faults
+
+Not applicable, with the command's reasons: frozen at level tka (its
+configuration freezes nothing), antenna (the kit has no antenna rules),
+levels (the block holds no hardened block) and faults (no project fault is
+listed).
+
 Same layout as release 1.1
 ==========================
 

@@ -37,6 +37,8 @@ rel4   fbf3883   1.0 --release, PASS        46,559          +58.5     0      +8.
 rel5   fbf3883   1.1 --release, FAIL        46,737          +58.5     0      +6.5       0         0      7,395.9      r13
 k4     7bd71d7   1.1 record sign-off, PASS  46,737          +58.5     0      +6.5       0         0      7,395.9      r14
 rel6   bd18b34   make signoff, both, PASS   46,737          +58.5     0      +6.5       0         0      7,395.9      r15
+rel7   bd18b34   1.0 --release, PASS        46,559          +58.5     0      +8.0       0         0      7,367.3      r15
+rel8   bd18b34   1.1 --release, PASS        46,737          +58.5     0      +6.5       0         0      7,395.9      r15
 =====  ========  =========================  ==============  ========  =====  =========  ========  =====  ===========  ======
 
 Rows starting with k are of the ECO level tka_result_key (revision 1.1).

@@ -178,6 +178,10 @@ checkout, with an empty build folder (`runs/r15_release_1_1_1.rst`):
   written again with `--record`, where only revision 1.1's `synth_cells`
   moved (37,618 to 37,751, the netlist of record).
 - `make handoff` wrote sixteen views of each level.
+- `signoff run signoff/tka.toml --release` (run `rel7`) gave "SIGNOFF PASS
+  tka: 30 passed", and `signoff run signoff/tka_result_key.toml --release`
+  (run `rel8`) gave "SIGNOFF PASS tka_result_key: 31 passed", with nothing
+  open.
 
 The hand-off now holds, for each level, timing models of the functional
 mode at SS, FF and TT and of the shift mode at SS and FF, and a power-intent
