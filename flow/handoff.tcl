@@ -10,6 +10,7 @@ foreach lib $::env(FLOW_LIBS) {
   read_liberty $lib
 }
 read_db $::env(FLOW_IN).odb
+source flow/require_liberty.tcl
 
 # Time the block with its tree on the final extraction
 # The loads are set before the parasitics are read, since a later load is

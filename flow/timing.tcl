@@ -4,6 +4,7 @@ source flow/settings.tcl
 set_thread_count $thread_count
 source flow/corners.tcl
 read_db $::env(FLOW_IN).odb
+source flow/require_liberty.tcl
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 source $::env(FLOW_RC)
