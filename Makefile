@@ -11,6 +11,10 @@ DESIGN_JSON := design.json
 ECO_BUILD  := build/tka_result_key
 ECO_CONFIG := signoff/tka_result_key.toml
 
+# Low-leakage level tka_low_leakage, revision 1.1 with slower twins where slack allows
+LL_BUILD  := build/tka_low_leakage
+LL_CONFIG := signoff/tka_low_leakage.toml
+
 .DELETE_ON_ERROR:
 .PHONY: test signoff model lock-design-bench flow-place equiv check-floorplan signoff-early \
         synth check-sdc check-sdc-placed unit clean
@@ -69,34 +73,54 @@ PLACED_DEF     ?= $(BUILD)/3_place.def
 # ECO level
 # Its rules stay out of the runs that make starts on its build, where the
 # layout stages' rules name the same files.
-ifneq ($(abspath $(BUILD)),$(abspath $(ECO_BUILD)))
+ifeq ($(filter $(abspath $(ECO_BUILD)) $(abspath $(LL_BUILD)),$(abspath $(BUILD))),)
 include eco/result_key/result_key.mk
-handoff: eco-handoff
-views: eco-views
+include eco/low_leakage/low_leakage.mk
+handoff: eco-handoff ll-handoff
+views: eco-views ll-views
 endif
 
-# Whole sign-off from a clean checkout: both levels' layouts to GDS, the
+# Whole sign-off from a clean checkout: the three levels' layouts to GDS, the
 # sign-off command on each, then the project's own checks on each: scan shift,
 # four-state, latency, SLVT share and the floorplan targets on the final DEF
-# A failing sign-off run does not stop the other or the own checks, so that
-# every miss shows.
-signoff: layout eco-layout eco-views-built
-	@status=0; \
-	echo "signoff: $(CONFIG)"; \
-	$(SIGNOFF) run $(CONFIG) || status=1; \
-	echo "signoff: $(ECO_CONFIG)"; \
-	$(SIGNOFF) run $(ECO_CONFIG) || status=1; \
+# The three sign-off runs go side by side, each with its own log, while the
+# own checks run. A failing run does not stop the others or the own checks, so
+# that every miss shows.
+SIGNOFF_JOBS ?= 4
+SIGNOFF_LOGS := build/signoff_logs
+
+define signoff_level
+	($(SIGNOFF) run $(1) -j $(SIGNOFF_JOBS) > $(SIGNOFF_LOGS)/$(2).log 2>&1; \
+	  echo $$? > $(SIGNOFF_LOGS)/$(2).status) &
+endef
+
+signoff: layout eco-layout eco-views-built ll-layout ll-views-built
+	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS)
+	@echo "signoff: $(CONFIG), $(ECO_CONFIG) and $(LL_CONFIG), logs in $(SIGNOFF_LOGS)"
+	@$(call signoff_level,$(CONFIG),tka) \
+	$(call signoff_level,$(ECO_CONFIG),tka_result_key) \
+	$(call signoff_level,$(LL_CONFIG),tka_low_leakage) \
+	status=0; \
 	echo "signoff: own checks on $(BUILD)"; \
 	$(MAKE) own-checks || status=1; \
 	echo "signoff: own checks on $(ECO_BUILD)"; \
 	$(MAKE) eco-own-checks || status=1; \
 	$(MAKE) eco-check-cones || status=1; \
+	echo "signoff: own checks on $(LL_BUILD)"; \
+	$(MAKE) ll-own-checks || status=1; \
+	$(MAKE) ll-check-models || status=1; \
+	wait; \
+	for level in tka tka_result_key tka_low_leakage; do \
+	  echo "signoff: $$level"; \
+	  cat $(SIGNOFF_LOGS)/$$level.log; \
+	  test "$$(cat $(SIGNOFF_LOGS)/$$level.status 2>/dev/null)" = 0 || status=1; \
+	done; \
 	if [ $$status -ne 0 ]; then echo "signoff: FAIL, see the lines above"; fi; \
 	exit $$status
 
 # CI entry, in this order
 test: lock-design-bench model unit flow-place equiv check-floorplan signoff-early \
-      eco-lock-design-bench eco-signoff-early
+      eco-lock-design-bench eco-signoff-early ll-signoff-early
 
 # Reference model tests
 model:

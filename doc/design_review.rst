@@ -8,7 +8,9 @@ through it and recomputed its budgets by hand and with small arithmetic models,
 without running a flow, and gave the cases S1 to F3 below. A second reading of
 the revised plan gave R1 to R5, and a reading of the plan of revision 1.1, which
 puts the score into the result word by an ECO on the routed layout, gave E1 to
-E4. Every fix is part of *tka specification* and *tka interface*.
+E4. A reading of the plan of the low-leakage layout, which swaps cells of
+revision 1.1 to slower twins, gave L1 to L5. Every fix is part of *tka
+specification* and *tka interface*.
 
 The last column names the tests and runs that cover each case. Their results
 are kept with the runs, and a case counts as closed only when they pass.
@@ -211,3 +213,59 @@ are kept with the runs, and a case counts as closed only when they pass.
      - The estimate is about 200 cells, and the goal on added cells is at most
        400.
      - the ECO level's cells_added goal
+   * - L1
+     - Every timing session of the flow reads LVT and SLVT Liberty only, and
+       release 1.0's synthesis reads the same list. After the swap each RVT
+       instance has a LEF master and no Liberty cell, so the timing models
+       lose every arc through it, the flow's leakage report counts it as zero,
+       and the rebuilt check compares two wrong models. Adding RVT to the
+       shared list changes release 1.0's synthesis.
+     - serious
+     - The level has its own lists of RVT, LVT and SLVT views at SS, FF and
+       TT for the swap, its final report and its hand-off, and the lists of
+       releases 1.0 and 1.1 stay. A timing model or final report whose layout
+       holds a master without a Liberty cell stops.
+     - the model of run v1's layout built without the RVT views, which stops
+       on 87 masters; sign-off timing of the level
+   * - L2
+     - The swap checked setup only. An RVT scan flop needs 2 to 4 ps more hold
+       at SI at FF, and revision 1.1's worst hold is +6.5 ps at an SI pin, so
+       pairs of an LVT launch and an RVT capture keep +2.6 to +4.6 ps. Sign-off
+       passes, but the parent level's flat timing, 4 to 6 ps worse, fails.
+     - serious
+     - A swap keeps hold at FF and SS, in both modes, at least 6 ps at every
+       endpoint that it reaches, or no lower where it is already below.
+     - sign-off hold of the level in both modes; the change list with hold
+       before and after
+   * - L3
+     - The bound of 1.33 mW is not 1.031 + 0.611 / 2 = 1.336 mW, 77% of it is
+       the SRAMs' constant from a typical view at 25 C, and the 0.611 mW
+       baseline is the flow's figure with default activity while the goal is
+       sign-off's with the workload's state probabilities.
+     - serious
+     - The goal is revision 1.1's sign-off leakage at SS less half of its
+       standard cells' part, both from sign-off at SS with the workload, and
+       the SRAMs' part is marked an estimate.
+     - make ll-baseline (run b1) on revision 1.1's layout; sign-off power of
+       the level
+   * - L4
+     - Port registers and port buffers have slack to give and would be
+       swapped. An RVT SDFHx1 adds 18 to 27 ps of clock-to-output at SS, so
+       every output arc of the slow model moves, while the plan said that port
+       timing stays that of revision 1.1.
+     - serious
+     - The port paths (registers that launch to or capture from a port, and
+       every cell between them and the port) keep their flavour, and the
+       models' port arcs are compared with revision 1.1's within 1 ps.
+     - make ll-check-models in make signoff, seen to fail on a model with
+       one port flop swapped
+   * - L5
+     - The kept cells named the two reset synchronizers and the request and
+       acknowledge synchronizers, and missed the two that pass each domain's
+       reset state to the other, whose flops would go RVT with about a third
+       more clock-to-output.
+     - minor
+     - Kept cells are named by the flow's own patterns (``scan_lockup_*``,
+       ``u_main_reset.stage*``, ``u_regs.u_apb_reset.stage*``,
+       ``u_regs.u_sync_*.stage*``).
+     - the swap's change list, which holds none of them

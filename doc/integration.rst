@@ -58,6 +58,42 @@ What changes for your level:
   the minimum period of ``clk`` (942.5 ps), power and IR drop are those of
   release 1.0 within 0.3 ps, 0.3 ps, 0.1 ps, 0.02 mW and 0.001 mV.
 
+Low-leakage layout
+==================
+
+The low-leakage layout (level ``tka_low_leakage``, release 1.2) is revision
+1.1 with about 33,000 cells swapped to slower twins of the same function,
+drive, outline and pins. Its function, ID (0x544B4102), scan chains, pins,
+placement, wiring and clock tree are those of revision 1.1, and the rest of
+these notes holds for it as for revision 1.1. Its views come from
+``make handoff`` in ``build/tka_low_leakage/handoff/``, and its abstract and
+timing models are committed in ``views/tka_low_leakage/``. The figures below
+come from sign-off run XXXRUN and ``make handoff`` on the same layout.
+
+What changes for your level:
+
+- The GDS differs from revision 1.1's only in the threshold-voltage layers of
+  the swapped cells. The netlist differs only in those cells' masters
+  (``_ASAP7_75t_R`` and ``_ASAP7_75t_L`` in place of ``_ASAP7_75t_L`` and
+  ``_ASAP7_75t_SL``), so read it with the kit's RVT, LVT and SLVT views. The
+  SPEF holds the same parasitics, since no wire changed.
+- Every port arc of the five timing models is that of revision 1.1 within
+  1 ps (largest difference XXXARC), because the cells of the port paths,
+  the cells driving their gates, the flops on the port registers' clock nets
+  and the clock trees keep their cells. ``make ll-check-models`` compares
+  them. Hold at the ports is therefore that of revision 1.1, and so are the
+  pin loads.
+- The clock pins' own limits in the models follow the registers inside and
+  have moved. The minimum period of ``clk`` at SS is XXXMINCLK (revision
+  1.1: 942.5 ps) and that of ``pclk`` XXXMINPCLK (519.1 ps), both far inside
+  the clocks' periods, since worst setup inside the block is now +15.3 ps at
+  SS.
+- Leakage at SS 0.63 V 100 C is XXXLEAKSS per engine (revision 1.1: 1.693 mW),
+  or XXXLEAK64 for 64 engines, with 1.031 mW per engine in the SRAMs
+  (estimate). At TT the total power is XXXTOTTT. Static IR drop is
+  XXXIRSS at SS and XXXIRTT at TT, within the 3% limit and the block's share
+  given below.
+
 Outline
 =======
 

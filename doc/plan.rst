@@ -558,3 +558,146 @@ proof is incomplete, which leaves the score array's sums of products resting
 on random cycles as in release 1.0. The testbench runs on both netlists. Beside
 these, ``make eco-check-cones`` shows that every score-array register of the
 final netlist keeps release 1.0's routed cone, cell for cell.
+
+Low-leakage layout
+==================
+
+The die carries 64 engines, so the standard cells' leakage at the hot corner
+counts 64 times. Revision 1.1 is built of LVT cells with about 5% SLVT, and
+most of its paths have far more setup slack than they need. The low-leakage
+layout gives those cells slower twins of the same function, drive, outline
+and pins, on the routed database of revision 1.1. Nothing moves and no net is
+rerouted, so only the masters in the DEF and the threshold-voltage layers in
+the GDS change. Function, ID, netlist of record, placement, routing, clock
+tree and port timing stay those of revision 1.1, and ``make signoff`` still
+builds and signs off releases 1.0 and 1.1 as they are.
+
+The level is ``tka_low_leakage``, with its configuration in
+signoff/tka_low_leakage.toml, its scripts in eco/low_leakage/ and its build in
+build/tka_low_leakage/.
+
+Rules
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 45
+
+   * - cells
+     - rule
+     - reason
+   * - logic, hold buffers, tie cells
+     - may take a slower twin (SLVT to LVT or RVT, LVT to RVT)
+     - the leakage is in them
+   * - flops
+     - as logic, with the other registers on the same clock net checked too
+     - an RVT flop's clock pin loads its clock net about 0.014 fF less, which
+       moves the arrival at every register of that net a little
+   * - synchronizer flops and the scan lockup latch, by the flow's patterns
+       (``scan_lockup_*``, ``u_main_reset.stage*``,
+       ``u_regs.u_apb_reset.stage*``, ``u_regs.u_sync_*.stage*``)
+     - kept
+     - a slower flop lengthens a synchronizer's resolution time
+   * - port paths: registers that launch to or capture from a port in either
+       mode, every cell between them and the port, and the buffer tree of
+       ``scan_en``
+     - kept
+     - the timing models' port arcs and the ports' loads stay those of
+       revision 1.1, so the parent level need not time the block again
+   * - flops on the clock net of a port register
+     - kept
+     - a flop's clock pin load differs between flavours, and swaps on such a
+       net moved the port register's clock arrival and the models' port arcs
+       by up to 1.3 ps (run v2)
+   * - clock-tree buffers, inverters and clock gates
+     - kept
+     - insertion delay and skew stay those of revision 1.1
+   * - SRAMs, fill, taps, decaps
+     - kept
+     - no twin, or no leakage in their views
+
+The clocks ``clk`` and ``pclk`` are left out of the port-path trace because
+their trees are kept whole. ``scan_en`` is a constant in both modes, so it
+starts no timed path, and its buffer tree is found through the netlist.
+
+Swap
+----
+
+The swap is a script on the routed database of revision 1.1
+(``make ll-swap``). It times both modes at SS and FF on the final extraction
+of revision 1.1, which is the one that sign-off makes, and reads the RVT, LVT
+and SLVT views of the kit at both corners.
+
+1. Every candidate takes each of its slower twins for a moment. The ratio of
+   the mean leakage that the twin saves at SS, from the kit's Liberty, to the
+   setup slack that the worst path through the cell loses ranks the
+   candidate, with the best of its twins. An SLVT cell on a tight path thus
+   ranks by its LVT twin, which costs far less time than the RVT one and
+   saves nearly as much.
+2. In rank order, each candidate takes its slowest twin that passes, and
+   keeps its master when none does. A twin passes when every path through the
+   cell keeps at least the setup guard at SS, every pin that it drives keeps
+   its slew within the limit at SS, and hold at its pins keeps the margin at
+   FF and SS in both modes, or does not fall where it is already below. The
+   paths through the cells that it drives, and for a flop those of the other
+   registers on its clock net, may not fall under the guard or the margin
+   either, because the timer carries a gate's worst input slew to its output
+   and a flop's clock pin loads its clock net.
+3. The whole layout is then checked again, since a swap also changes the
+   slews and loads around it. Swapped cells on a path whose setup fell under
+   the guard return to their masters one at a time, the latest swap first,
+   each only while it is still under the guard, since one return can lift
+   the whole path. Every swapped cell in the fanin of an endpoint whose hold
+   fell under the margin returns too, and the check repeats.
+
+The setup guard is 15 ps. No repair follows the swap, the level's goal on
+worst setup is 10 ps, and the flow's timer read setup up to 5 ps apart from
+sign-off's (*tka runs*, record r08), which leaves 15 ps. The hold margin is
+6 ps, the flow's own, because the parent level's flat timing reads hold 4 to
+6 ps worse than the block alone. RVT scan flops need 2 to 4 ps more hold at SI
+at FF than LVT ones, so this margin decides many flop swaps.
+
+The script writes the database, the DEF, a change list (instance, old and new
+master, worst setup and hold slack through the cell before and after) and the
+list of kept cells with their reasons. The order of candidates is fixed by
+name within equal ratios, so the result repeats at the fixed thread count of
+the layout settings.
+
+Libraries
+---------
+
+The flow of releases 1.0 and 1.1 reads LVT and SLVT views only, and so does
+their synthesis. The level has its own lists with the RVT views at SS, FF and
+TT, which its swap, final timing report and hand-off read, and the lists of
+the older releases stay as they are. Every timing model and final timing
+report first checks that each cell of the layout with signal pins has a
+Liberty cell, and stops otherwise, because a model would drop the arcs
+through such a cell and the leakage report would count it as zero.
+
+Leakage goal
+------------
+
+Leakage is judged at SS 0.63 V 100 C, where the cells leak about nine times as
+much as at TT. The goal is revision 1.1's sign-off leakage at SS less half of
+its standard cells' part, both measured the same way by ``make ll-baseline``,
+which runs sign-off's power check with the workload on revision 1.1's layout.
+Run b1 gave 1.6926 mW, of which 1.0312 mW are the eight SRAMs and 0.6614 mW
+the standard cells, so the goal is 1.6926 - 0.6614 / 2 = 1.3619 mW, held at
+1.3618 mW. The SRAMs' part comes from their typical-only view at every corner
+and is an estimate. The flow's own final report gives 1.643 mW for the same
+layout, because it counts each cell at the mean of its states' leakage rather
+than at the workload's state probabilities.
+
+Sign-off
+--------
+
+The level's configuration includes the locked limits of ``tka`` and the power
+sources, as revision 1.1's does. Its netlist of record is revision 1.1's, so
+equiv proves the swapped netlist against it and rtl matches it with revision
+1.1's RTL. Its frozen table starts from revision 1.1's final DEF and keeps
+ports, pins, pin order, outline, placement, logic, the clock tree and the
+wires, vias and fill of M1 to M7, and the goals hold cells moved, added and
+removed and nets rerouted at zero. Its power corner is SS. Beside sign-off,
+``make signoff`` runs the own checks on the new netlist and DEF, and
+``make ll-check-models`` compares every port arc of the level's five timing
+models with revision 1.1's committed ones within 1 ps.

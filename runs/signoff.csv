@@ -13,6 +13,20 @@ tka,setup_slack_ns,0.058465
 tka,synth_cells,37613
 tka,timed_endpoints,44332
 tka,wire_length_um,346771
+tka_low_leakage,bench_head_cycles,31681
+tka_low_leakage,cell_area_um2,7395.85
+tka_low_leakage,core_area_um2,28482.8
+tka_low_leakage,die_area_um2,29655.9
+tka_low_leakage,excepted_endpoints,120
+tka_low_leakage,exceptions,11
+tka_low_leakage,hold_slack_ns,0.007864
+tka_low_leakage,max_delays_ns,1
+tka_low_leakage,period_ns,1
+tka_low_leakage,power_mw,33.9917
+tka_low_leakage,setup_slack_ns,0.015301
+tka_low_leakage,synth_cells,37751
+tka_low_leakage,timed_endpoints,44556
+tka_low_leakage,wire_length_um,349832
 tka_result_key,bench_head_cycles,31681
 tka_result_key,cell_area_um2,7395.85
 tka_result_key,core_area_um2,28482.8

@@ -1,0 +1,113 @@
+=====================================
+r16: threshold-voltage swap of 1.1
+=====================================
+
+Revision 1.1 leaks most of its standard-cell power in LVT cells on paths with
+far more setup slack than they need. The low-leakage layout (level
+``tka_low_leakage``) swaps cells of its routed database to slower twins, as
+*tka specification*, section Low-leakage layout, describes. This record
+covers the baseline and four passes of the swap script, each judged by
+sign-off on its layout.
+
+Baseline (run b1)
+=================
+
+``make ll-baseline`` ran sign-off's power and IR checks with the workload on
+revision 1.1's final layout, once at SS and once at TT, with the level's own
+configuration (``-D layout=tka_result_key``). The standard cells' part is the
+sum over the instance list (``power/instances.tsv``) without the SRAMs.
+
+=================  ============  ============
+figure             SS            TT
+=================  ============  ============
+total power        34.665 mW     35.160 mW
+leakage            1.6926 mW     1.1058 mW
+of it, cells       0.6614 mW     0.0746 mW
+of it, SRAMs       1.0312 mW     1.0312 mW
+clock network      1.010 mW      1.234 mW
+IR drop            1.515%        1.228%
+=================  ============  ============
+
+The leakage goal is 1.6926 - 0.6614 / 2 = 1.3619 mW, held at 1.3618 mW in
+signoff/tka_low_leakage.toml. The flow's own final report of the same layout
+gives 1.643 mW (cells 0.611 mW), because it counts each cell at the mean
+leakage of its states, while sign-off weights the states by the workload's
+probabilities. The SRAMs' part comes from their typical-only view at every
+corner and is an estimate.
+
+Pass v1
+=======
+
+The first script ranked each candidate by the leakage that its RVT twin
+saves per ps of setup that it costs, swapped in that order with the checks of
+the specification, then checked the whole layout and gave back every swapped
+cell on a path under the 15 ps guard.
+
+It swapped 34,059 cells (33,157 LVT to RVT, 684 SLVT to RVT, 218 SLVT to
+LVT, 9,301 of them flops) and gave back 1,192 in its last check. Sign-off
+measured leakage 1.2992 mW at SS, setup +15.5 ps and hold +7.8 ps, and the
+frozen check passed. Three faults were found by reading its outputs:
+
+- A slow timing model written from its layout differed from revision 1.1's
+  by up to 32 ps at the ports, so the port paths had not been kept. The
+  database escapes the brackets in its instance names and the timer does
+  not, so every kept register with a bracket in its name (``paddr_reg[0]``,
+  ``apb_prdata[5]`` and the like) was looked up under another name and
+  swapped. The input buffers of ``rst_n`` and ``presetn``, whose recovery
+  paths are port arcs of the models, had been left out of the trace too.
+- The final hold check gave its bound in seconds where the timer reads ps,
+  so it could not find an endpoint. Sign-off's hold of +7.8 ps at FF showed
+  that none had fallen.
+- 1,545 SLVT logic cells (0.071 mW by the kit's mean leakage) were left,
+  because their RVT twin costs much time and ranked them last.
+
+Pass v2
+=======
+
+Names are now the timer's throughout, the port trace starts at every port
+but the clocks, ``scan_en``'s buffer tree is kept, a candidate ranks by the
+best of its twins, and a flop's swap is also checked at the other registers
+of its clock net.
+
+It swapped 32,181 cells (31,313 LVT to RVT, 636 SLVT to RVT, 232 SLVT to
+LVT) and gave back 1,233 for setup. Sign-off passed every check but the two
+that need committed files (rebuilt views, the record row), with leakage
+1.3516 mW, setup +15.5 ps and hold +7.9 ps. Two things were left to fix:
+
+- The port arcs of the models moved by up to 1.27 ps at SS: the clock to
+  ``scan_out[4]`` to ``scan_out[7]`` came 1.0 to 1.3 ps earlier and the setup
+  of ``axi_arready`` grew by 1.2 ps. Those port registers kept their cells,
+  but flops on their clock nets were swapped, and an RVT flop's clock pin is
+  0.014 fF lighter, which moves the arrival at the whole net.
+- Of the SLVT logic cells left, 1,041 had over 100 ps of setup slack on the
+  final layout. They had been given back together with every other swapped
+  cell of a path that fell under the guard, which lifted the path far above
+  it.
+
+Pass v3
+=======
+
+Two rules were added from v2's findings. The flops on the clock net of a
+port register keep their cells (388 flops). Each swap is also checked on the
+paths through the outputs of the cells that it drives, because the timer
+carries a gate's worst input slew to its output, so a slower twin slows paths
+that pass its loads through other inputs. That was the cause of v2's
+give-backs: with the check, the last check gave back 21 swaps instead of
+1,233.
+
+It swapped 32,774 cells (31,265 LVT to RVT, 1,160 SLVT to RVT, 349 SLVT to
+LVT), and sign-off's power check at SS measured leakage 1.3189 mW (cells
+0.2877 mW). The models' port arcs now agreed within 1 ps at FF and TT, and
+at SS but for one: the setup of ``axi_arready`` was 1.04 ps larger. A gate on
+its port path has a side input driven by a swapped cell, and the slower slew
+there reaches the port path's output in the same way.
+
+Pass v4
+=======
+
+The last check now gives back one cell at a time, the latest swap first, and
+only while it is still under the guard. It gave back 3 cells instead of 21,
+and swapped 32,792 (31,267 LVT to RVT, 1,172 SLVT to RVT, 353 SLVT to LVT).
+The first 32,795 swaps were those of v3, cell for cell, so the order and the
+checks repeat exactly between runs. Its full sign-off with ``--record``
+(run v4s) wrote the level's first row of runs/signoff.csv.
