@@ -68,7 +68,7 @@ placement, wiring and clock tree are those of revision 1.1, and the rest of
 these notes holds for it as for revision 1.1. Its views come from
 ``make handoff`` in ``build/tka_low_leakage/handoff/``, and its abstract and
 timing models are committed in ``views/tka_low_leakage/``. The figures below
-come from sign-off run XXXRUN and ``make handoff`` on the same layout.
+come from sign-off run ``rel9`` (the ``make signoff`` of release 1.2) and ``make handoff`` on the same layout.
 
 What changes for your level:
 
@@ -78,20 +78,20 @@ What changes for your level:
   ``_ASAP7_75t_SL``), so read it with the kit's RVT, LVT and SLVT views. The
   SPEF holds the same parasitics, since no wire changed.
 - Every port arc of the five timing models is that of revision 1.1 within
-  1 ps (largest difference XXXARC), because the cells of the port paths,
+  1 ps (largest difference 0.45 ps, the clock to ``scan_out[7]`` at SS), because the cells of the port paths,
   the cells driving their gates, the flops on the port registers' clock nets
   and the clock trees keep their cells. ``make ll-check-models`` compares
   them. Hold at the ports is therefore that of revision 1.1, and so are the
   pin loads.
 - The clock pins' own limits in the models follow the registers inside and
-  have moved. The minimum period of ``clk`` at SS is XXXMINCLK (revision
-  1.1: 942.5 ps) and that of ``pclk`` XXXMINPCLK (519.1 ps), both far inside
+  have moved. The minimum period of ``clk`` at SS is 985.4 ps (revision
+  1.1: 942.5 ps) and that of ``pclk`` 656.2 ps (519.1 ps), both far inside
   the clocks' periods, since worst setup inside the block is now +15.3 ps at
   SS.
-- Leakage at SS 0.63 V 100 C is XXXLEAKSS per engine (revision 1.1: 1.693 mW),
-  or XXXLEAK64 for 64 engines, with 1.031 mW per engine in the SRAMs
-  (estimate). At TT the total power is XXXTOTTT. Static IR drop is
-  XXXIRSS at SS and XXXIRTT at TT, within the 3% limit and the block's share
+- Leakage at SS 0.63 V 100 C is 1.319 mW per engine (revision 1.1: 1.693 mW),
+  or 84.4 mW (revision 1.1: 108.3 mW) for 64 engines, with 1.031 mW per engine in the SRAMs
+  (estimate). At TT the total power is 34.93 mW (revision 1.1: 35.16 mW, run ``rel9t``). Static IR drop is
+  1.51% at SS and 1.23% at TT, within the 3% limit and the block's share
   given below.
 
 Outline

@@ -111,3 +111,92 @@ and swapped 32,792 (31,267 LVT to RVT, 1,172 SLVT to RVT, 353 SLVT to LVT).
 The first 32,795 swaps were those of v3, cell for cell, so the order and the
 checks repeat exactly between runs. Its full sign-off with ``--record``
 (run v4s) wrote the level's first row of runs/signoff.csv.
+
+Pass v5
+=======
+
+The cells that drive a gate of a port path keep their cells too (78 cells),
+and this is the committed script (84866e2, ``make ll-layout``, 32 minutes at
+the layout settings' six threads). It swapped 32,730 cells and gave back 3.
+All five timing models now keep every port arc of revision 1.1 within 0.45 ps
+(``make ll-check-models``: "compare-models: PASS, 5 models"). Only the
+clocks' own limits moved: the minimum period of ``clk`` at SS is 985.4 ps
+(revision 1.1: 942.5 ps) and that of ``pclk`` 656.2 ps (519.1 ps).
+
+Before and after
+----------------
+
+Revision 1.1 is run b1 (power) and release 1.1.1's sign-off ``rel6``
+(timing). The low-leakage layout is the sign-off ``rel9`` of release 1.2,
+whose layout is that of pass v5 byte for byte, with its TT power from run
+``rel9t`` (``make ll-power-typical`` on the same build). Cells are counted on
+each final DEF without fill, decaps, taps and SRAMs.
+
+=================================  ===================  ===================
+figure                             revision 1.1         low-leakage layout
+=================================  ===================  ===================
+leakage, SS                        1.6926 mW            1.3192 mW
+of it, standard cells, SS          0.6614 mW            0.2880 mW
+total power, SS                    34.665 mW            33.993 mW
+clock network, SS                  1.010 mW             1.007 mW
+leakage, TT                        1.1058 mW            1.0615 mW
+total power, TT                    35.160 mW            34.932 mW
+clock network, TT                  1.234 mW             1.231 mW
+IR drop, SS and TT                 1.515%, 1.228%       1.515%, 1.227%
+RVT cells                          0                    32,376 (69.27%)
+LVT cells                          44,182 (94.53%)      13,325 (28.51%)
+SLVT cells                         2,555 (5.47%)        1,036 (2.22%)
+setup, func at SS                  +58.5 ps             +15.3 ps
+setup, shift at SS                 +988.5 ps            +988.4 ps
+hold, func and shift at FF         +6.5 ps              +7.9 ps
+hold, func and shift at SS         +16.7 ps             +15.6 ps
+=================================  ===================  ===================
+
+Swaps of pass v5 by unit, from ``eco/low_leakage/summary.py`` (a cell that
+is not a register counts with the unit of the first register it feeds):
+
+==========  ============  ============  ===========  ============  ==========  ======
+unit        LVT to RVT,   LVT to RVT,   SLVT to      SLVT to RVT,  SLVT to     total
+            flops         logic         LVT, logic   flops         RVT, logic
+==========  ============  ============  ===========  ============  ==========  ======
+u_select    5,744         14,910        169          4             739         21,566
+u_score     1,275         5,673         181          0             366         7,495
+u_gather    767           1,706         2            0             34          2,509
+u_round     137           624           2            0             13          776
+u_regs      23            182           0            0             2           207
+u_keybuf    15            140           0            0             6           161
+other       0             15            0            0             1           16
+all         7,961         23,250        354          4             1,161       32,730
+==========  ============  ============  ===========  ============  ==========  ======
+
+Hold at FF rose from +6.5 to +7.9 ps, because the launching flops of the
+tightest scan links became RVT and launch later. The worst setup path at SS
+now runs from ``u_round.heads_count[2]`` through the head counter's carry
+chain, which like every path through a swapped cell stops at the 15 ps guard.
+
+What limits further recovery
+----------------------------
+
+The leakage left in standard cells at SS, by sign-off's instance list of
+pass v5:
+
+=======================================  ======  ============  ===========
+cells                                    count   before (mW)   after (mW)
+=======================================  ======  ============  ===========
+kept: port paths                         3,260   0.0608        0.0608
+swapped                                  32,730  0.4297        0.0563
+not swapped: LVT flops                   1,584   0.0487        0.0487
+not swapped: LVT logic                   7,305   0.0456        0.0456
+not swapped: SLVT logic                  919     0.0410        0.0410
+kept: clock trees                        451     0.0229        0.0229
+kept: flops on port registers' clocks    387     0.0105        0.0105
+kept: side drivers of port paths         78      0.0013        0.0013
+kept: synchronizers                      21      0.0006        0.0006
+=======================================  ======  ============  ===========
+
+The cells left unswapped lie on paths that the swaps brought to the 15 ps
+guard, or are flops whose SI hold at FF or whose clock-net neighbours would
+fall under the 6 ps margin. The kept port paths and clock trees hold 0.096 mW
+by rule, a third of what is left. A lower guard would free more, but the
+guard comes from the level's 10 ps goal on setup and the 5 ps by which the
+flow's timer may read setup apart from sign-off's.

@@ -39,9 +39,25 @@ k4     7bd71d7   1.1 record sign-off, PASS  46,737          +58.5     0      +6.
 rel6   bd18b34   make signoff, both, PASS   46,737          +58.5     0      +6.5       0         0      7,395.9      r15
 rel7   bd18b34   1.0 --release, PASS        46,559          +58.5     0      +8.0       0         0      7,367.3      r15
 rel8   bd18b34   1.1 --release, PASS        46,737          +58.5     0      +6.5       0         0      7,395.9      r15
+b1     a6c1498+  1.1 power at SS and TT     46,737          n/a       n/a    n/a        n/a       n/a    7,395.9      r16
+v1     a6c1498+  swap 1, timing             46,737          +15.5     0      +7.8       0         n/a    7,395.9      r16
+v2     a6c1498+  swap 2, full sign-off      46,737          +15.5     0      +7.9       0         0      7,395.9      r16
+v3     a6c1498+  swap 3, power              46,737          +15.0     0      +7.9       0         n/a    7,395.9      r16
+v4     a6c1498+  swap 4, full sign-off      46,737          +15.3     0      +7.9       0         0      7,395.9      r16
+v5     84866e2   swap 5, power, models      46,737          +15.0     0      +7.9       0         n/a    7,395.9      r16
+rel9   49f1997   make signoff, three, PASS  46,737          +15.3     0      +7.9       0         0      7,395.9      r17
+rel9t  49f1997   low-leakage power at TT    46,737          n/a       n/a    n/a        n/a       n/a    7,395.9      r17
+rel10  49f1997   1.0 --release, PASS        46,559          +58.5     0      +8.0       0         0      7,367.3      r17
+rel11  49f1997   1.1 --release, PASS        46,737          +58.5     0      +6.5       0         0      7,395.9      r17
+rel12  49f1997   low-leakage --release      46,737          +15.3     0      +7.9       0         0      7,395.9      r17
 =====  ========  =========================  ==============  ========  =====  =========  ========  =====  ===========  ======
 
-Rows starting with k are of the ECO level tka_result_key (revision 1.1).
+Rows starting with k are of the ECO level tka_result_key (revision 1.1),
+and rows b1 and v1 to v5 of the low-leakage level tka_low_leakage, whose
+rows rel9 and rel12 give that level's figures. A commit with a + marks a run of
+scripts not yet committed on top of it, as record r16 describes. Rows v3 and
+v5 give the flow's own final report, whose hold and setup at the swap's
+guard round to +15.0 ps.
 Rows t1 and e1 to e3 give the flow's own final report; t1 still timed the
 router's own extraction, and from e1 on the flow times the extraction that
 sign-off uses. The ECO rows give the figures after the ECO stage.
@@ -67,3 +83,5 @@ Records:
 - r13_release_1_1.rst: the release runs of 1.1, with 1.0 signed off again and 1.1 open on equivalence
 - r14_netlist_of_record.rst: revision 1.1 proved against its netlist of record, and signed off
 - r15_release_1_1_1.rst: the release runs of 1.1.1, with both levels signed off on release 1.1's layouts
+- r16_low_leakage_swap.rst: the baseline and the five passes of the threshold-voltage swap on revision 1.1's layout
+- r17_release_1_2.rst: the release runs of 1.2, with all three levels signed off

@@ -9,12 +9,15 @@ index tables are read over a 256-bit AXI4 read port, the query arrives on a
 attention core. It is one flat block on ASAP7 at 1.0 GHz with eight SRAM
 macros, and the die carries 64 of them.
 
-Two revisions are built from this repository. Release 1.0
+Three layouts are built from this repository. Release 1.0
 returns each token index as {16'b0, token}. Revision 1.1 returns {score,
 token}, so that the attention core gets each token's score with it, and
 reads ID 0x544B4102. It is made as an ECO on the routed layout of 1.0 (level
 `tka_result_key`, `eco/result_key/`), which keeps every cell of 1.0 where it
-was.
+was. The low-leakage layout of release 1.2 (level `tka_low_leakage`,
+`eco/low_leakage/`) is revision 1.1 with about 33,000 cells swapped to slower
+threshold-voltage twins on its routed layout, which halves the standard
+cells' leakage at SS and changes nothing else.
 
 ![Routed layout of tka](doc/tka_layout.png)
 
@@ -24,66 +27,87 @@ the upper arm and the representative-index buffers at the bottom left.
 
 ## Targets and results
 
-Both columns come from `make signoff` run `rel6` on a clean checkout of
-commit bd18b34 (release 1.1.1), which gave SIGNOFF PASS at both levels. The
-1.0 figures are those of the earlier runs `c2` (7449cc9) and `rel1`
-(3bbb132), and the 1.1 layout is that of release 1.1 (`k3`, 1b97e1e), cell
-for cell. SRAM timing and power rest on the macros' typical-only abstract
-views and are estimates.
+Every column comes from `make signoff` run `rel9` on a clean checkout of
+commit 49f1997 (release 1.2), which gave SIGNOFF PASS at all three levels.
+The 1.0 and 1.1 layouts are those of releases 1.0 and 1.1, cell for cell.
+SRAM timing and power rest on the macros' typical-only abstract views and
+are estimates.
 
-| target | limit | 1.0 (`rel6`, bd18b34) | 1.1 (`rel6`, bd18b34) | source |
-|---|---|---|---|---|
-| main clock, SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | 1.0 ns | setup slack +58.5 ps | +58.5 ps | sign-off slack |
-| hold at FF, 8 ps uncertainty | 0 ps | +8.0 ps (func and shift) | +6.5 ps | sign-off slack |
-| APB clock, asynchronous | 10 ns | met | met | sign-off slack, crossings |
-| scan shift, eight chains | 10 ns | setup +988 ps (SS), hold +8.0 ps (FF); every chain shifts | setup +988 ps, hold +6.5 ps; every chain shifts | sign-off slack, `make signoff` (scan-sim) |
-| port budgets (AXI 550 ps, query 400 ps, result 350 ps, APB 5 ns) | from mean clock arrival | met, port register skew 14 ps | met, also on `res_data[31:16]`; 14 ps | sign-off clocks, sdc |
-| outline fixed at RTL freeze | 29,656 um2 (bounding box) | 243.54 x 121.77 um, 29,655.9 um2 | the same outline | sign-off goals, frozen |
-| starting utilization | 46% | 46.06% of the L core; 53.4% routed, without fill and decaps | 46.06%; 53.5% routed | `make signoff` (final-floorplan-check) |
-| keep-outs, pin edges and layers, macro orientation, eight chains, layers M1 to M7 | as specified | met: no cell in a halo or the notch, R0 and MY only, chains of 1,323 and 1,324 flops, nothing above M7 | met, chains of 1,329 and 1,330 flops | `make signoff` (final-floorplan-check) |
-| SLVT share | 25% of cells | 5.48% of 46,559 | 5.47% of 46,737 | `make signoff` (slvt-check) |
-| static IR drop on each rail | 3% | 1.23% | 1.23% | sign-off ir |
-| head time at 200 cycles of fabric latency | 45,000 cycles | 31,681 | 31,681 | bench `FIGURE head_cycles` |
-| sort latency, last key beat to sorted run | 20 cycles | 17 | 17 | `make signoff` (latency-check) |
-| respawn latency, survivor to its first read | 6 cycles | 5 | 5 | `make signoff` (latency-check) |
-| size | about 50,000 cells | 37,613 synthesized, 46,559 placed | 37,751 in the netlist of record, 46,737 placed | sign-off size |
-| change on the routed layout of 1.0 | none moved, at most 400 added | | 0 moved, 189 added, 11 removed | sign-off frozen, goals |
-| DRC and LVS | clean | 0 markers, LVS pass | 0 markers, LVS pass | sign-off drc, lvs |
-| equivalence of the final netlist | proved | with the synthesized netlist: 10,598 of 10,598 registers | with the netlist of record: 10,646 of 10,646 registers | sign-off equiv |
-| coverage, lines and branches | 90% | 99.7%, 99.7% | 99.7%, 99.7% | sign-off coverage |
-| mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | sign-off mutants |
-| power of the workload | none | 35.1 mW, 28.5 mW of it in the SRAMs | 35.2 mW, 28.5 mW in the SRAMs | sign-off power (estimate) |
+| target | limit | 1.0 (`rel9`, 49f1997) | 1.1 (`rel9`, 49f1997) | low-leakage (`rel9`, 49f1997) | source |
+|---|---|---|---|---|---|
+| main clock, SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | 1.0 ns | setup slack +58.5 ps | +58.5 ps | +15.3 ps (goal +10 ps) | sign-off slack |
+| hold at FF, 8 ps uncertainty | 0 ps | +8.0 ps (func and shift) | +6.5 ps | +7.9 ps | sign-off slack |
+| APB clock, asynchronous | 10 ns | met | met | met | sign-off slack, crossings |
+| scan shift, eight chains | 10 ns | setup +988 ps (SS); every chain shifts | setup +988 ps; every chain shifts | setup +988 ps; every chain shifts | sign-off slack, `make signoff` (scan-sim) |
+| port budgets (AXI 550 ps, query 400 ps, result 350 ps, APB 5 ns) | from mean clock arrival | met, port register skew 14 ps | met, also on `res_data[31:16]`; 14 ps | met; port arcs of the models within 0.45 ps of 1.1's | sign-off clocks, sdc; `make ll-check-models` |
+| outline fixed at RTL freeze | 29,656 um2 (bounding box) | 243.54 x 121.77 um, 29,655.9 um2 | the same outline | the same outline | sign-off goals, frozen |
+| starting utilization | 46% | 46.06% of the L core; 53.4% routed, without fill and decaps | 46.06%; 53.5% routed | 46.06%; 53.5% routed | `make signoff` (final-floorplan-check) |
+| keep-outs, pin edges and layers, macro orientation, eight chains, layers M1 to M7 | as specified | met: no cell in a halo or the notch, R0 and MY only, chains of 1,323 and 1,324 flops, nothing above M7 | met, chains of 1,329 and 1,330 flops | met, as 1.1 | `make signoff` (final-floorplan-check) |
+| SLVT share | 25% of cells | 5.48% of 46,559 | 5.47% of 46,737 | 2.22% of 46,737 | `make signoff` (slvt-check) |
+| static IR drop on each rail | 3% | 1.23% | 1.23% | 1.51% at SS | sign-off ir |
+| leakage at SS 0.63 V 100 C, with the workload | goal for the low-leakage layout: 1.3618 mW | | 1.6926 mW (run `b1`) | 1.3192 mW | sign-off power (SRAMs' 1.031 mW an estimate) |
+| head time at 200 cycles of fabric latency | 45,000 cycles | 31,681 | 31,681 | 31,681 | bench `FIGURE head_cycles` |
+| sort latency, last key beat to sorted run | 20 cycles | 17 | 17 | 17 | `make signoff` (latency-check) |
+| respawn latency, survivor to its first read | 6 cycles | 5 | 5 | 5 | `make signoff` (latency-check) |
+| size | about 50,000 cells | 37,613 synthesized, 46,559 placed | 37,751 in the netlist of record, 46,737 placed | as 1.1 | sign-off size |
+| change on a routed layout | none moved | | 0 moved, 189 added, 11 removed (on 1.0) | 0 moved, added, removed or rerouted; 32,730 masters swapped (on 1.1) | sign-off frozen, goals |
+| DRC and LVS | clean | 0 markers, LVS pass | 0 markers, LVS pass | 0 markers, LVS pass | sign-off drc, lvs |
+| equivalence of the final netlist | proved | with the synthesized netlist: 10,598 of 10,598 registers | with the netlist of record: 10,646 of 10,646 registers | with 1.1's netlist of record: 10,646 of 10,646 | sign-off equiv |
+| coverage, lines and branches | 90% | 99.7%, 99.7% | 99.7%, 99.7% | 99.7%, 99.7% | sign-off coverage |
+| mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | sign-off mutants |
+| power of the workload at TT | none | 35.1 mW, 28.5 mW of it in the SRAMs | 35.2 mW, 28.5 mW in the SRAMs | 34.9 mW (run `rel9t`), 28.5 mW in the SRAMs; 34.0 mW at SS | sign-off power (estimate) |
 
 ### Power and threshold voltage
 
-Power is sign-off's figure for the workload run (`test=workload,lat=200`)
-at its power corner, TT, in run `rel6`. Leakage at SS 0.63 V 100 C comes
-from the flow's own final timing (`6_final_summary.txt`) in the same run,
-and needs no activity. The SRAMs' parts come from their typical-only
-views and are estimates. Cells are counted by threshold voltage on each
-final DEF by `make signoff` (slvt-check), without fill, decaps, taps and
-the SRAMs.
+Power is sign-off's figure for the workload run (`test=workload,lat=200`).
+Level `tka_low_leakage` is judged at SS, where its leakage goal stands, and
+the TT figures of both 1.1 and the low-leakage layout come from the same
+check run at TT (`make ll-baseline`, run `b1`, and `make ll-power-typical`,
+run `rel9t`). 1.1's SS figures are run `b1`, and the low-leakage layout's SS figures run `rel9`. The SRAMs' parts come from
+their typical-only views at every corner and are estimates. Cells are
+counted by threshold voltage on each final DEF by `make signoff`
+(slvt-check), without fill, decaps, taps and the SRAMs. Swaps come from the
+swap's change list (`build/tka_low_leakage/reports/swaps.tsv`).
 
-| figure | 1.0 | 1.1 |
+| figure | 1.1 | low-leakage |
 |---|---|---|
-| total power, TT | 35.15 mW | 35.16 mW |
-| leakage, TT | 1.106 mW | 1.106 mW |
-| clock network, TT | 1.232 mW | 1.234 mW |
-| SRAMs, TT | 28.49 mW | 28.49 mW |
-| leakage, SS 0.63 V 100 C | 1.640 mW (cells 0.609, SRAMs 1.031) | 1.643 mW (cells 0.611, SRAMs 1.031) |
-| LVT cells | 44,007 (94.52%) | 44,182 (94.53%) |
-| SLVT cells | 2,552 (5.48%) | 2,555 (5.47%) |
+| leakage, SS | 1.6926 mW (cells 0.6614, SRAMs 1.0312) | 1.3192 mW (cells 0.2880, SRAMs 1.0312) |
+| total power, SS | 34.665 mW | 33.993 mW |
+| clock network, SS | 1.010 mW | 1.007 mW |
+| leakage, TT | 1.1058 mW (cells 0.0746) | 1.0615 mW (cells 0.0303) |
+| total power, TT | 35.160 mW | 34.932 mW |
+| clock network, TT | 1.234 mW | 1.231 mW |
+| IR drop, SS and TT | 1.515%, 1.228% | 1.515%, 1.227% |
+| RVT cells | 0 | 32,376 (69.27%) |
+| LVT cells | 44,182 (94.53%) | 13,325 (28.51%) |
+| SLVT cells | 2,555 (5.47%) | 1,036 (2.22%) |
+| worst setup at SS, func and shift | +58.5 ps, +988.5 ps | +15.3 ps, +988.4 ps |
+| worst hold at FF, func and shift | +6.5 ps, +6.5 ps | +7.9 ps, +7.9 ps |
+| worst hold at SS, func and shift | +16.7 ps, +16.7 ps | +15.6 ps, +15.6 ps |
+| swaps | | 32,730: 31,211 LVT to RVT (7,961 of them flops), 1,165 SLVT to RVT, 354 SLVT to LVT |
 
 ## State
 
-Both levels are signed off. Run `rel6`, `make signoff` from a clean
-checkout of bd18b34, gave SIGNOFF PASS for `tka` (29 checks) and for
-`tka_result_key` (30 checks), and every own check passed on both levels:
-scan shift, four-state reset, latency, SLVT share and the floorplan targets
-on the final DEF, and `make eco-check-cones`. `signoff/pending` is empty
-and has been removed. The block is flat, so the sign-off command's own
-timing is its flat timing. The constraints set no slew limit on clock
-paths, so no own clock-slew script is needed.
+All three levels are signed off. Run `rel9`, `make signoff` from a clean
+checkout of 49f1997 (release 1.2), gave SIGNOFF PASS for `tka`,
+`tka_result_key` and `tka_low_leakage`, and every own check passed on each
+level: scan shift, four-state reset, latency, SLVT share and the floorplan
+targets on the final DEF, `make eco-check-cones` on revision 1.1 and
+`make ll-check-models` on the low-leakage layout. No item is pending. The
+block is flat, so the sign-off command's own timing is its flat timing. The
+constraints set no slew limit on clock paths, so no own clock-slew script is
+needed.
+
+The low-leakage layout is proved against revision 1.1's netlist of record,
+and its DEF differs from revision 1.1's only in the masters of the swapped
+cells (`eco/low_leakage/compare_def.py` in `make ll-layout`). Its level has
+its own RVT, LVT and SLVT Liberty lists, and every timing model and final
+timing report stops on a cell without a Liberty view. The five timing
+models keep every port arc of revision 1.1 within 1 ps; the clock pins' own
+limits (minimum period, pulse width) follow the registers inside and have
+moved, as `doc/integration.rst` says. How the swap works and why it keeps
+what it keeps is in `doc/plan.rst`, section Low-leakage layout, and its
+passes are in `runs/r16_low_leakage_swap.rst`.
 
 Revision 1.1 is proved against its netlist of record: release 1.0's
 synthesized netlist with the same edit that `eco/result_key/plan.py` makes
@@ -194,27 +218,64 @@ again only when the content of one of its inputs changes.
 off: noise and current-source models, for which the kit's NLDM-only
 libraries give no data, and the SRAMs' own views.
 
+## Release 1.2
+
+Release 1.2 is commit 49f1997. It holds releases 1.0 and 1.1 unchanged
+(their final DEFs are byte for byte those of release 1.1, and their views
+differ only in the first line) and adds the low-leakage layout of revision
+1.1 as level `tka_low_leakage`. On a clean checkout of it in the project's
+folder, with an empty build folder (`runs/r17_release_1_2.rst`):
+
+- `make signoff` (run `rel9`, 68 minutes) gave "SIGNOFF PASS tka: 30
+  passed", "SIGNOFF PASS tka_result_key: 31 passed" and "SIGNOFF PASS
+  tka_low_leakage: 31 passed", and every own check passed on each level,
+  with `make eco-check-cones` ("1783 registers ... each cell as it was")
+  and `make ll-check-models` ("compare-models: PASS, 5 models", largest
+  port-arc difference 0.45 ps).
+- The low-leakage layout's DEF differs from 1.1's only in masters: "compare-def:
+  PASS, 32730 masters changed flavour and nothing else changed", and
+  sign-off's frozen check counts 0 cells moved, added or removed and 0 nets
+  rerouted. Its DEF is byte for byte that of the development run v5, so the
+  swap repeats exactly.
+- `make handoff` wrote sixteen views of each level.
+- `signoff run --release` gave "SIGNOFF PASS tka: 30 passed" (run `rel10`),
+  "SIGNOFF PASS tka_result_key: 31 passed" (`rel11`) and "SIGNOFF PASS
+  tka_low_leakage: 31 passed" (`rel12`), with nothing open.
+
+Leakage at SS with the workload fell from 1.6926 mW to 1.3192 mW, below the
+goal of 1.3618 mW: the standard cells' part from 0.6614 to 0.2880 mW (56%
+less), while the SRAMs' 1.0312 mW (an estimate) stays. For 64 engines that
+is 84.4 mW instead of 108.3 mW. The price is setup slack: +15.3 ps at SS
+instead of +58.5 ps, at the swap's guard. `doc/integration.rst`, section
+Low-leakage layout, says what the top level sees differently.
+
 ## Use
 
     make test        # what CI runs: sign-off's lock, design, bench, coverage
                      # and mutants; model and unit tests; the flow through
                      # placement with its checks; equivalence; early sign-off;
                      # then lock, design, bench, coverage, mutants and early
-                     # sign-off of revision 1.1 on its patched copy
+                     # sign-off of revision 1.1 on its patched copy, and early
+                     # sign-off of the low-leakage level
     make layout      # the whole layout of 1.0 to GDS in build/tka
     make eco-layout  # revision 1.1 on 1.0's routed layout, in build/tka_result_key
-    make signoff     # both layouts, the sign-off command on each level, then
-                     # the own checks on each: scan shift, four-state, latency,
-                     # SLVT share and the floorplan targets on the final DEF,
-                     # and make eco-check-cones
+    make ll-layout   # the low-leakage layout on 1.1's routed layout, in
+                     # build/tka_low_leakage (about 35 minutes)
+    make signoff     # the three layouts, the sign-off command on each level
+                     # side by side (logs in build/signoff_logs), and the own
+                     # checks on each: scan shift, four-state, latency, SLVT
+                     # share and the floorplan targets on the final DEF,
+                     # make eco-check-cones and make ll-check-models
     make handoff     # GDS, LEF, Liberty (functional at SS, FF and TT, shift
                      # at SS and FF), netlist, SPEF, SDC and power intent of
-                     # both levels, in build/tka/handoff and
-                     # build/tka_result_key/handoff
-    make check-handoff-sdc  # hand-off SDC against the project's, within 1 ps
-    make clock-report       # clock insertion and skew at SS and FF
-    make views       # the committed LEF and Liberty views in views/ and
-                     # views/tka_result_key/
+                     # each level, in build/*/handoff
+    make ll-baseline       # power and IR drop of 1.1 at SS and TT, as the
+                           # low-leakage level measures its own
+    make ll-power-typical  # power and IR drop of the low-leakage layout at TT
+    make check-handoff-sdc # hand-off SDC against the project's, within 1 ps
+    make clock-report      # clock insertion and skew at SS and FF
+    make views       # the committed LEF and Liberty views in views/,
+                     # views/tka_result_key/ and views/tka_low_leakage/
 
 The project needs the `signoff` command, which is the project's sign-off,
 and the tools named in `tools/README.rst`. `build/` may be a link to a
@@ -228,3 +289,4 @@ cache folder.
 - `doc/design_review.rst`: the review of the plan and where each case is tested
 - `runs/`: the table of runs and a record of each that decided something
 - `eco/result_key/`: the patch of revision 1.1 and the scripts that build it on the routed layout of 1.0
+- `eco/low_leakage/`: the threshold-voltage swap on the routed layout of 1.1 and its checks
