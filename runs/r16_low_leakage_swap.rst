@@ -200,3 +200,19 @@ fall under the 6 ps margin. The kept port paths and clock trees hold 0.096 mW
 by rule, a third of what is left. A lower guard would free more, but the
 guard comes from the level's 10 ps goal on setup and the 5 ps by which the
 flow's timer may read setup apart from sign-off's.
+
+Checks seen to fail
+===================
+
+- ``flow/require_liberty.tcl``: the slow model of v1's layout, built with the
+  LVT and SLVT views only, stopped with "require_liberty: 87 masters of the
+  layout have no Liberty cell" (exit 1). With the level's lists it passed.
+- ``eco/low_leakage/compare_models.py``: a slow model of revision 1.1's
+  layout with the port register ``u_round.res_token[0]`` swapped to its RVT
+  twin failed on that port's four clock-to-output tables ("largest
+  difference 32.33 ps at res_data[0] <- clk rising_edge cell_rise[1][1],
+  FAIL"), while the model of the unchanged layout matched the committed one
+  exactly. A copy with one value 2 ps off, one arc or pin deleted, or a cut
+  file failed too.
+- ``eco/low_leakage/compare_def.py``: a DEF with one swapped flop also moved
+  by 0.216 um failed on that line.
