@@ -43,6 +43,15 @@ set_design_rules -same_polarity
 # Read the functional constraints
 read_sdc -read_dir $::env(SYNTH_SDC_DIR) $::env(SYNTH_SDC)
 
+# Time the ports from the mean clock arrival
+# Where the port budgets count from the registers' mean clock arrival, the
+# clock tree neither delays the inputs' registers nor the outputs, so the
+# estimate is given no tree. Without it the estimate hands the inputs the
+# tree's delay, which hides their late handshakes.
+if {[info exists ::env(SYNTH_PORTS_AT_MEAN_ARRIVAL)] && $::env(SYNTH_PORTS_AT_MEAN_ARRIVAL)} {
+  set_layout_estimate -figures {latency 0}
+}
+
 # Build at high effort, which is cheap at this size
 synthesize -effort high -stages $out_dir/stages
 
