@@ -15,6 +15,10 @@ ECO_CONFIG := signoff/tka_result_key.toml
 LL_BUILD  := build/tka_low_leakage
 LL_CONFIG := signoff/tka_low_leakage.toml
 
+# Speed grade tka_1g2, revision 1.1 laid out again for a 0.833 ns main clock
+SG_BUILD  := build/tka_1g2
+SG_CONFIG := signoff/tka_1g2.toml
+
 .DELETE_ON_ERROR:
 .PHONY: test signoff model lock-design-bench flow-place equiv check-floorplan signoff-early \
         synth check-sdc check-sdc-placed unit clean
@@ -42,6 +46,10 @@ SLOW_LIBS_LVT := $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
 SLOW_LIBS_SLVT := $(subst _LVT_,_SLVT_,$(SLOW_LIBS_LVT))
 SLOW_LIBS      := $(SLOW_LIBS_LVT) $(SLOW_LIBS_SLVT)
 MACRO_LIBS     := $(LIB_DIR)/fakeram7_64x256.lib $(LIB_DIR)/fakeram7_256x32.lib
+
+# Whether synthesis times the ports from the mean clock arrival, as the
+# constraints do once the clock tree is built
+SYNTH_PORTS_AT_MEAN_ARRIVAL ?= 0
 
 # Cells that synthesis must not pick
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4*
@@ -73,17 +81,18 @@ PLACED_DEF     ?= $(BUILD)/3_place.def
 # ECO level
 # Its rules stay out of the runs that make starts on its build, where the
 # layout stages' rules name the same files.
-ifeq ($(filter $(abspath $(ECO_BUILD)) $(abspath $(LL_BUILD)),$(abspath $(BUILD))),)
+ifeq ($(filter $(abspath $(ECO_BUILD)) $(abspath $(LL_BUILD)) $(abspath $(SG_BUILD)),$(abspath $(BUILD))),)
 include eco/result_key/result_key.mk
 include eco/low_leakage/low_leakage.mk
-handoff: eco-handoff ll-handoff
-views: eco-views ll-views
+include speed_grade/speed_grade.mk
+handoff: eco-handoff ll-handoff sg-handoff
+views: eco-views ll-views sg-views
 endif
 
-# Whole sign-off from a clean checkout: the three levels' layouts to GDS, the
+# Whole sign-off from a clean checkout: the four levels' layouts to GDS, the
 # sign-off command on each, then the project's own checks on each: scan shift,
 # four-state, latency, SLVT share and the floorplan targets on the final DEF
-# The three sign-off runs go side by side, each with its own log, while the
+# The four sign-off runs go side by side, each with its own log, while the
 # own checks run. A failing run does not stop the others or the own checks, so
 # that every miss shows.
 SIGNOFF_JOBS ?= 4
@@ -94,12 +103,13 @@ define signoff_level
 	  echo $$? > $(SIGNOFF_LOGS)/$(2).status) &
 endef
 
-signoff: layout eco-layout eco-views-built ll-layout ll-views-built
+signoff: layout eco-layout eco-views-built ll-layout ll-views-built sg-layout sg-views-built
 	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS)
-	@echo "signoff: $(CONFIG), $(ECO_CONFIG) and $(LL_CONFIG), logs in $(SIGNOFF_LOGS)"
+	@echo "signoff: $(CONFIG), $(ECO_CONFIG), $(LL_CONFIG) and $(SG_CONFIG), logs in $(SIGNOFF_LOGS)"
 	@$(call signoff_level,$(CONFIG),tka) \
 	$(call signoff_level,$(ECO_CONFIG),tka_result_key) \
 	$(call signoff_level,$(LL_CONFIG),tka_low_leakage) \
+	$(call signoff_level,$(SG_CONFIG),tka_1g2) \
 	status=0; \
 	echo "signoff: own checks on $(BUILD)"; \
 	$(MAKE) own-checks || status=1; \
@@ -109,8 +119,10 @@ signoff: layout eco-layout eco-views-built ll-layout ll-views-built
 	echo "signoff: own checks on $(LL_BUILD)"; \
 	$(MAKE) ll-own-checks || status=1; \
 	$(MAKE) ll-check-models || status=1; \
+	echo "signoff: own checks on $(SG_BUILD)"; \
+	$(MAKE) sg-own-checks || status=1; \
 	wait; \
-	for level in tka tka_result_key tka_low_leakage; do \
+	for level in tka tka_result_key tka_low_leakage tka_1g2; do \
 	  echo "signoff: $$level"; \
 	  cat $(SIGNOFF_LOGS)/$$level.log; \
 	  test "$$(cat $(SIGNOFF_LOGS)/$$level.status 2>/dev/null)" = 0 || status=1; \
@@ -120,7 +132,7 @@ signoff: layout eco-layout eco-views-built ll-layout ll-views-built
 
 # CI entry, in this order
 test: lock-design-bench model unit flow-place equiv check-floorplan signoff-early \
-      eco-lock-design-bench eco-signoff-early ll-signoff-early
+      eco-lock-design-bench eco-signoff-early ll-signoff-early sg-lock-design-bench sg-signoff-early
 
 # Reference model tests
 model:
@@ -139,7 +151,7 @@ $(BUILD)/synth.v: $(RTL_FILES) $(SDC_FUNC) $(SYNTH_SCRIPT) tools/tools.mk
 	SYNTH_TOP='$(TOP)' SYNTH_RTL='$(RTL_FILES)' SYNTH_INCLUDE='$(RTL_INCLUDE)' \
 	SYNTH_LIBS='$(SLOW_LIBS)' SYNTH_MACRO_LIBS='$(MACRO_LIBS)' SYNTH_DONT_USE='$(DONT_USE)' \
 	SYNTH_SDC='$(SDC_FUNC)' SYNTH_SDC_DIR=/opt/signoff SYNTH_DIR='$(BUILD)' \
-	SYNTH_OUT='$@' THREADS='$(THREADS)' \
+	SYNTH_OUT='$@' THREADS='$(THREADS)' SYNTH_PORTS_AT_MEAN_ARRIVAL='$(SYNTH_PORTS_AT_MEAN_ARRIVAL)' \
 	$(SYNTH_RUN) 2>&1 | tee $(BUILD)/synth.log; test $${PIPESTATUS[0]} -eq 0
 
 # Constraint check of both modes, on the synthesized netlist and the placed DEF

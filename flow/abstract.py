@@ -58,7 +58,7 @@ def main():
     parser = argparse.ArgumentParser(description="Fit the obstructions of a LEF abstract to the L outline and its pins.")
     parser.add_argument("--lef", required=True)
     parser.add_argument("--floorplan", required=True)
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", required=True, nargs="+")
     parser.add_argument("--tech-lef", required=True)
     parser.add_argument("-o", dest="output", required=True)
     args = parser.parse_args()

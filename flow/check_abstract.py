@@ -93,7 +93,7 @@ def main():
     parser.add_argument("--lef", required=True)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--floorplan", required=True)
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", required=True, nargs="+")
     parser.add_argument("--tech-lef", required=True)
     parser.add_argument("--top", required=True)
     args = parser.parse_args()

@@ -198,7 +198,7 @@ def main():
     parser = argparse.ArgumentParser(description="Hold the placed or routed design to the floorplan and scan targets.")
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--floorplan", required=True)
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", required=True, nargs="+")
     parser.add_argument("--chains", required=True)
     parser.add_argument("--result-order", required=True)
     parser.add_argument("--lef", nargs="+", required=True)

@@ -48,12 +48,12 @@ def main():
     source = parser.add_mutually_exclusive_group(required=True)
     source.add_argument("--netlist")
     source.add_argument("--def", dest="def_file")
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", required=True, nargs="+")
     args = parser.parse_args()
 
     limit = read_settings(args.settings).get("slvt_limit_pct")
     if not isinstance(limit, float):
-        print(f"count_slvt: FAIL, no slvt_limit_pct in {args.settings}")
+        print(f"count_slvt: FAIL, no slvt_limit_pct in {" ".join(args.settings)}")
         sys.exit(1)
 
     # Sort the instances by master

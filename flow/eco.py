@@ -381,7 +381,7 @@ def report(args, settings):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("action", choices=("plan", "report"))
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", required=True, nargs="+")
     parser.add_argument("--folder", required=True, help="folder of the ECO's timing reports and change list")
     parser.add_argument("--reports", required=True, help="folder of the stage summaries")
     parser.add_argument("--lef", nargs="+", default=[], help="cell LEFs, for the sizes of each cell")

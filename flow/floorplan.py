@@ -21,22 +21,24 @@ SLOTS = (
 )
 
 
-def read_settings(path):
+def read_settings(paths):
+    # Later files are read over earlier ones
     settings = {}
     pattern = re.compile(r"^\s*set\s+(\w+)\s+(\{[^}]*\}|\"[^\"]*\"|\S+)")
-    with open(path) as handle:
-        for line in handle:
-            match = pattern.match(line)
-            if not match:
-                continue
-            name, value = match.groups()
-            value = value.strip('{}"')
-            words = value.split()
-            try:
-                numbers = [float(word) for word in words]
-                settings[name] = numbers[0] if len(numbers) == 1 else numbers
-            except ValueError:
-                settings[name] = value
+    for path in [paths] if isinstance(paths, str) else paths:
+        with open(path) as handle:
+            for line in handle:
+                match = pattern.match(line)
+                if not match:
+                    continue
+                name, value = match.groups()
+                value = value.strip('{}"')
+                words = value.split()
+                try:
+                    numbers = [float(word) for word in words]
+                    settings[name] = numbers[0] if len(numbers) == 1 else numbers
+                except ValueError:
+                    settings[name] = value
     return settings
 
 
@@ -193,7 +195,7 @@ def check_slots(slots, width, height, notch_x, notch_y, settings):
 def main():
     parser = argparse.ArgumentParser(description="Size the L outline and the macro slots from the netlist.")
     parser.add_argument("--netlist", required=True)
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", required=True, nargs="+")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--json", required=True)
     parser.add_argument("--tcl", required=True)

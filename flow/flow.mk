@@ -19,7 +19,10 @@ MACRO_LEFS   ?= $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(PLATFORM_DIR)/lef/fake
 TRACKS_TCL   ?= $(PLATFORM_DIR)/openRoad/make_tracks.tcl
 RC_TCL       ?= $(PLATFORM_DIR)/setRC.tcl
 
-FLOW_SETTINGS := flow/settings.tcl
+# A level's own settings, read after the flow's
+LEVEL_SETTINGS ?=
+FLOW_SETTINGS  := flow/settings.tcl $(LEVEL_SETTINGS)
+export FLOW_LEVEL_SETTINGS := $(LEVEL_SETTINGS)
 FLOW_LOGS     := $(BUILD)/logs
 FLOW_VIEWS     = FLOW_TOP='$(TOP)' FLOW_LEFS='$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)' \
                  FLOW_LIBS='$(SLOW_LIBS) $(MACRO_LIBS)' FLOW_SDC='$(SDC_FUNC)' FLOW_RC='$(RC_TCL)'

@@ -107,7 +107,7 @@ def main():
     parser = argparse.ArgumentParser(description="Place the block's pins on their edges.")
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--top", default="tka_top")
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", required=True, nargs="+")
     parser.add_argument("--floorplan", required=True)
     parser.add_argument("--result-order", required=True)
     parser.add_argument("--tcl", required=True)

@@ -187,3 +187,10 @@ set eco_max_changes 300
 # flavour is listed.
 set decap_cells {DECAPx*_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 set filler_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+
+# Level settings
+# A level with settings of its own names their file in FLOW_LEVEL_SETTINGS,
+# and they are read over these.
+if {[info exists ::env(FLOW_LEVEL_SETTINGS)] && $::env(FLOW_LEVEL_SETTINGS) ne ""} {
+  source $::env(FLOW_LEVEL_SETTINGS)
+}

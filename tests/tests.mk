@@ -64,34 +64,46 @@ xcheck: $(FINAL_NETLIST) $(NETLIST_CELLS) $(TESTS_DIR)/xcheck/tka_xcheck_tb.sv
 own-checks: scan-sim xcheck latency-check slvt-check final-floorplan-check
 	@echo "own-checks: PASS, scan-sim xcheck latency-check slvt-check final-floorplan-check"
 
-# Sort and respawn latency, from the latency testbench over two heads
-# The limits are the specification's latency targets, in cycles of clk.
+# Sort and respawn latency and head time, from the latency testbench over two
+# heads. The limits are the specification's targets, in cycles of clk. The
+# testbench runs at a fabric latency of LATENCY_FABRIC cycles of clk and a main
+# clock of LATENCY_PERIOD_NS ns (pclk stays 10 ns): 200 cycles and 1.0 ns by
+# default, and 240 cycles (the fabric's 200 ns) and 0.833 ns for the 1.2 GHz
+# speed grade. The head time runs from the descriptor's handshake to the last
+# result's, as in the top-level testbench's FIGURE head_cycles.
 SORT_LATENCY_LIMIT    ?= 20
 RESPAWN_LATENCY_LIMIT ?= 6
+HEAD_TIME_LIMIT       ?= 45000
+LATENCY_FABRIC        ?= 200
+LATENCY_PERIOD_NS     ?= 1.0
 LATENCY_FILES         ?= tests/latency/files.f
 LATENCY_DIR           ?= $(BUILD)/latency
 
 latency-check:
 	@mkdir -p $(LATENCY_DIR)
-	@echo "latency-check: tka_latency_tb from $(LATENCY_FILES)"
+	@echo "latency-check: tka_latency_tb from $(LATENCY_FILES), fabric latency $(LATENCY_FABRIC) cycles, clk period $(LATENCY_PERIOD_NS) ns"
 	@log=$(LATENCY_DIR)/run.log; \
 	$(call SIM_RUN,$(LATENCY_FILES),tka_latency_tb) +sort_bound=$(SORT_LATENCY_LIMIT) \
-	  +respawn_bound=$(RESPAWN_LATENCY_LIMIT) > $$log 2>&1; status=$$?; \
-	grep -E '^(sort|respawn) latency:' $$log; \
+	  +respawn_bound=$(RESPAWN_LATENCY_LIMIT) +head_bound=$(HEAD_TIME_LIMIT) \
+	  +lat=$(LATENCY_FABRIC) +period_ns=$(LATENCY_PERIOD_NS) > $$log 2>&1; status=$$?; \
+	grep -E '^((sort|respawn) latency|head time):' $$log; \
 	misses=0; \
-	for pair in sort:$(SORT_LATENCY_LIMIT) respawn:$(RESPAWN_LATENCY_LIMIT); do \
-	  name=$${pair%%:*}; limit=$${pair#*:}; \
-	  lines=$$(grep -cE "^FIGURE $${name}_latency_cycles([[:space:]]|$$)" $$log); \
-	  values=$$(grep -E "^FIGURE $${name}_latency_cycles [0-9]+[[:space:]]*$$" $$log | awk '{print $$3}' | sort -n); \
+	for pair in sort_latency:$(SORT_LATENCY_LIMIT) respawn_latency:$(RESPAWN_LATENCY_LIMIT) head_time:$(HEAD_TIME_LIMIT); do \
+	  name=$${pair%%:*}; limit=$${pair#*:}; label=$${name/_/ }; at=; \
+	  if [ "$$name" = head_time ]; then \
+	    at=" at a fabric latency of $(LATENCY_FABRIC) cycles and a $(LATENCY_PERIOD_NS) ns clock"; \
+	  fi; \
+	  lines=$$(grep -cE "^FIGURE $${name}_cycles([[:space:]]|$$)" $$log); \
+	  values=$$(grep -E "^FIGURE $${name}_cycles [0-9]+[[:space:]]*$$" $$log | awk '{print $$3}' | sort -n); \
 	  if [ "$$lines" -eq 0 ] || [ "$$(echo "$$values" | grep -c .)" -ne "$$lines" ]; then \
-	    echo "latency-check: FAIL, no readable FIGURE $${name}_latency_cycles line in $$log"; misses=$$((misses + 1)); \
+	    echo "latency-check: FAIL, no readable FIGURE $${name}_cycles line in $$log"; misses=$$((misses + 1)); \
 	    continue; \
 	  fi; \
 	  worst=$$(echo "$$values" | tail -n 1); \
 	  if [ "$$worst" -gt "$$limit" ]; then \
-	    echo "latency-check: FAIL, $$name latency $$worst cycles, over the limit of $$limit"; misses=$$((misses + 1)); \
+	    echo "latency-check: FAIL, $$label $$worst cycles$$at, over the limit of $$limit"; misses=$$((misses + 1)); \
 	  else \
-	    echo "latency-check: $$name latency $$worst cycles, limit $$limit"; \
+	    echo "latency-check: $$label $$worst cycles$$at, limit $$limit"; \
 	  fi; \
 	done; \
 	last=$$(grep -v '^[[:space:]]*$$' $$log | tail -n 1); \
@@ -107,7 +119,7 @@ FINAL_DEF      ?= $(BUILD)/final.def
 
 slvt-check:
 	@test -s $(FINAL_DEF) || { echo "slvt-check: FAIL, $(FINAL_DEF) is missing or empty"; exit 1; }
-	@python3 flow/count_slvt.py --def $(FINAL_DEF) --settings flow/settings.tcl || \
+	@python3 flow/count_slvt.py --def $(FINAL_DEF) --settings $(FLOW_SETTINGS) || \
 	  { echo "slvt-check: FAIL on $(FINAL_DEF)"; exit 1; }
 	@echo "slvt-check: PASS"
 
@@ -120,6 +132,6 @@ final-floorplan-check:
 	  test -s $$file || { echo "final-floorplan-check: FAIL, $$file is missing or empty"; exit 1; }; \
 	done
 	@python3 flow/check_floorplan.py --final --def $(FINAL_DEF) --floorplan $(FLOORPLAN_JSON) \
-	  --settings flow/settings.tcl --chains $(SCAN_CHAINS) --result-order flow/result_pins.txt \
+	  --settings $(FLOW_SETTINGS) --chains $(SCAN_CHAINS) --result-order flow/result_pins.txt \
 	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) || { echo "final-floorplan-check: FAIL on $(FINAL_DEF)"; exit 1; }
 	@echo "final-floorplan-check: PASS"

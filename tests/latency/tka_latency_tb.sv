@@ -1,8 +1,9 @@
 // Latency testbench
 
+`timescale 1ns / 1ps
+
 module tka_latency_tb;
 
-  localparam int LATENCY     = 200;
   localparam int HEAD_LIMIT  = 100000;
   localparam int GROUPS      = 256;
   localparam int RESPAWNS    = 6 * 256;
@@ -13,34 +14,67 @@ module tka_latency_tb;
   localparam logic [39:0] INDEX_BASE = 40'h0A_4000_0000;
   localparam logic [39:0] INDEX_SIZE = 40'd260096;
 
-  int heads         = 2;
-  int sort_bound    = 20;
-  int respawn_bound = 6;
+  // Resets, in cycles of their own clocks
+  localparam int MAIN_RESET_CYCLES = 100;
+  localparam int APB_RESET_CYCLES  = 10;
+
+  // The APB clock, its first edge and where its inputs change, in ns
+  localparam realtime PCLK_NS        = 10.0;
+  localparam realtime PCLK_OFFSET_NS = 3.3;
+  localparam realtime PCLK_DRIVE_NS  = 0.1;
+
+  // Each sample event comes this long before its rising edge, in ns
+  localparam realtime SAMPLE_LEAD_NS = 0.001;
+
+  int  heads         = 2;
+  int  sort_bound    = 20;
+  int  respawn_bound = 6;
+  int  head_bound    = 45000;
+
+  // Fabric latency in cycles of clk and main clock period in ns, as in
+  // tb/tka_tb.sv (+lat, +period_ns)
+  int  latency   = 200;
+  real period_ns = 1.0;
+
+  // The main clock in whole picoseconds, so that every period is exact: its
+  // high and low phases, and where the inputs of the clk domain change after
+  // a rising edge (a tenth of the period)
+  realtime clk_high_ns  = 0.5;
+  realtime clk_low_ns   = 0.5;
+  realtime clk_drive_ns = 0.1;
 
   // Drive both clocks, with a sample event just before each rising edge
   logic clk = 1'b0;
   logic pclk = 1'b0;
   event clk_sample;
   event pclk_sample;
+  int   pclk_edges = 0;
 
-  initial begin
-    forever begin
-      #499;
-      -> clk_sample;
-      #1 clk = 1'b1;
-      #500 clk = 1'b0;
-    end
-  end
-
-  initial begin
-    #3300;
-    forever begin
-      #4999;
-      -> pclk_sample;
-      #1 pclk = 1'b1;
-      #5000 pclk = 1'b0;
-    end
-  end
+  task automatic start_clocks();
+    longint period_ps;
+    period_ps    = longint'(period_ns * 1000.0);
+    clk_high_ns  = realtime'(period_ps / 2) / 1000.0;
+    clk_low_ns   = realtime'(period_ps - period_ps / 2) / 1000.0;
+    clk_drive_ns = realtime'(period_ps / 10) / 1000.0;
+    fork
+      forever begin
+        #(clk_low_ns - SAMPLE_LEAD_NS);
+        -> clk_sample;
+        #(SAMPLE_LEAD_NS) clk = 1'b1;
+        #(clk_high_ns) clk = 1'b0;
+      end
+      begin
+        #(PCLK_OFFSET_NS);
+        forever begin
+          #(PCLK_NS / 2.0 - SAMPLE_LEAD_NS);
+          -> pclk_sample;
+          #(SAMPLE_LEAD_NS) pclk = 1'b1;
+          pclk_edges++;
+          #(PCLK_NS / 2.0) pclk = 1'b0;
+        end
+      end
+    join_none
+  endtask
 
   // Design under test
   logic         rst_n = 1'b1;
@@ -190,6 +224,9 @@ module tka_latency_tb;
   int       token_measured;
   int       results;
   logic     result_last_seen;
+  int       query_beats;
+  int       head_start;
+  int       head_end;
   logic     run_check;
   logic [1:0]   run_pointer;
   logic [511:0] run_expected;
@@ -204,6 +241,9 @@ module tka_latency_tb;
   int total_respawns = 0;
   int total_token_counted = 0;
   int total_token_survivors = 0;
+  int head_worst = 0;
+  int head_best = 1 << 30;
+  int heads_timed = 0;
 
   task automatic clear_head();
     key_tokens.delete();
@@ -224,6 +264,9 @@ module tka_latency_tb;
     token_measured    = 0;
     results           = 0;
     result_last_seen  = 1'b0;
+    query_beats       = 0;
+    head_start        = -1;
+    head_end          = -1;
     run_check         = 1'b0;
   endtask
 
@@ -288,7 +331,7 @@ module tka_latency_tb;
       if (axi_arvalid && axi_arready) begin
         read_t read;
         read.address     = axi_araddr;
-        read.ready_cycle = cycle + LATENCY;
+        read.ready_cycle = cycle + latency;
         if (axi_arid) begin
           logic [39:0] offset;
           offset = axi_araddr - KEY_BASE;
@@ -424,11 +467,18 @@ module tka_latency_tb;
         end
       end
 
-      // Count results
+      // Start the head time at the descriptor's handshake, as tb/tka_tb.sv does
+      if (q_valid && q_ready) begin
+        if (query_beats == 0) head_start = cycle;
+        query_beats++;
+      end
+
+      // Count results, and end the head time at the last one's handshake
       if (res_valid && res_ready) begin
         results++;
         if (res_last !== (results == 256)) fail($sformatf("res_last %b on result %0d", res_last, results));
         if (res_last) result_last_seen = 1'b1;
+        if (results == 256) head_end = cycle;
       end
 
       // Retire the beat sent and choose the next one
@@ -469,7 +519,7 @@ module tka_latency_tb;
 
   // Drive the R channel after the edge
   always @(posedge clk) begin
-    #100;
+    #(clk_drive_ns);
     axi_rvalid = next_rvalid && rst_n;
     axi_rid    = next_rid;
     axi_rdata  = next_rdata;
@@ -480,14 +530,14 @@ module tka_latency_tb;
   task automatic apb_transfer(input logic write, input logic [11:0] address, input logic [31:0] data, output logic [31:0] value);
     int waited;
     @(posedge pclk);
-    #100;
+    #(PCLK_DRIVE_NS);
     apb_psel    = 1'b1;
     apb_penable = 1'b0;
     apb_pwrite  = write;
     apb_paddr   = address;
     apb_pwdata  = data;
     @(posedge pclk);
-    #100;
+    #(PCLK_DRIVE_NS);
     apb_penable = 1'b1;
     waited = 0;
     do begin
@@ -497,7 +547,7 @@ module tka_latency_tb;
     if (!apb_pready || apb_pslverr) fail($sformatf("APB transfer to 0x%03h failed", address));
     value = apb_prdata;
     @(posedge pclk);
-    #100;
+    #(PCLK_DRIVE_NS);
     apb_psel    = 1'b0;
     apb_penable = 1'b0;
   endtask
@@ -506,7 +556,7 @@ module tka_latency_tb;
   task automatic send_q_beat(input logic [255:0] data);
     int waited;
     @(posedge clk);
-    #100;
+    #(clk_drive_ns);
     q_valid = 1'b1;
     q_data  = data;
     waited  = 0;
@@ -516,7 +566,7 @@ module tka_latency_tb;
     end while (!q_ready && waited < 1000);
     if (!q_ready) fail("query beat not taken");
     @(posedge clk);
-    #100;
+    #(clk_drive_ns);
     q_valid = 1'b0;
   endtask
 
@@ -541,6 +591,9 @@ module tka_latency_tb;
                      head, key_reads, index_reads, KEY_READS, INDEX_READS));
     end
     if (results != 256 || !result_last_seen) fail($sformatf("head %0d: %0d results", head, results));
+    if (query_beats != 5 || head_start < 0 || head_end < head_start) begin
+      fail($sformatf("head %0d: %0d query beats, head time from cycle %0d to %0d", head, query_beats, head_start, head_end));
+    end
     if (groups.size() != 0 || index_respawns.size() != 0 || key_tokens.size() != 0) begin
       fail($sformatf("head %0d: measurements left open", head));
     end
@@ -560,15 +613,33 @@ module tka_latency_tb;
     void'($value$plusargs("heads=%d", heads));
     void'($value$plusargs("sort_bound=%d", sort_bound));
     void'($value$plusargs("respawn_bound=%d", respawn_bound));
-    $display("tka_latency_tb: %0d heads, fabric latency %0d cycles, bounds: sort %0d, respawn %0d",
-             heads, LATENCY, sort_bound, respawn_bound);
+    void'($value$plusargs("head_bound=%d", head_bound));
+    if (!$value$plusargs("lat=%d", latency))
+      latency = 200;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.0;
+    if (latency < 1) begin
+      $error("bad fabric latency %0d cycles", latency);
+      $fatal(1);
+    end
+    if (!(period_ns >= 0.01 && period_ns <= 1000.0) ||
+        (period_ns * 1000.0 - real'(longint'(period_ns * 1000.0))) ** 2 > 1.0e-12) begin
+      $error("bad main clock period %f ns: it must lie in 0.01 to 1000 ns and be whole picoseconds", period_ns);
+      $fatal(1);
+    end
+    start_clocks();
+    $display("tka_latency_tb: %0d heads, fabric latency %0d cycles, clk period %0.3f ns, bounds: sort %0d, respawn %0d, head time %0d",
+             heads, latency, period_ns, sort_bound, respawn_bound, head_bound);
     clear_head();
 
-    // Reset both domains
-    #1;
+    // Reset both domains, for MAIN_RESET_CYCLES of clk and at least
+    // APB_RESET_CYCLES of pclk
+    #(SAMPLE_LEAD_NS);
     rst_n   = 1'b0;
     presetn = 1'b0;
-    repeat (100) @(posedge clk);
+    pclk_edges = 0;
+    repeat (MAIN_RESET_CYCLES) @(posedge clk);
+    while (pclk_edges < APB_RESET_CYCLES) @(posedge clk);
     rst_n   = 1'b1;
     presetn = 1'b1;
 
@@ -602,6 +673,15 @@ module tka_latency_tb;
       check_head(head);
       $display("  head %0d: %0d cycles, %0d groups, %0d survivors to index reads, %0d of 256 round 7 survivors with the request side idle",
                head, cycle - start_cycle, groups_measured, respawns_measured, token_counted);
+      if (head_start >= 0 && head_end >= head_start) begin
+        int head_time;
+        head_time = head_end - head_start;
+        $display("  head %0d: head time %0d cycles, descriptor taken at cycle %0d, last result at cycle %0d",
+                 head, head_time, head_start, head_end);
+        if (head_time > head_worst) head_worst = head_time;
+        if (head_time < head_best) head_best = head_time;
+        heads_timed++;
+      end
       total_groups          += groups_measured;
       total_respawns        += respawns_measured;
       total_token_counted   += token_measured;
@@ -612,14 +692,22 @@ module tka_latency_tb;
     $display("sort latency: %0d to %0d cycles over %0d groups", sort_best, sort_worst, total_groups);
     $display("respawn latency: %0d to %0d cycles over %0d survivors to index reads and %0d of %0d round 7 survivors to key reads (worst %0d)",
              respawn_best, respawn_worst, total_respawns, total_token_counted, total_token_survivors, token_worst);
+    $display("head time: %0d to %0d cycles over %0d heads, descriptor to last result, at a fabric latency of %0d cycles and a %0.3f ns clk",
+             head_best, head_worst, heads_timed, latency, period_ns);
     $display("FIGURE sort_latency_cycles %0d", sort_worst);
     $display("FIGURE respawn_latency_cycles %0d", respawn_worst);
+    $display("FIGURE head_time_cycles %0d", head_worst);
     $display("FIGURE sort_latency_groups %0d", total_groups);
     $display("FIGURE respawn_latency_survivors %0d", total_respawns + total_token_counted);
 
     // Judge against the bounds
     if (sort_worst > sort_bound) fail($sformatf("sort latency %0d exceeds %0d cycles", sort_worst, sort_bound));
     if (respawn_worst > respawn_bound) fail($sformatf("respawn latency %0d exceeds %0d cycles", respawn_worst, respawn_bound));
+    if (head_worst > head_bound) begin
+      fail($sformatf("head time %0d exceeds %0d cycles at a fabric latency of %0d cycles and a %0.3f ns clk",
+                     head_worst, head_bound, latency, period_ns));
+    end
+    if (heads_timed != heads) fail($sformatf("%0d heads timed, expected %0d", heads_timed, heads));
     if (total_groups != GROUPS * heads) fail($sformatf("%0d groups measured, expected %0d", total_groups, GROUPS * heads));
     if (total_respawns != RESPAWNS * heads) fail($sformatf("%0d survivors measured, expected %0d", total_respawns, RESPAWNS * heads));
     if (errors != 0) begin
