@@ -53,7 +53,7 @@ def main():
 
     limit = read_settings(args.settings).get("slvt_limit_pct")
     if not isinstance(limit, float):
-        print(f"count_slvt: FAIL, no slvt_limit_pct in {" ".join(args.settings)}")
+        print(f"count_slvt: FAIL, no slvt_limit_pct in {' '.join(args.settings)}")
         sys.exit(1)
 
     # Sort the instances by master
