@@ -9,7 +9,9 @@ without running a flow, and gave the cases S1 to F3 below. A second reading of
 the revised plan gave R1 to R5, and a reading of the plan of revision 1.1, which
 puts the score into the result word by an ECO on the routed layout, gave E1 to
 E4. A reading of the plan of the low-leakage layout, which swaps cells of
-revision 1.1 to slower twins, gave L1 to L5. Every fix is part of *tka
+revision 1.1 to slower twins, gave L1 to L5, and a reading of the plan of the
+1.2 GHz speed grade, which lays out revision 1.1 again for a 0.833 ns main
+clock in release 1.0's slot, gave G1 to G5. Every fix is part of *tka
 specification* and *tka interface*.
 
 The last column names the tests and runs that cover each case. Their results
@@ -269,3 +271,57 @@ are kept with the runs, and a case counts as closed only when they pass.
        ``u_main_reset.stage*``, ``u_regs.u_apb_reset.stage*``,
        ``u_regs.u_sync_*.stage*``).
      - the swap's change list, which holds none of them
+   * - G1
+     - The handshake inputs reach clock-gate enables, whose clock pins see the
+       edge before the registers' mean arrival, and a gate's own setup is
+       about 80 ps. On revision 1.1's layout timed at 0.833 ns,
+       ``axi_arready`` misses by 97 ps at the readback gate and by 10 to
+       50 ps at the index-request, survivor, request and AR gates,
+       ``axi_rvalid`` by 19 ps at the R gate and ``q_valid`` by 1.4 ps at the
+       query-beat gate.
+     - serious
+     - The level's RTL opens each of these gates on a registered condition
+       that covers its old enable. ARREADY and the requests that follow it
+       select between the new and the held value at the registers' D inputs.
+       The R and query-beat words load in every cycle of RREADY and QREADY,
+       since only the registered valid makes them a beat, and 515 hold
+       selects would take the area that G2 leaves.
+     - sign-off setup of ``tka_1g2`` in func mode at SS; after the clock tree
+       only ``res_ready`` and ``q_valid`` reach the main clock's gate
+       enables, with at least +127 ps (run g2); the input setup arcs of ``axi_*`` and ``q_*`` in the
+       level's slow model, listed in record r19
+   * - G2
+     - The outline is fixed, and the starting utilization of 46% allows at
+       most 5,854 um2 of synthesized cells. Synthesis at 0.833 ns gave 5,856
+       to 5,947 um2 whatever its goal, effort or seed.
+     - serious
+     - Synthesis keeps its structure and times the ports from the mean clock
+       arrival, SLVT twins and repair close the clock, and the R and
+       query-beat words carry no hold select (G1).
+     - the floorplan check on the level's netlist (46.35%, run g2) and the
+       final floorplan check on its DEF (53.64%)
+   * - G3
+     - The locked workload fails on any fabric latency but 200 cycles, and the
+       latency testbench fixed 200 cycles and a 1 ns clock.
+     - serious
+     - ``FIGURE head_cycles`` stays the locked workload's at 200 cycles. The
+       latency testbench takes the fabric latency and the clock period, and
+       the level's latency check gives the head time at 240 cycles and
+       0.833 ns against 45,000 cycles.
+     - the level's bench (31,681 cycles); its latency check (37,084 cycles),
+       seen to fail with the bound at 37,083
+   * - G4
+     - The flow's settings file is shared with release 1.0, whose layout
+       revisions 1.1 and 1.2 edit, so any edit there breaks them.
+     - minor
+     - The level's settings file is read after flow/settings.tcl, through
+       ``LEVEL_SETTINGS``.
+     - ``make signoff`` keeping the DEF and GDS checksums of releases 1.0,
+       1.1 and 1.2 (record r20)
+   * - G5
+     - A parameter cannot select the level's RTL without changing release
+       1.0's sources.
+     - minor
+     - The level's change is a patch of its own copy of the sources, applied
+       after revision 1.1's.
+     - the same checksum comparison

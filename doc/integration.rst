@@ -94,6 +94,45 @@ What changes for your level:
   1.51% at SS and 1.23% at TT, within the 3% limit and the block's share
   given below.
 
+1.2 GHz speed grade
+===================
+
+The speed grade (level ``tka_1g2``, release 1.3) is revision 1.1 laid out
+again for a main clock of 0.833 ns. Its function, ID (0x544B4102) and result
+stream are revision 1.1's, and it takes release 1.0's slot: the outline, the
+708 signal pins with their layers, places and order, and the M7 straps are
+those of release 1.0, which sign-off's frozen check proves against release
+1.0's final DEF. You swap its abstract for the other one and change nothing
+around it. Its views come from ``make sg-handoff`` in
+``build/tka_1g2/handoff/``, and its abstract and timing models are committed
+in ``views/tka_1g2/``. The figures below come from sign-off run ``g2s``,
+``make sg-power-typical`` (run ``g2t``) and ``make sg-handoff`` on the same
+layout.
+
+What changes for your level:
+
+- ``clk`` runs at 0.833 ns (1.2005 GHz), and ``pclk`` stays at 10 ns. The
+  port budgets are unchanged in picoseconds (AXI 550 ps, query 400 ps,
+  result 350 ps, APB 5 ns), so each port keeps the same distance to your
+  registers. The bounds on ``rst_n`` and ``presetn`` and between the clocks
+  are 0.833 ns in the level's constraints.
+- The input setup arcs of the handshakes are shorter, because none of them
+  reaches a clock-gate enable any longer. In the slow model at the smallest
+  slews ``axi_arready`` needs -4.9 ps (revision 1.1: 126.3 ps), ``axi_rvalid``
+  -34.6 ps (50.0 ps) and ``q_valid`` 72.5 ps (181.6 ps), while ``q_data``
+  needs 41.5 ps (10.8 ps). Record r19 lists every AXI and query input.
+- The minimum period of ``clk`` in the slow model is 801.2 ps (revision 1.1:
+  942.5 ps), that of ``pclk`` 478.0 ps. Worst setup inside the block is
+  +35.1 ps at SS and worst hold +6.2 ps at SS and +6.9 ps at FF.
+- The netlist is new: 47,357 cells with 19.60% SLVT, and scan chains of 1,329
+  and 1,330 flops in a new order (``scan_chains.txt``). Release 1.0's
+  chain lengths in the tables below do not hold for it.
+- Power with the workload is 39.31 mW per engine at TT (revision 1.1:
+  35.16 mW), 2,516 mW for 64 engines, of which 30.76 mW per engine are the
+  SRAMs (estimate). Clock power at TT is 1.510 mW and leakage 1.156 mW.
+  At SS the total is 39.11 mW, the leakage 1.977 mW per engine (126.5 mW for
+  64). Static IR drop is 1.36% at TT and 1.68% at SS, within the 3% limit.
+
 Outline
 =======
 

@@ -701,3 +701,156 @@ removed and nets rerouted at zero. Its power corner is SS. Beside sign-off,
 ``make signoff`` runs the own checks on the new netlist and DEF, and
 ``make ll-check-models`` compares every port arc of the level's five timing
 models with revision 1.1's committed ones within 1 ps.
+
+1.2 GHz speed grade
+===================
+
+The die's faster bin runs its HBM3E stacks at 9.6 Gb/s a pin, so one
+pseudo-channel gives one 256-bit beat per cycle at 1.2 GHz. The speed grade is
+revision 1.1 laid out again from its RTL for a main clock of 0.833 ns, in the
+slot of release 1.0: the same outline, pins, pin order and M7 straps, so that
+the top level swaps one abstract for the other. Function, ID (0x544B4102) and
+the result stream are revision 1.1's. Releases 1.0, 1.1 and 1.2 stay as they
+are, with the same DEF, GDS and views.
+
+The level is ``tka_1g2``, with its configuration in signoff/tka_1g2.toml, its
+patch, constraints and settings in speed_grade/ and its build in
+build/tka_1g2/. Every target of ``tka`` holds, with the main clock's period
+changed.
+
+Budgets
+-------
+
+=================================  =========  ===========================================
+path                               budget     derivation
+=================================  =========  ===========================================
+register to register               740 ps     833 - 30 uncertainty - 25 setup - 40 OCV
+AXI input to its first register    228 ps     833 - 550 - 30 - 25
+AXI output from its register       253 ps     833 - 550 - 30
+query input, result output         378, 453   833 - 400 - 55, 833 - 350 - 30
+crossings, reset inputs            833 ps     one main-clock period, without latency
+scan ports in func mode            416.5 ps   half the period, as in ``tka``
+=================================  =========  ===========================================
+
+The port budgets stay in picoseconds, since the fabric router and the
+attention core are the same distance away in either bin, so the port paths
+lose the full 167 ps of the period. The level's constraints
+(speed_grade/tka_1g2_func.sdc and tka_1g2_shift.sdc) set ``main_period`` once
+and derive every bound of the main clock from it. The shift mode keeps 10 ns
+on both clocks.
+
+At 0.833 ns, 64 ``clk`` cycles of ``rst_n`` are 5.3 ``pclk`` periods, and the
+8 ``pclk`` cycles of ``presetn`` are 96 ``clk`` cycles. Both minimum lengths
+stay as given under Resets, and the level's bench runs its reset cases with
+them at the 12 to 1 clock ratio.
+
+Clock gates and port paths
+--------------------------
+
+A clock gate's clock pin sees the edge before the registers' mean arrival,
+and its setup is about 80 ps, so a port term in a gate enable has far less
+than the port's budget. Timed at 0.833 ns on revision 1.1's layout,
+``axi_arready`` missed at five gates of the gather engine (readback -97 ps,
+index request -51, survivor FIFO -45, request source -35, AR -10),
+``axi_rvalid`` at the R gate (-19 ps) and ``q_valid`` at the query-beat gate
+(-1.4 ps).
+
+The level's patch (speed_grade/speed_grade.patch, applied after revision
+1.1's) opens each of these gates on a registered condition that covers the old
+enable.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - gate
+     - opens on
+     - hold select at the D inputs
+   * - AR
+     - a waiting index or key request
+     - ``ar_load`` (``!ar_valid_q`` or ARREADY) loads ARID and ARADDR
+   * - index request
+     - a valid source that is not a level 7 token
+     - the take of the source loads the candidate
+   * - request source
+     - a valid source, or the head's start
+     - the take steps the rank and level
+   * - survivor FIFO control
+     - a push, or a held survivor
+     - the pop selects the pointer and one of two finished counts
+   * - readback
+     - a waiting index request, a readback, a chunk pop, the level's end or
+       the head's start
+     - the take of the index request selects the owed count, as before
+   * - R
+     - RREADY (``rready_q``)
+     - none: the words load in every cycle of RREADY
+   * - query beat
+     - QREADY (``q_ready``)
+     - none: the beat loads in every cycle of QREADY
+
+Every reader of the R and query-beat words is qualified by the registered
+valid of the beat (``r_valid_q``, ``beat_pending``), so their words need no
+hold select, and 515 multiplexers would cost about 50 um2 that the area
+budget does not have. Each register that holds state keeps revision 1.1's
+value in every cycle.
+
+After the clock tree, the main clock's gate enables that a port still reaches
+are the result and skid gates (``res_ready``) and the SHIFT gate
+(``q_valid``), with +127 ps or more on the final layout (run g2). These are
+judged against the gates' own clock arrival, with the tree built, because
+placed timing with ideal clocks cannot show them.
+
+Area
+----
+
+The L core is 23,812 um2 and the macros take 5,219 um2, so the starting
+utilization of 46% within the floorplan check's 0.5 points allows at most
+5,854 um2 of synthesized cells. Synthesis of revision 1.1's RTL at 0.833 ns
+gave 5,856 um2, and with the level's patch 5,868 to 5,947 um2 whatever its
+goal, effort or seed (runs g0 and g1). Two changes bring it within the budget
+without loosening the clock (run g2, 5,818 um2, 46.35%):
+
+* Synthesis times the ports from the registers' mean clock arrival, as the
+  constraints do, rather than handing the inputs a clock tree of its own
+  estimate. This gives the late ARREADY the last select of every counter it
+  steps, where the first build had made it the carry input of the
+  ``readback_owed`` adder.
+* The R and query-beat words carry no hold select, as above.
+
+The final utilization is 53.64% against the limit of 55%.
+
+Floorplan and SLVT
+------------------
+
+The floorplan is release 1.0's, macro places, halos and hold buffer bands
+included. Neither layout pass showed an elbow path among the worst: the
+placed paths that missed (worst -18 ps, run g2) were all ARREADY's paths into
+the gather engine, and after routing the worst are the score array's sums of
+products (+31.8 ps), then ARREADY's (+33.1 ps). The level's settings
+(speed_grade/settings.tcl) change two things. Detailed routing starts only
+within 5% of the period (-42 ps) at SS, and M2 holds back 0.35 of its tracks
+instead of 0.4, because one gcell beside the lower corner of the left key
+buffer's pin edge came out one M2 track over.
+
+SLVT twins are the first lever, since they cost no area. Synthesis mixes LVT
+and SLVT views (10.1% SLVT), and the repairs after the clock tree and after
+global routing take SLVT twins until the share comes within 2 points of the
+limit. The final layout has 9,282 SLVT cells of 47,357 (19.60%). No RTL stage
+was needed, so the sort and respawn latencies are revision 1.1's, 17 and 5
+cycles.
+
+Sign-off
+--------
+
+The level's configuration includes its locked limits, with the period at
+0.833 ns, and the power sources. Its synthesized netlist is the netlist of
+record, so equiv proves the layout against it and rtl matches it with the
+level's RTL. The frozen table starts from release 1.0's final DEF and keeps
+ports, pins, pin order and outline, which proves the drop-in. The bench runs
+every case at ``+period_ns=0.833``, and ``FIGURE head_cycles`` is the locked
+workload's at 200 cycles of fabric latency. ``make signoff`` also runs the own
+checks on the level: scan shift, the four-state reset, the SLVT share, the
+floorplan targets on the final DEF, and the latency testbench at 240 cycles of
+fabric latency (the fabric's 200 ns) and 0.833 ns, which gives the sort and
+respawn latencies and a head time held to 45,000 cycles.

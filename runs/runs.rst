@@ -50,6 +50,15 @@ rel9t  49f1997   low-leakage power at TT    46,737          n/a       n/a    n/a
 rel10  49f1997   1.0 --release, PASS        46,559          +58.5     0      +8.0       0         0      7,367.3      r17
 rel11  49f1997   1.1 --release, PASS        46,737          +58.5     0      +6.5       0         0      7,395.9      r17
 rel12  49f1997   low-leakage --release      46,737          +15.3     0      +7.9       0         0      7,395.9      r17
+g0     31e09a5+  1.1 RTL synthesis, 0.833   38,618          -109.7    n/a    n/a        n/a       n/a    5,856.3      r18
+g1     31e09a5+  1g2 synthesis, first       38,693          -196.5    n/a    n/a        n/a       n/a    5,879.9      r18
+g1p    31e09a5+  1g2 placement, first       n/a             -103.2    -1837  n/a        n/a       n/a    6,974.6      r18
+g1l    31e09a5+  1g2 layout of g1, to GDS   47,593          +28.6     0      +8.2       0         0      n/a          r19
+g2     9482223   1g2 synthesis              38,153          -62.2     n/a    n/a        n/a       n/a    5,818.1      r18
+g2p    9482223   1g2 placement              n/a             -18.0     -122   n/a        n/a       n/a    6,933.7      r19
+g2l    9482223   1g2 layout to GDS          47,357          +31.8     0      +6.3       0         0      n/a          r19
+g2s    c75d4de   1g2 full sign-off, PASS    47,357          +35.1     0      +6.9       0         0      7,433.5      r19
+g2t    c75d4de   1g2 power at TT            47,357          n/a       n/a    n/a        n/a       n/a    7,433.5      r19
 =====  ========  =========================  ==============  ========  =====  =========  ========  =====  ===========  ======
 
 Rows starting with k are of the ECO level tka_result_key (revision 1.1),
@@ -58,6 +67,9 @@ rows rel9 and rel12 give that level's figures. A commit with a + marks a run of
 scripts not yet committed on top of it, as record r16 describes. Rows v3 and
 v5 give the flow's own final report, whose hold and setup at the swap's
 guard round to +15.0 ps.
+Rows starting with g are of the 1.2 GHz speed grade tka_1g2, timed against
+its 0.833 ns clock. Row g1l gives sign-off's slack check on that layout, and
+g2l the flow's final report.
 Rows t1 and e1 to e3 give the flow's own final report; t1 still timed the
 router's own extraction, and from e1 on the flow times the extraction that
 sign-off uses. The ECO rows give the figures after the ECO stage.
@@ -85,3 +97,5 @@ Records:
 - r15_release_1_1_1.rst: the release runs of 1.1.1, with both levels signed off on release 1.1's layouts
 - r16_low_leakage_swap.rst: the baseline and the five passes of the threshold-voltage swap on revision 1.1's layout
 - r17_release_1_2.rst: the release runs of 1.2, with all three levels signed off
+- r18_speed_grade_synthesis.rst: synthesis of the 1.2 GHz speed grade within its area budget
+- r19_speed_grade_layout.rst: layout and sign-off of the 1.2 GHz speed grade

@@ -13,6 +13,20 @@ tka,setup_slack_ns,0.058465
 tka,synth_cells,37613
 tka,timed_endpoints,44332
 tka,wire_length_um,346771
+tka_1g2,bench_head_cycles,31681
+tka_1g2,cell_area_um2,7433.53
+tka_1g2,core_area_um2,28482.8
+tka_1g2,die_area_um2,29655.9
+tka_1g2,excepted_endpoints,120
+tka_1g2,exceptions,11
+tka_1g2,hold_slack_ns,0.006246
+tka_1g2,max_delays_ns,0.833
+tka_1g2,period_ns,0.833
+tka_1g2,power_mw,39.1101
+tka_1g2,setup_slack_ns,0.03511
+tka_1g2,synth_cells,38153
+tka_1g2,timed_endpoints,44556
+tka_1g2,wire_length_um,350248
 tka_low_leakage,bench_head_cycles,31681
 tka_low_leakage,cell_area_um2,7395.85
 tka_low_leakage,core_area_um2,28482.8

@@ -9,7 +9,7 @@ index tables are read over a 256-bit AXI4 read port, the query arrives on a
 attention core. It is one flat block on ASAP7 at 1.0 GHz with eight SRAM
 macros, and the die carries 64 of them.
 
-Three layouts are built from this repository. Release 1.0
+Four layouts are built from this repository. Release 1.0
 returns each token index as {16'b0, token}. Revision 1.1 returns {score,
 token}, so that the attention core gets each token's score with it, and
 reads ID 0x544B4102. It is made as an ECO on the routed layout of 1.0 (level
@@ -17,7 +17,11 @@ reads ID 0x544B4102. It is made as an ECO on the routed layout of 1.0 (level
 was. The low-leakage layout of release 1.2 (level `tka_low_leakage`,
 `eco/low_leakage/`) is revision 1.1 with about 33,000 cells swapped to slower
 threshold-voltage twins on its routed layout, which halves the standard
-cells' leakage at SS and changes nothing else.
+cells' leakage at SS and changes nothing else. The 1.2 GHz speed grade of
+release 1.3 (level `tka_1g2`, `speed_grade/`) is revision 1.1 synthesized
+and laid out again for a 0.833 ns main clock in the slot of release 1.0,
+with its outline, pins and power straps, so that the top level can take
+either abstract.
 
 ![Routed layout of tka](doc/tka_layout.png)
 
@@ -256,26 +260,32 @@ Low-leakage layout, says what the top level sees differently.
                      # placement with its checks; equivalence; early sign-off;
                      # then lock, design, bench, coverage, mutants and early
                      # sign-off of revision 1.1 on its patched copy, and early
-                     # sign-off of the low-leakage level
+                     # sign-off of the low-leakage level; lock, design, bench
+                     # and early sign-off of the speed grade
     make layout      # the whole layout of 1.0 to GDS in build/tka
     make eco-layout  # revision 1.1 on 1.0's routed layout, in build/tka_result_key
     make ll-layout   # the low-leakage layout on 1.1's routed layout, in
                      # build/tka_low_leakage (about 35 minutes)
-    make signoff     # the three layouts, the sign-off command on each level
+    make sg-layout   # the 1.2 GHz speed grade to GDS, in build/tka_1g2
+    make signoff     # the four layouts, the sign-off command on each level
                      # side by side (logs in build/signoff_logs), and the own
                      # checks on each: scan shift, four-state, latency, SLVT
                      # share and the floorplan targets on the final DEF,
-                     # make eco-check-cones and make ll-check-models
+                     # make eco-check-cones and make ll-check-models; the
+                     # speed grade's latency check runs at 240 cycles of
+                     # fabric latency and 0.833 ns
     make handoff     # GDS, LEF, Liberty (functional at SS, FF and TT, shift
                      # at SS and FF), netlist, SPEF, SDC and power intent of
                      # each level, in build/*/handoff
     make ll-baseline       # power and IR drop of 1.1 at SS and TT, as the
                            # low-leakage level measures its own
     make ll-power-typical  # power and IR drop of the low-leakage layout at TT
+    make sg-power-typical  # power and IR drop of the speed grade at TT
     make check-handoff-sdc # hand-off SDC against the project's, within 1 ps
     make clock-report      # clock insertion and skew at SS and FF
     make views       # the committed LEF and Liberty views in views/,
-                     # views/tka_result_key/ and views/tka_low_leakage/
+                     # views/tka_result_key/, views/tka_low_leakage/ and
+                     # views/tka_1g2/
 
 The project needs the `signoff` command, which is the project's sign-off,
 and the tools named in `tools/README.rst`. `build/` may be a link to a
@@ -290,3 +300,4 @@ cache folder.
 - `runs/`: the table of runs and a record of each that decided something
 - `eco/result_key/`: the patch of revision 1.1 and the scripts that build it on the routed layout of 1.0
 - `eco/low_leakage/`: the threshold-voltage swap on the routed layout of 1.1 and its checks
+- `speed_grade/`: the patch, constraints and layout settings of the 1.2 GHz speed grade
