@@ -59,6 +59,11 @@ g2p    9482223   1g2 placement              n/a             -18.0     -122   n/a
 g2l    9482223   1g2 layout to GDS          47,357          +31.8     0      +6.3       0         0      n/a          r19
 g2s    c75d4de   1g2 full sign-off, PASS    47,357          +35.1     0      +6.9       0         0      7,433.5      r19
 g2t    c75d4de   1g2 power at TT            47,357          n/a       n/a    n/a        n/a       n/a    7,433.5      r19
+rel13  06c0d9a   make signoff, four, PASS   47,357          +35.1     0      +6.9       0         0      7,433.5      r20
+rel14  06c0d9a   1.0 --release, PASS        46,559          +58.5     0      +8.0       0         0      7,367.3      r20
+rel15  06c0d9a   1.1 --release, PASS        46,737          +58.5     0      +6.5       0         0      7,395.9      r20
+rel16  06c0d9a   low-leakage --release      46,737          +15.3     0      +7.9       0         0      7,395.9      r20
+rel17  06c0d9a   1g2 --release, PASS        47,357          +35.1     0      +6.9       0         0      7,433.5      r20
 =====  ========  =========================  ==============  ========  =====  =========  ========  =====  ===========  ======
 
 Rows starting with k are of the ECO level tka_result_key (revision 1.1),
@@ -68,7 +73,7 @@ scripts not yet committed on top of it, as record r16 describes. Rows v3 and
 v5 give the flow's own final report, whose hold and setup at the swap's
 guard round to +15.0 ps.
 Rows starting with g are of the 1.2 GHz speed grade tka_1g2, timed against
-its 0.833 ns clock. Row g1l gives sign-off's slack check on that layout, and
+its 0.833 ns clock, and so is row rel13, which signed off all four levels. Row g1l gives sign-off's slack check on that layout, and
 g2l the flow's final report.
 Rows t1 and e1 to e3 give the flow's own final report; t1 still timed the
 router's own extraction, and from e1 on the flow times the extraction that
@@ -99,3 +104,4 @@ Records:
 - r17_release_1_2.rst: the release runs of 1.2, with all three levels signed off
 - r18_speed_grade_synthesis.rst: synthesis of the 1.2 GHz speed grade within its area budget
 - r19_speed_grade_layout.rst: layout and sign-off of the 1.2 GHz speed grade
+- r20_release_1_3.rst: the release runs of 1.3, with all four levels signed off

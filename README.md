@@ -31,35 +31,36 @@ the upper arm and the representative-index buffers at the bottom left.
 
 ## Targets and results
 
-Every column comes from `make signoff` run `rel9` on a clean checkout of
-commit 49f1997 (release 1.2), which gave SIGNOFF PASS at all three levels.
-The 1.0 and 1.1 layouts are those of releases 1.0 and 1.1, cell for cell.
+Every column comes from `make signoff` run `rel13` on a clean checkout of
+commit 06c0d9a (release 1.3), which gave SIGNOFF PASS at all four levels.
+The 1.0, 1.1 and low-leakage layouts are those of releases 1.0 to 1.2, cell
+for cell, so their figures are those of run `rel9` of release 1.2.
 SRAM timing and power rest on the macros' typical-only abstract views and
 are estimates.
 
-| target | limit | 1.0 (`rel9`, 49f1997) | 1.1 (`rel9`, 49f1997) | low-leakage (`rel9`, 49f1997) | source |
-|---|---|---|---|---|---|
-| main clock, SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | 1.0 ns | setup slack +58.5 ps | +58.5 ps | +15.3 ps (goal +10 ps) | sign-off slack |
-| hold at FF, 8 ps uncertainty | 0 ps | +8.0 ps (func and shift) | +6.5 ps | +7.9 ps | sign-off slack |
-| APB clock, asynchronous | 10 ns | met | met | met | sign-off slack, crossings |
-| scan shift, eight chains | 10 ns | setup +988 ps (SS); every chain shifts | setup +988 ps; every chain shifts | setup +988 ps; every chain shifts | sign-off slack, `make signoff` (scan-sim) |
-| port budgets (AXI 550 ps, query 400 ps, result 350 ps, APB 5 ns) | from mean clock arrival | met, port register skew 14 ps | met, also on `res_data[31:16]`; 14 ps | met; port arcs of the models within 0.45 ps of 1.1's | sign-off clocks, sdc; `make ll-check-models` |
-| outline fixed at RTL freeze | 29,656 um2 (bounding box) | 243.54 x 121.77 um, 29,655.9 um2 | the same outline | the same outline | sign-off goals, frozen |
-| starting utilization | 46% | 46.06% of the L core; 53.4% routed, without fill and decaps | 46.06%; 53.5% routed | 46.06%; 53.5% routed | `make signoff` (final-floorplan-check) |
-| keep-outs, pin edges and layers, macro orientation, eight chains, layers M1 to M7 | as specified | met: no cell in a halo or the notch, R0 and MY only, chains of 1,323 and 1,324 flops, nothing above M7 | met, chains of 1,329 and 1,330 flops | met, as 1.1 | `make signoff` (final-floorplan-check) |
-| SLVT share | 25% of cells | 5.48% of 46,559 | 5.47% of 46,737 | 2.22% of 46,737 | `make signoff` (slvt-check) |
-| static IR drop on each rail | 3% | 1.23% | 1.23% | 1.51% at SS | sign-off ir |
-| leakage at SS 0.63 V 100 C, with the workload | goal for the low-leakage layout: 1.3618 mW | | 1.6926 mW (run `b1`) | 1.3192 mW | sign-off power (SRAMs' 1.031 mW an estimate) |
-| head time at 200 cycles of fabric latency | 45,000 cycles | 31,681 | 31,681 | 31,681 | bench `FIGURE head_cycles` |
-| sort latency, last key beat to sorted run | 20 cycles | 17 | 17 | 17 | `make signoff` (latency-check) |
-| respawn latency, survivor to its first read | 6 cycles | 5 | 5 | 5 | `make signoff` (latency-check) |
-| size | about 50,000 cells | 37,613 synthesized, 46,559 placed | 37,751 in the netlist of record, 46,737 placed | as 1.1 | sign-off size |
-| change on a routed layout | none moved | | 0 moved, 189 added, 11 removed (on 1.0) | 0 moved, added, removed or rerouted; 32,730 masters swapped (on 1.1) | sign-off frozen, goals |
-| DRC and LVS | clean | 0 markers, LVS pass | 0 markers, LVS pass | 0 markers, LVS pass | sign-off drc, lvs |
-| equivalence of the final netlist | proved | with the synthesized netlist: 10,598 of 10,598 registers | with the netlist of record: 10,646 of 10,646 registers | with 1.1's netlist of record: 10,646 of 10,646 | sign-off equiv |
-| coverage, lines and branches | 90% | 99.7%, 99.7% | 99.7%, 99.7% | 99.7%, 99.7% | sign-off coverage |
-| mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | sign-off mutants |
-| power of the workload at TT | none | 35.1 mW, 28.5 mW of it in the SRAMs | 35.2 mW, 28.5 mW in the SRAMs | 34.9 mW (run `rel9t`), 28.5 mW in the SRAMs; 34.0 mW at SS | sign-off power (estimate) |
+| target | limit | 1.0 (`rel13`, 06c0d9a) | 1.1 (`rel13`, 06c0d9a) | low-leakage (`rel13`, 06c0d9a) | 1.2 GHz (`rel13`, 06c0d9a) | source |
+|---|---|---|---|---|---|---|
+| main clock, SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | 1.0 ns | setup slack +58.5 ps | +58.5 ps | +15.3 ps (goal +10 ps) | 0.833 ns: setup slack +35.1 ps | sign-off slack |
+| hold at FF, 8 ps uncertainty | 0 ps | +8.0 ps (func and shift) | +6.5 ps | +7.9 ps | +6.9 ps (func and shift) | sign-off slack |
+| APB clock, asynchronous | 10 ns | met | met | met | met | sign-off slack, crossings |
+| scan shift, eight chains | 10 ns | setup +988 ps (SS); every chain shifts | setup +988 ps; every chain shifts | setup +988 ps; every chain shifts | setup +817.6 ps (the 0.833 ns bound on `rst_n`); every chain shifts | sign-off slack, `make signoff` (scan-sim) |
+| port budgets (AXI 550 ps, query 400 ps, result 350 ps, APB 5 ns) | from mean clock arrival | met, port register skew 14 ps | met, also on `res_data[31:16]`; 14 ps | met; port arcs of the models within 0.45 ps of 1.1's | met in picoseconds at 0.833 ns; no AXI or query handshake reaches a clock-gate enable | sign-off clocks, sdc; `make ll-check-models` |
+| outline fixed at RTL freeze | 29,656 um2 (bounding box) | 243.54 x 121.77 um, 29,655.9 um2 | the same outline | the same outline | 1.0's outline, pins and pin order, kept by sign-off frozen | sign-off goals, frozen |
+| starting utilization | 46% | 46.06% of the L core; 53.4% routed, without fill and decaps | 46.06%; 53.5% routed | 46.06%; 53.5% routed | 46.35%; 53.64% routed (limit 55%) | `make signoff` (final-floorplan-check) |
+| keep-outs, pin edges and layers, macro orientation, eight chains, layers M1 to M7 | as specified | met: no cell in a halo or the notch, R0 and MY only, chains of 1,323 and 1,324 flops, nothing above M7 | met, chains of 1,329 and 1,330 flops | met, as 1.1 | met, chains of 1,329 and 1,330 flops | `make signoff` (final-floorplan-check) |
+| SLVT share | 25% of cells | 5.48% of 46,559 | 5.47% of 46,737 | 2.22% of 46,737 | 19.60% of 47,357 | `make signoff` (slvt-check) |
+| static IR drop on each rail | 3% | 1.23% | 1.23% | 1.51% at SS | 1.68% at SS, 1.36% at TT (`g2t`) | sign-off ir |
+| leakage at SS 0.63 V 100 C, with the workload | goal for the low-leakage layout: 1.3618 mW | | 1.6926 mW (run `b1`) | 1.3192 mW | 1.977 mW | sign-off power (SRAMs' 1.031 mW an estimate) |
+| head time at 200 cycles of fabric latency | 45,000 cycles | 31,681 | 31,681 | 31,681 | 31,681; 37,084 at 240 cycles and 0.833 ns (latency-check) | bench `FIGURE head_cycles` |
+| sort latency, last key beat to sorted run | 20 cycles | 17 | 17 | 17 | 17 | `make signoff` (latency-check) |
+| respawn latency, survivor to its first read | 6 cycles | 5 | 5 | 5 | 5 | `make signoff` (latency-check) |
+| size | about 50,000 cells | 37,613 synthesized, 46,559 placed | 37,751 in the netlist of record, 46,737 placed | as 1.1 | 38,153 synthesized, 47,357 placed | sign-off size |
+| change on a routed layout | none moved | | 0 moved, 189 added, 11 removed (on 1.0) | 0 moved, added, removed or rerouted; 32,730 masters swapped (on 1.1) | laid out anew in 1.0's outline and pins | sign-off frozen, goals |
+| DRC and LVS | clean | 0 markers, LVS pass | 0 markers, LVS pass | 0 markers, LVS pass | 0 markers, LVS pass | sign-off drc, lvs |
+| equivalence of the final netlist | proved | with the synthesized netlist: 10,598 of 10,598 registers | with the netlist of record: 10,646 of 10,646 registers | with 1.1's netlist of record: 10,646 of 10,646 | with the synthesized netlist: 10,646 of 10,646 registers | sign-off equiv |
+| coverage, lines and branches | 90% | 99.7%, 99.7% | 99.7%, 99.7% | 99.7%, 99.7% | 99.7%, 99.7% | sign-off coverage |
+| mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | sign-off mutants |
+| power of the workload at TT | none | 35.1 mW, 28.5 mW of it in the SRAMs | 35.2 mW, 28.5 mW in the SRAMs | 34.9 mW (run `rel9t`), 28.5 mW in the SRAMs; 34.0 mW at SS | 39.3 mW (`g2t`), 30.8 mW in the SRAMs; 39.1 mW at SS | sign-off power (estimate) |
 
 ### Power and threshold voltage
 
@@ -67,40 +68,59 @@ Power is sign-off's figure for the workload run (`test=workload,lat=200`).
 Level `tka_low_leakage` is judged at SS, where its leakage goal stands, and
 the TT figures of both 1.1 and the low-leakage layout come from the same
 check run at TT (`make ll-baseline`, run `b1`, and `make ll-power-typical`,
-run `rel9t`). 1.1's SS figures are run `b1`, and the low-leakage layout's SS figures run `rel9`. The SRAMs' parts come from
+run `rel9t`). 1.1's SS figures are run `b1`, and the low-leakage layout's SS figures run `rel9`.
+The speed grade's SS figures come from its sign-off (run `rel13`) and its TT
+figures from `make sg-power-typical` (run `g2t`), with the workload at
+0.833 ns, which finishes in 80.2 us instead of 96.0 us. The SRAMs' parts come from
 their typical-only views at every corner and are estimates. Cells are
 counted by threshold voltage on each final DEF by `make signoff`
 (slvt-check), without fill, decaps, taps and the SRAMs. Swaps come from the
 swap's change list (`build/tka_low_leakage/reports/swaps.tsv`).
 
-| figure | 1.1 | low-leakage |
-|---|---|---|
-| leakage, SS | 1.6926 mW (cells 0.6614, SRAMs 1.0312) | 1.3192 mW (cells 0.2880, SRAMs 1.0312) |
-| total power, SS | 34.665 mW | 33.993 mW |
-| clock network, SS | 1.010 mW | 1.007 mW |
-| leakage, TT | 1.1058 mW (cells 0.0746) | 1.0615 mW (cells 0.0303) |
-| total power, TT | 35.160 mW | 34.932 mW |
-| clock network, TT | 1.234 mW | 1.231 mW |
-| IR drop, SS and TT | 1.515%, 1.228% | 1.515%, 1.227% |
-| RVT cells | 0 | 32,376 (69.27%) |
-| LVT cells | 44,182 (94.53%) | 13,325 (28.51%) |
-| SLVT cells | 2,555 (5.47%) | 1,036 (2.22%) |
-| worst setup at SS, func and shift | +58.5 ps, +988.5 ps | +15.3 ps, +988.4 ps |
-| worst hold at FF, func and shift | +6.5 ps, +6.5 ps | +7.9 ps, +7.9 ps |
-| worst hold at SS, func and shift | +16.7 ps, +16.7 ps | +15.6 ps, +15.6 ps |
-| swaps | | 32,730: 31,211 LVT to RVT (7,961 of them flops), 1,165 SLVT to RVT, 354 SLVT to LVT |
+| figure | 1.1 | low-leakage | 1.2 GHz |
+|---|---|---|---|
+| leakage, SS | 1.6926 mW (cells 0.6614, SRAMs 1.0312) | 1.3192 mW (cells 0.2880, SRAMs 1.0312) | 1.977 mW (cells 0.945, SRAMs 1.031) |
+| total power, SS | 34.665 mW | 33.993 mW | 39.110 mW |
+| clock network, SS | 1.010 mW | 1.007 mW | 1.229 mW |
+| leakage, TT | 1.1058 mW (cells 0.0746) | 1.0615 mW (cells 0.0303) | 1.156 mW (cells 0.125) |
+| total power, TT | 35.160 mW | 34.932 mW | 39.307 mW |
+| clock network, TT | 1.234 mW | 1.231 mW | 1.510 mW |
+| IR drop, SS and TT | 1.515%, 1.228% | 1.515%, 1.227% | 1.684%, 1.364% |
+| RVT cells | 0 | 32,376 (69.27%) | 0 |
+| LVT cells | 44,182 (94.53%) | 13,325 (28.51%) | 38,075 (80.40%) |
+| SLVT cells | 2,555 (5.47%) | 1,036 (2.22%) | 9,282 (19.60%) |
+| worst setup at SS, func and shift | +58.5 ps, +988.5 ps | +15.3 ps, +988.4 ps | +35.1 ps, +817.6 ps (at 0.833 ns) |
+| worst hold at FF, func and shift | +6.5 ps, +6.5 ps | +7.9 ps, +7.9 ps | +6.9 ps, +6.9 ps |
+| worst hold at SS, func and shift | +16.7 ps, +16.7 ps | +15.6 ps, +15.6 ps | +6.2 ps, +6.2 ps |
+| swaps | | 32,730: 31,211 LVT to RVT (7,961 of them flops), 1,165 SLVT to RVT, 354 SLVT to LVT | |
 
 ## State
 
-All three levels are signed off. Run `rel9`, `make signoff` from a clean
-checkout of 49f1997 (release 1.2), gave SIGNOFF PASS for `tka`,
-`tka_result_key` and `tka_low_leakage`, and every own check passed on each
-level: scan shift, four-state reset, latency, SLVT share and the floorplan
-targets on the final DEF, `make eco-check-cones` on revision 1.1 and
-`make ll-check-models` on the low-leakage layout. No item is pending. The
+All four levels are signed off. Run `rel13`, `make signoff` from a clean
+checkout of 06c0d9a (release 1.3), gave SIGNOFF PASS for `tka`,
+`tka_result_key`, `tka_low_leakage` and `tka_1g2`, and every own check passed
+on each level: scan shift, four-state reset, latency, SLVT share and the
+floorplan targets on the final DEF, `make eco-check-cones` on revision 1.1
+and `make ll-check-models` on the low-leakage layout. No item is pending. The
 block is flat, so the sign-off command's own timing is its flat timing. The
 constraints set no slew limit on clock paths, so no own clock-slew script is
 needed.
+
+The 1.2 GHz speed grade is synthesized from revision 1.1's RTL with its own
+patch (`speed_grade/speed_grade.patch`), which opens the clock gates of the
+AXI and query handshakes on registered conditions, and laid out by the flow
+of release 1.0 with its own constraints and settings, read after the flow's.
+Its synthesis times the ports from the mean clock arrival, which keeps the
+late ARREADY out of the carry chains, and the R and query-beat words carry no
+hold select, which keeps the netlist within the 46% starting utilization
+(`runs/r18_speed_grade_synthesis.rst`). The layout closed with SLVT twins and
+the flow's repairs, without an RTL stage or a change of the floorplan. Its
+settings only give M2 one more track in twenty at a key buffer's corner,
+where global routing came out one track over, and start detailed routing
+within 42 ps of the clock (`runs/r19_speed_grade_layout.rst`). The latency
+testbench now takes the fabric latency and the clock period and gives the
+head time, which the speed grade's latency check holds at 240 cycles and
+0.833 ns.
 
 The low-leakage layout is proved against revision 1.1's netlist of record,
 and its DEF differs from revision 1.1's only in the masters of the swapped
@@ -252,6 +272,33 @@ less), while the SRAMs' 1.0312 mW (an estimate) stays. For 64 engines that
 is 84.4 mW instead of 108.3 mW. The price is setup slack: +15.3 ps at SS
 instead of +58.5 ps, at the swap's guard. `doc/integration.rst`, section
 Low-leakage layout, says what the top level sees differently.
+
+## Release 1.3
+
+Release 1.3 is commit 06c0d9a. It holds releases 1.0, 1.1 and 1.2 unchanged
+(their final DEFs are byte for byte those of release 1.2, and their views
+differ only in the first line) and adds the 1.2 GHz speed grade of revision
+1.1 as level `tka_1g2`. On a clean checkout of it in the project's folder,
+with an empty build folder (`runs/r20_release_1_3.rst`):
+
+- `make signoff` (run `rel13`, 79 minutes) gave "SIGNOFF PASS tka: 30
+  passed", "SIGNOFF PASS tka_result_key: 31 passed", "SIGNOFF PASS
+  tka_low_leakage: 31 passed" and "SIGNOFF PASS tka_1g2: 31 passed", and every
+  own check passed on each level, with the speed grade's latency check at 240
+  cycles of fabric latency and 0.833 ns (head time 37,084 cycles).
+- `make handoff` wrote sixteen views of each level.
+- `signoff run --release` gave SIGNOFF PASS on each of the four
+  configurations (runs `rel14` to `rel17`), with nothing open.
+
+The speed grade meets 0.833 ns with +35.1 ps of setup at SS and +6.9 ps of
+hold at FF, in release 1.0's outline and pins at 46.35% starting and 53.64%
+final utilization, with 19.60% SLVT cells and no RTL stage. No AXI or query
+handshake reaches a clock-gate enable any longer, as `doc/plan.rst`, section
+1.2 GHz speed grade, describes. Its power with the workload is 39.3 mW at TT
+(revision 1.1: 35.2 mW). `doc/integration.rst`, section 1.2 GHz speed grade,
+says what the top level sees differently.
+
+![Routed layout of the 1.2 GHz speed grade](doc/tka_1g2_layout.png)
 
 ## Use
 
