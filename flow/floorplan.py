@@ -21,6 +21,12 @@ SLOTS = (
 )
 
 
+def slot_roles(settings):
+    # A level may name its own key buffer macro
+    keybuf = settings.get("keybuf_master", SLOTS[0][1])
+    return tuple((role, keybuf if role == "keybuf" else master, number) for role, master, number in SLOTS)
+
+
 def read_settings(paths):
     # Later files are read over earlier ones
     settings = {}
@@ -126,12 +132,12 @@ def hold_band(master, settings, edge_length):
     return snap(area / (edge_length * settings["hold_band_fill"]), SITE_WIDTH, "up")
 
 
-def place_slots(width, height, notch_x, notch_y, masters, settings):
+def slots_keybuf_notch(width, height, notch_x, notch_y, masters, settings):
     margin = settings["core_margin"]
     slots = []
 
     # Key buffers: right one flush with the core's right edge, both flush with the notch
-    keybuf_width, keybuf_height = masters["fakeram7_64x256"]["size"]
+    keybuf_width, keybuf_height = masters[settings.get("keybuf_master", SLOTS[0][1])]["size"]
     keybuf_y = snap(notch_y - margin - keybuf_height, MACRO_Y_STEP, "down")
     right_x = snap(width - margin - keybuf_width, SITE_WIDTH, "down")
     left_x = snap(right_x - settings["keybuf_channel"] - keybuf_width, SITE_WIDTH, "down")
@@ -154,9 +160,53 @@ def place_slots(width, height, notch_x, notch_y, masters, settings):
         x = snap(first_x + index * (bank_width + settings["rib_channel"]), SITE_WIDTH)
         slots.append(("rib", index, x, rib_y, "MY"))
 
+    return slots
+
+
+def slots_keybuf_left(width, height, notch_x, notch_y, masters, settings):
+    margin = settings["core_margin"]
+    slots = []
+
+    # Key buffers: on the bottom edge of the left part, pin edges facing each
+    # other across the channel that the score array takes
+    keybuf_width, keybuf_height = masters[settings["keybuf_master"]]["size"]
+    keybuf_y = snap(margin + settings["keybuf_bottom_band"], MACRO_Y_STEP, "up")
+    left_x = snap(margin + settings["keybuf_left_band"], SITE_WIDTH, "up")
+    right_x = snap(left_x + keybuf_width + settings["keybuf_channel"], SITE_WIDTH, "up")
+    slots.append(("keybuf", 0, left_x, keybuf_y, "MY"))
+    slots.append(("keybuf", 1, right_x, keybuf_y, "R0"))
+
+    # Candidate banks: under the notch, flush with its lower edge, pins
+    # facing the merge engine at the inside corner
+    bank_width, bank_height = masters["fakeram7_256x32"]["size"]
+    bank_y = snap(notch_y - margin - bank_height, MACRO_Y_STEP, "down")
+    step = bank_width + settings["bank_channel"]
+    for index in range(4):
+        x = snap(notch_x + settings["bank_corner_gap"] + index * step, SITE_WIDTH, "up")
+        slots.append(("bank", index, x, bank_y, "R0"))
+
+    # Representative-index buffers: above the AR pins, pins facing the sorter
+    rib_y = snap(margin + settings["rib_bottom_band"], MACRO_Y_STEP, "up")
+    first_x = width * settings["rib_left_share"]
+    for index in range(2):
+        x = snap(first_x + index * (bank_width + settings["rib_channel"]), SITE_WIDTH)
+        slots.append(("rib", index, x, rib_y, "MY"))
+    return slots
+
+
+def place_slots(width, height, notch_x, notch_y, masters, settings):
+    plan = settings.get("macro_plan", "keybuf_notch")
+    if plan == "keybuf_notch":
+        slots = slots_keybuf_notch(width, height, notch_x, notch_y, masters, settings)
+    elif plan == "keybuf_left":
+        slots = slots_keybuf_left(width, height, notch_x, notch_y, masters, settings)
+    else:
+        sys.exit(f"floorplan: unknown macro plan {plan}")
+    roles = slot_roles(settings)
+
     placed = []
     for role, index, x, y, orient in slots:
-        master_name = next(slot[1] for slot in SLOTS if slot[0] == role)
+        master_name = next(slot[1] for slot in roles if slot[0] == role)
         size_x, size_y = masters[master_name]["size"]
         pin_side = "left" if orient in ("R0", "MX") else "right"
         band = hold_band(masters[master_name], settings, size_y)
@@ -217,7 +267,7 @@ def main():
         else:
             cell_area += count * size_x * size_y
     expected = {}
-    for _, master_name, number in SLOTS:
+    for _, master_name, number in slot_roles(settings):
         expected[master_name] = expected.get(master_name, 0) + number
     for master_name, number in expected.items():
         if counts.get(master_name, 0) != number:

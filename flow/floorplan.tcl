@@ -24,10 +24,19 @@ initialize_floorplan -die_area $die_polygon -core_area $core_polygon -site $site
 source $::env(FLOW_TRACKS)
 
 # Find the macros by master and hierarchy
-set macro_roles {
-  keybuf {fakeram7_64x256 u_keybuf}
-  bank   {fakeram7_256x32 u_select}
-  rib    {fakeram7_256x32 u_gather}
+# Each role takes the master that its slots name.
+set role_prefixes {
+  keybuf u_keybuf
+  bank   u_select
+  rib    u_gather
+}
+set macro_roles [dict create]
+dict for {role prefix} $role_prefixes {
+  set slot [lsearch -inline -index 0 $macro_slots $role]
+  if {$slot eq ""} {
+    error "floorplan: no slot for role $role"
+  }
+  dict set macro_roles $role [list [lindex $slot 2] $prefix]
 }
 set found [dict create]
 foreach inst [$block getInsts] {
