@@ -19,6 +19,10 @@ LL_CONFIG := signoff/tka_low_leakage.toml
 SG_BUILD  := build/tka_1g2
 SG_CONFIG := signoff/tka_1g2.toml
 
+# Deep key-buffer derivative tka_deep_buffer, revision 1.1 with 128 keys in flight
+DB_BUILD  := build/tka_deep_buffer
+DB_CONFIG := signoff/tka_deep_buffer.toml
+
 .DELETE_ON_ERROR:
 .PHONY: test signoff model lock-design-bench flow-place equiv check-floorplan signoff-early \
         synth check-sdc check-sdc-placed unit clean
@@ -81,18 +85,19 @@ PLACED_DEF     ?= $(BUILD)/3_place.def
 # ECO level
 # Its rules stay out of the runs that make starts on its build, where the
 # layout stages' rules name the same files.
-ifeq ($(filter $(abspath $(ECO_BUILD)) $(abspath $(LL_BUILD)) $(abspath $(SG_BUILD)),$(abspath $(BUILD))),)
+ifeq ($(filter $(abspath $(ECO_BUILD)) $(abspath $(LL_BUILD)) $(abspath $(SG_BUILD)) $(abspath $(DB_BUILD)),$(abspath $(BUILD))),)
 include eco/result_key/result_key.mk
 include eco/low_leakage/low_leakage.mk
 include speed_grade/speed_grade.mk
-handoff: eco-handoff ll-handoff sg-handoff
-views: eco-views ll-views sg-views
+include deep_buffer/deep_buffer.mk
+handoff: eco-handoff ll-handoff sg-handoff db-handoff
+views: eco-views ll-views sg-views db-views
 endif
 
-# Whole sign-off from a clean checkout: the four levels' layouts to GDS, the
+# Whole sign-off from a clean checkout: the five levels' layouts to GDS, the
 # sign-off command on each, then the project's own checks on each: scan shift,
 # four-state, latency, SLVT share and the floorplan targets on the final DEF
-# The four sign-off runs go side by side, each with its own log, while the
+# The five sign-off runs go side by side, each with its own log, while the
 # own checks run. A failing run does not stop the others or the own checks, so
 # that every miss shows.
 SIGNOFF_JOBS ?= 4
@@ -103,13 +108,14 @@ define signoff_level
 	  echo $$? > $(SIGNOFF_LOGS)/$(2).status) &
 endef
 
-signoff: layout eco-layout eco-views-built ll-layout ll-views-built sg-layout sg-views-built
+signoff: layout eco-layout eco-views-built ll-layout ll-views-built sg-layout sg-views-built db-layout db-views-built
 	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS)
-	@echo "signoff: $(CONFIG), $(ECO_CONFIG), $(LL_CONFIG) and $(SG_CONFIG), logs in $(SIGNOFF_LOGS)"
+	@echo "signoff: $(CONFIG), $(ECO_CONFIG), $(LL_CONFIG), $(SG_CONFIG) and $(DB_CONFIG), logs in $(SIGNOFF_LOGS)"
 	@$(call signoff_level,$(CONFIG),tka) \
 	$(call signoff_level,$(ECO_CONFIG),tka_result_key) \
 	$(call signoff_level,$(LL_CONFIG),tka_low_leakage) \
 	$(call signoff_level,$(SG_CONFIG),tka_1g2) \
+	$(call signoff_level,$(DB_CONFIG),tka_deep_buffer) \
 	status=0; \
 	echo "signoff: own checks on $(BUILD)"; \
 	$(MAKE) own-checks || status=1; \
@@ -121,8 +127,10 @@ signoff: layout eco-layout eco-views-built ll-layout ll-views-built sg-layout sg
 	$(MAKE) ll-check-models || status=1; \
 	echo "signoff: own checks on $(SG_BUILD)"; \
 	$(MAKE) sg-own-checks || status=1; \
+	echo "signoff: own checks on $(DB_BUILD)"; \
+	$(MAKE) db-own-checks || status=1; \
 	wait; \
-	for level in tka tka_result_key tka_low_leakage tka_1g2; do \
+	for level in tka tka_result_key tka_low_leakage tka_1g2 tka_deep_buffer; do \
 	  echo "signoff: $$level"; \
 	  cat $(SIGNOFF_LOGS)/$$level.log; \
 	  test "$$(cat $(SIGNOFF_LOGS)/$$level.status 2>/dev/null)" = 0 || status=1; \
@@ -132,7 +140,8 @@ signoff: layout eco-layout eco-views-built ll-layout ll-views-built sg-layout sg
 
 # CI entry, in this order
 test: lock-design-bench model unit flow-place equiv check-floorplan signoff-early \
-      eco-lock-design-bench eco-signoff-early ll-signoff-early sg-lock-design-bench sg-signoff-early
+      eco-lock-design-bench eco-signoff-early ll-signoff-early sg-lock-design-bench sg-signoff-early \
+      db-lock-design-bench db-unit db-flow-place db-check-floorplan db-signoff-early
 
 # Reference model tests
 model:
@@ -212,15 +221,17 @@ signoff-early: $(PLACED_TARGET)
 	$(SIGNOFF) run $(CONFIG) --early $(PLACED_DEF)
 
 # Unit testbenches, each tests/NAME/files.f with top tka_NAME_tb
-UNITS := $(patsubst tests/%/files.f,%,$(wildcard tests/*/files.f))
+# A level's copy runs its own from its folder, UNIT_ROOT.
+UNIT_ROOT ?= .
+UNITS := $(patsubst $(UNIT_ROOT)/tests/%/files.f,%,$(wildcard $(UNIT_ROOT)/tests/*/files.f))
 
 unit:
 	@test -n '$(UNITS)' || { echo "unit: FAIL, no tests/*/files.f"; exit 1; }
 	@failed=""; \
 	for name in $(UNITS); do \
 	  echo "unit: tka_$${name}_tb"; \
-	  mkdir -p $(BUILD)/unit; log=$(BUILD)/unit/$$name.log; \
-	  $(call SIM_RUN,tests/$$name/files.f,tka_$${name}_tb) > $$log 2>&1; status=$$?; \
+	  mkdir -p $(BUILD)/unit; log=$(abspath $(BUILD))/unit/$$name.log; \
+	  (cd $(UNIT_ROOT) && $(call SIM_RUN,tests/$$name/files.f,tka_$${name}_tb)) > $$log 2>&1; status=$$?; \
 	  last=$$(grep -v '^[[:space:]]*$$' $$log | tail -n 1); \
 	  if [ $$status -eq 0 ] && [ "$$last" = "TEST PASS" ]; then \
 	    echo "unit: tka_$${name}_tb PASS"; \
