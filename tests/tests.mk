@@ -71,22 +71,32 @@ own-checks: scan-sim xcheck latency-check slvt-check final-floorplan-check
 # default, and 240 cycles (the fabric's 200 ns) and 0.833 ns for the 1.2 GHz
 # speed grade. The head time runs from the descriptor's handshake to the last
 # result's, as in the top-level testbench's FIGURE head_cycles.
+# GROUP_WAIT_LIMIT bounds the cycles in which a group's first key beat waited
+# on group_grant over the run. It is empty by default, and then the figure is
+# printed but not judged. Once it is set, exactly one readable figure line at
+# or under the limit is needed.
 SORT_LATENCY_LIMIT    ?= 20
 RESPAWN_LATENCY_LIMIT ?= 6
 HEAD_TIME_LIMIT       ?= 45000
+GROUP_WAIT_LIMIT      ?=
 LATENCY_FABRIC        ?= 200
 LATENCY_PERIOD_NS     ?= 1.0
 LATENCY_FILES         ?= tests/latency/files.f
 LATENCY_DIR           ?= $(BUILD)/latency
 
 latency-check:
+	@case '$(strip $(GROUP_WAIT_LIMIT))' in \
+	  '') ;; \
+	  *[!0-9]*) echo "latency-check: FAIL, GROUP_WAIT_LIMIT '$(GROUP_WAIT_LIMIT)' is not a whole number of cycles"; exit 1;; \
+	esac
 	@mkdir -p $(LATENCY_DIR)
 	@echo "latency-check: tka_latency_tb from $(LATENCY_FILES), fabric latency $(LATENCY_FABRIC) cycles, clk period $(LATENCY_PERIOD_NS) ns"
 	@log=$(LATENCY_DIR)/run.log; \
 	$(call SIM_RUN,$(LATENCY_FILES),tka_latency_tb) +sort_bound=$(SORT_LATENCY_LIMIT) \
 	  +respawn_bound=$(RESPAWN_LATENCY_LIMIT) +head_bound=$(HEAD_TIME_LIMIT) \
-	  +lat=$(LATENCY_FABRIC) +period_ns=$(LATENCY_PERIOD_NS) > $$log 2>&1; status=$$?; \
-	grep -E '^((sort|respawn) latency|head time):' $$log; \
+	  +lat=$(LATENCY_FABRIC) +period_ns=$(LATENCY_PERIOD_NS) \
+	  $(if $(strip $(GROUP_WAIT_LIMIT)),+group_wait_bound=$(strip $(GROUP_WAIT_LIMIT))) > $$log 2>&1; status=$$?; \
+	grep -E '^((sort|respawn) latency|head time|group wait):' $$log; \
 	misses=0; \
 	for pair in sort_latency:$(SORT_LATENCY_LIMIT) respawn_latency:$(RESPAWN_LATENCY_LIMIT) head_time:$(HEAD_TIME_LIMIT); do \
 	  name=$${pair%%:*}; limit=$${pair#*:}; label=$${name/_/ }; at=; \
@@ -106,6 +116,25 @@ latency-check:
 	    echo "latency-check: $$label $$worst cycles$$at, limit $$limit"; \
 	  fi; \
 	done; \
+	limit='$(strip $(GROUP_WAIT_LIMIT))'; \
+	at=" at a fabric latency of $(LATENCY_FABRIC) cycles"; \
+	lines=$$(grep -cE "^FIGURE group_wait_cycles([[:space:]]|$$)" $$log); \
+	value=$$(grep -E "^FIGURE group_wait_cycles [0-9]+[[:space:]]*$$" $$log | awk '{print $$3}'); \
+	readable=$$(echo "$$value" | grep -c .); \
+	if [ "$$lines" -ne 1 ] || [ "$$readable" -ne 1 ]; then \
+	  if [ -n "$$limit" ]; then \
+	    echo "latency-check: FAIL, $$lines FIGURE group_wait_cycles lines in $$log, $$readable readable, expected exactly one"; \
+	    misses=$$((misses + 1)); \
+	  else \
+	    echo "latency-check: group wait not judged, $$lines FIGURE group_wait_cycles lines in $$log, $$readable readable"; \
+	  fi; \
+	elif [ -z "$$limit" ]; then \
+	  echo "latency-check: group wait $$value cycles$$at, not judged"; \
+	elif [ "$$value" -le "$$limit" ]; then \
+	  echo "latency-check: group wait $$value cycles$$at, limit $$limit"; \
+	else \
+	  echo "latency-check: FAIL, group wait $$value cycles$$at, over the limit of $$limit"; misses=$$((misses + 1)); \
+	fi; \
 	last=$$(grep -v '^[[:space:]]*$$' $$log | tail -n 1); \
 	if [ $$status -ne 0 ] || [ "$$last" != "TEST PASS" ]; then \
 	  echo "latency-check: FAIL, testbench exit $$status, last line '$$last'"; misses=$$((misses + 1)); \

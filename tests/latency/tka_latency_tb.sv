@@ -31,6 +31,10 @@ module tka_latency_tb;
   int  respawn_bound = 6;
   int  head_bound    = 45000;
 
+  // Cycles a first beat may wait on group_grant over the run, judged only
+  // when given (+group_wait_bound)
+  int  group_wait_bound = -1;
+
   // Fabric latency in cycles of clk and main clock period in ns, as in
   // tb/tka_tb.sv (+lat, +period_ns)
   int  latency   = 200;
@@ -228,7 +232,14 @@ module tka_latency_tb;
   int       head_start;
   int       head_end;
   logic     run_check;
-  logic [1:0]   run_pointer;
+  int       run_pointer;
+  int       groups_started;
+  int       groups_waited;
+  int       group_wait;
+  int       group_wait_cycle;
+  int       group_wait_group;
+  int       group_wait_index;
+  int       group_wait_since;
   logic [511:0] run_expected;
 
   // Worst cases over the whole run
@@ -244,6 +255,10 @@ module tka_latency_tb;
   int head_worst = 0;
   int head_best = 1 << 30;
   int heads_timed = 0;
+  int total_group_wait = 0;
+  int total_groups_waited = 0;
+  int group_hold_longest = 0;
+  int key_reads_peak = 0;
 
   task automatic clear_head();
     key_tokens.delete();
@@ -268,6 +283,13 @@ module tka_latency_tb;
     head_start        = -1;
     head_end          = -1;
     run_check         = 1'b0;
+    groups_started    = 0;
+    groups_waited     = 0;
+    group_wait        = 0;
+    group_wait_cycle  = -1;
+    group_wait_group  = -1;
+    group_wait_index  = -1;
+    group_wait_since  = -1;
   endtask
 
   function automatic int cand_of(input int token, input int round);
@@ -341,6 +363,7 @@ module tka_latency_tb;
           key_tokens.push_back(int'(offset >> 7));
           pending_key.push_back(read);
           key_reads++;
+          if (pending_key.size() > key_reads_peak) key_reads_peak = pending_key.size();
 
           // Match round 8 key reads to round 7 survivors
           if (token_survivors != 0) begin
@@ -417,6 +440,33 @@ module tka_latency_tb;
         end
       end
 
+      // Count the cycles in which a group's first beat is offered and waits
+      // for a run register. While the port streams, the key buffer offers a
+      // refused beat only every other cycle, because its second read yields
+      // to the write into the same macro. The hold-off therefore runs from
+      // the first refusal to the group's start.
+      if (dut.u_score.reset_n && dut.u_score.beat_valid && dut.u_score.group_first &&
+          dut.u_score.operand_free && !dut.u_score.group_grant) begin
+        if (group_wait_index != groups_started) begin
+          group_wait_index = groups_started;
+          group_wait_since = cycle;
+          groups_waited++;
+          total_groups_waited++;
+          if (group_wait_cycle < 0) begin
+            group_wait_cycle = cycle;
+            group_wait_group = groups_started;
+          end
+        end
+        group_wait++;
+        total_group_wait++;
+      end
+      if (dut.u_score.group_start) begin
+        if (group_wait_index == groups_started && cycle - group_wait_since > group_hold_longest) begin
+          group_hold_longest = cycle - group_wait_since;
+        end
+        groups_started++;
+      end
+
       // See the run loaded in the previous cycle in its register
       if (run_check) begin
         if (dut.u_select.u_runs.run_keys[run_pointer] !== run_expected) begin
@@ -442,7 +492,7 @@ module tka_latency_tb;
           if (keys[32*i +: 32] < keys[32*(i+1) +: 32]) fail($sformatf("sorted run out of order at entry %0d", i));
         end
         run_check    = 1'b1;
-        run_pointer  = dut.u_select.u_runs.write_pointer;
+        run_pointer  = int'(dut.u_select.u_runs.write_pointer);
         run_expected = keys;
         if (groups.size() == 0) begin
           fail("sorted run with no complete group");
@@ -614,6 +664,7 @@ module tka_latency_tb;
     void'($value$plusargs("sort_bound=%d", sort_bound));
     void'($value$plusargs("respawn_bound=%d", respawn_bound));
     void'($value$plusargs("head_bound=%d", head_bound));
+    void'($value$plusargs("group_wait_bound=%d", group_wait_bound));
     if (!$value$plusargs("lat=%d", latency))
       latency = 200;
     if (!$value$plusargs("period_ns=%f", period_ns))
@@ -628,8 +679,9 @@ module tka_latency_tb;
       $fatal(1);
     end
     start_clocks();
-    $display("tka_latency_tb: %0d heads, fabric latency %0d cycles, clk period %0.3f ns, bounds: sort %0d, respawn %0d, head time %0d",
-             heads, latency, period_ns, sort_bound, respawn_bound, head_bound);
+    $display("tka_latency_tb: %0d heads, fabric latency %0d cycles, clk period %0.3f ns, bounds: sort %0d, respawn %0d, head time %0d, group wait %s",
+             heads, latency, period_ns, sort_bound, respawn_bound, head_bound,
+             group_wait_bound < 0 ? "none" : $sformatf("%0d", group_wait_bound));
     clear_head();
 
     // Reset both domains, for MAIN_RESET_CYCLES of clk and at least
@@ -682,6 +734,10 @@ module tka_latency_tb;
         if (head_time < head_best) head_best = head_time;
         heads_timed++;
       end
+      if (groups_waited != 0) begin
+        $display("  head %0d: %0d cycles of a first beat waiting on group_grant, %0d groups, the first group %0d of round %0d at cycle %0d",
+                 head, group_wait, groups_waited, group_wait_group % 32, group_wait_group / 32 + 1, group_wait_cycle);
+      end
       total_groups          += groups_measured;
       total_respawns        += respawns_measured;
       total_token_counted   += token_measured;
@@ -694,11 +750,15 @@ module tka_latency_tb;
              respawn_best, respawn_worst, total_respawns, total_token_counted, total_token_survivors, token_worst);
     $display("head time: %0d to %0d cycles over %0d heads, descriptor to last result, at a fabric latency of %0d cycles and a %0.3f ns clk",
              head_best, head_worst, heads_timed, latency, period_ns);
+    $display("group wait: %0d cycles over %0d heads in which a group's first key beat waited on group_grant, %0d groups, longest hold-off %0d cycles",
+             total_group_wait, heads, total_groups_waited, group_hold_longest);
+    $display("fabric: at most %0d key reads outstanding", key_reads_peak);
     $display("FIGURE sort_latency_cycles %0d", sort_worst);
     $display("FIGURE respawn_latency_cycles %0d", respawn_worst);
     $display("FIGURE head_time_cycles %0d", head_worst);
     $display("FIGURE sort_latency_groups %0d", total_groups);
     $display("FIGURE respawn_latency_survivors %0d", total_respawns + total_token_counted);
+    $display("FIGURE group_wait_cycles %0d", total_group_wait);
 
     // Judge against the bounds
     if (sort_worst > sort_bound) fail($sformatf("sort latency %0d exceeds %0d cycles", sort_worst, sort_bound));
@@ -706,6 +766,10 @@ module tka_latency_tb;
     if (head_worst > head_bound) begin
       fail($sformatf("head time %0d exceeds %0d cycles at a fabric latency of %0d cycles and a %0.3f ns clk",
                      head_worst, head_bound, latency, period_ns));
+    end
+    if (group_wait_bound >= 0 && total_group_wait > group_wait_bound) begin
+      fail($sformatf("a first beat waited %0d cycles on group_grant, over %0d, at a fabric latency of %0d cycles",
+                     total_group_wait, group_wait_bound, latency));
     end
     if (heads_timed != heads) fail($sformatf("%0d heads timed, expected %0d", heads_timed, heads));
     if (total_groups != GROUPS * heads) fail($sformatf("%0d groups measured, expected %0d", total_groups, GROUPS * heads));
