@@ -39,12 +39,12 @@ sdc = ["deep_buffer/tka_deep_buffer_shift.sdc"]
 # key buffers
 [[macro]]
 name = "fakeram7_256x256"
-model = ["sim/fakeram7_256x256.sv"]
+model = ["build/tka_deep_buffer/src/sim/fakeram7_256x256.sv"]
 
 # representative-index buffers and candidate banks
 [[macro]]
 name = "fakeram7_256x32"
-model = ["sim/fakeram7_256x32.sv"]
+model = ["build/tka_deep_buffer/src/sim/fakeram7_256x32.sv"]
 
 # port drivers and loads
 [[timing.port]]
