@@ -11,8 +11,12 @@ puts the score into the result word by an ECO on the routed layout, gave E1 to
 E4. A reading of the plan of the low-leakage layout, which swaps cells of
 revision 1.1 to slower twins, gave L1 to L5, and a reading of the plan of the
 1.2 GHz speed grade, which lays out revision 1.1 again for a 0.833 ns main
-clock in release 1.0's slot, gave G1 to G5. Every fix is part of *tka
-specification* and *tka interface*.
+clock in release 1.0's slot, gave G1 to G5. A reading of the plan of the deep
+key-buffer derivative, which holds 128 keys in flight in a new L outline, gave
+D1 to D4; its reviewer checked the head-time arithmetic against revision 1.1's
+measured head times (31,749 and 37,148 cycles by arithmetic against 31,681
+and 37,084 measured) before applying it to the change. Every fix is part of
+*tka specification* and *tka interface*.
 
 The last column names the tests and runs that cover each case. Their results
 are kept with the runs, and a case counts as closed only when they pass.
@@ -325,3 +329,51 @@ are kept with the runs, and a case counts as closed only when they pass.
      - The level's change is a patch of its own copy of the sources, applied
        after revision 1.1's.
      - the same checksum comparison
+   * - D1
+     - With three run registers, a later merge of a round (128 steps and about
+       four cycles) holds two registers, so only one more group is scored
+       while it runs, and the next pair's second group waits on
+       ``group_grant``. Merges then start about 212 cycles apart instead of
+       128, and the head time at 200 cycles of latency is about 28,500 cycles,
+       over the derivative's 27,000.
+     - serious
+     - The selection unit has five run registers, so the two groups after a
+       merge's pair are scored and sorted while it runs.
+     - the latency check at 200 and 500 cycles (21,860 and 26,402 cycles, run
+       d1o) and ``FIGURE head_cycles`` of the locked workload against the
+       level's 27,000-cycle goal (21,856, run d1s); with three registers the
+       derivative measures 28,396 cycles (run d3r)
+   * - D2
+     - The sort latency runs from a group's last beat at the port. A first
+       beat that waits on ``group_grant`` leaves the port's later beats in the
+       key buffer, which drains at one beat a cycle, so every later group of
+       the round misses the 20-cycle bound. The plan's allowance of 5% waiting
+       cannot coexist with that bound.
+     - serious
+     - The score array never waits on ``group_grant`` at 200 and 500 cycles
+       of latency. The latency testbench counts the waiting cycles
+       (``FIGURE group_wait_cycles``), and the level's latency check requires
+       zero.
+     - the latency check at 200 and 500 cycles (0 waiting cycles, sort 17,
+       run d1o), seen to fail with three run registers (10,464 waiting cycles
+       and a sort latency of 652, run d3r)
+   * - D3
+     - The tag FIFO holds 16-bit candidate numbers, since round 8's reach
+       65,535, so 96 more entries cost 1,536 flops, 96 entry clock gates and a
+       128-to-1 multiplexer of 16 bits, about 650 um2 rather than 450.
+     - minor
+     - The area estimate counts 16 bits, and the outline follows from the
+       level's synthesis.
+     - the level's synthesis record (43,747 cells, 6,896.6 um2, W = 280.26 um,
+       run d1)
+   * - D4
+     - Release 1.0's pin spans put about 154 of the 262 R pins under the notch,
+       below the candidate banks, while the key buffers must stand in the
+       left part over the AR span.
+     - minor
+     - The level sets its own spans: R from 0.04 W to 0.36 W under the key
+       buffers, AR from 0.40 W to 0.62 W beside the representative-index
+       buffers and the gather engine.
+     - the floorplan check's pin sides on the level's placed and final DEFs,
+       and the placed timing of the R inputs in the placement record (run
+       d1l)

@@ -102,7 +102,10 @@ Flow control and ordering
 The rules below hold at the port:
 
 * At most 32 key reads are outstanding. A key read is issued only when the key
-  buffer has room for all four of its beats.
+  buffer has room for all four of its beats. The deep key-buffer derivative
+  (``tka_deep_buffer``) has room for 128 keys, so up to 128 key reads are
+  outstanding there, all on ID 1, and the fabric must accept that many on one
+  ID. Every other rule of this document holds for it unchanged.
 * At most 256 index reads are outstanding. They are not limited by credits.
 * ``axi_rready`` is high in every cycle in which the main domain is out of
   reset, so the engine never stalls R.

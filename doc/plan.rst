@@ -854,3 +854,213 @@ checks on the level: scan shift, the four-state reset, the SLVT share, the
 floorplan targets on the final DEF, and the latency testbench at 240 cycles of
 fabric latency (the fabric's 200 ns) and 0.833 ns, which gives the sort and
 respawn latencies and a head time held to 45,000 cycles.
+
+Deep key-buffer derivative
+==========================
+
+Each engine is given one HBM3E pseudo-channel, one 256-bit beat a cycle, but
+revision 1.1 keeps its read port busy only about 58% of a head at 200 cycles of
+fabric latency. At most 32 keys are in flight, and a key slot comes free only a
+full fabric latency after its read, so each round waits out 16 latencies and
+the head time grows by about 135 cycles for each cycle of latency. The latency
+testbench gives revision 1.1 31,685 cycles at 200 and 72,226 at 500 (run
+d3t), against the specification's 45,000.
+
+The derivative holds 128 keys in flight. Its key buffers are two
+``fakeram7_256x256`` macros of 64 keys each, the gather engine allows 128 key
+reads outstanding, the tag FIFO holds 128 candidate numbers and the selection
+unit has five run registers instead of three. Function, ID (0x544B4102) and the
+result word are revision 1.1's, and every other macro and unit is unchanged.
+The level is ``tka_deep_buffer``, with its patch, constraints and settings in
+deep_buffer/, its configuration in signoff/tka_deep_buffer.toml and its build in
+build/tka_deep_buffer/. Every target of ``tka`` holds, and the outline is sized
+again from the level's own synthesis. Releases 1.0 to 1.3 are built from their
+own sources as before.
+
+Budgets
+-------
+
+With 128 slots, a slot comes free every 1.6 cycles at 200 cycles of latency,
+faster than the score array takes a key (one in four cycles), so keys arrive
+at the read port's rate. A round then takes about two latencies (the index
+lead and the first key), its 2,304 beats on the read port and the last group's
+sort and merge (about 155 cycles): about 2,860 cycles at 200 and 3,460 at 500.
+At 500 cycles a slot comes free every 3.9 cycles, just enough for one key in
+four, so 500 cycles is about the end of full rate.
+
+==========================  ===========  ===========  ==========
+head time, cycles           revision     derivative   bound
+                            1.1
+==========================  ===========  ===========  ==========
+fabric latency 200          31,685       21,860       27,000
+fabric latency 500          72,226       26,402       45,000
+locked workload (200)       31,681       21,856       27,000
+==========================  ===========  ===========  ==========
+
+The latency testbench's figures are from runs d3t and d1o, the locked
+workload's from the bench of run d1s. The 27,000-cycle bound at 200 is 15%
+under revision 1.1 and is a goal of the level's configuration.
+
+The merge engine must keep pace. A round's index beats arrive as one block
+before its keys, so from the first key on a pair of groups (32 keys, 128
+beats) arrives every 128 cycles. A later merge of the round takes 128 steps
+(256 survivors, two a cycle) and about four cycles of prefetch and end, and it
+holds both of its run registers until it ends. With three registers only one
+more group can be scored while a merge runs, so the next pair's second group
+waits on ``group_grant``. Its first beat then holds the port's later beats in
+the key buffer, which the score array drains at one beat a cycle, and every
+later group of the round misses the 20-cycle sort latency. With five
+registers the two groups after a merge's pair are scored and sorted while it
+runs.
+
+The derivative's RTL with revision 1.1's three-register selection unit shows
+this (run d3r, 200 cycles): 10,464 cycles with a first beat waiting on
+``group_grant``, a worst sort latency of 652 cycles and a head time of 28,396
+cycles. The level waits on ``group_grant`` in no cycle at 200 or 500 cycles,
+with a sort latency of 17 and a respawn latency of 5 at both (run d1o). The
+latency check of ``make signoff`` holds all of these.
+
+Logic
+-----
+
+=======================  ============  ===========================================
+unit                     revision 1.1  derivative
+=======================  ============  ===========================================
+key buffer FIFO          128 beats     512 beats, 10-bit pointers, beat b in macro
+                                       b mod 2 at address b[8:1]
+key reads outstanding    32            128 (8-bit slot count in the assertions)
+tag FIFO                 32 x 16 bits  128 x 16 bits, 7-bit pointers
+run registers            3             5, counts of 3 bits, one-hot read and pair
+                                       pointers
+=======================  ============  ===========================================
+
+The write-ahead and bypass rules of the key buffer are unchanged. The tag FIFO
+keeps 16 bits, since round 8's candidate numbers reach 65,535. The read and
+pair pointers of the run registers are one-hot, because the pair's window
+select lies on the merge engine's longest path, and a binary five-way select
+put the run data about 60 ps later there than revision 1.1's three-way select
+did in the synthesized netlist. The pipeline stages are revision 1.1's, so the
+sort and respawn latencies are too.
+
+Area and outline
+----------------
+
+The first full synthesis of the level gave 44,193 cells and 6,926.2 um2 of
+cells (run d0). One-hot run pointers then gave 43,747 cells and 6,896.6 um2
+(run d1), which is the level's netlist. The macros take 7,692.7 um2: two key
+buffers of 33.25 by 84.0 um and six 256x32 macros of 8.36 by 42.0 um. The
+outline is the specification's L, a W by W/2 rectangle minus a top-right notch
+of 0.35 W by 0.45 H, with the core 1.62 um inside the die. flow/floorplan.py
+solves for the W that puts 46% of the L core under cells and macros, in steps
+of two rows (0.54 um). Both netlists give the same width.
+
+========================================  ============================
+item                                      value
+========================================  ============================
+die                                       280.26 by 140.13 um
+notch                                     from (182.196, 76.95) um
+bottom leg under the notch                98.1 by 76.95 um
+left leg's upper arm                      182.2 by 63.2 um
+L core                                    31,725.6 um2
+starting utilization                      45.99% (d1), 46.08% (d0)
+bounding box, the level's die-area goal   39,273 um2
+========================================  ============================
+
+The width is frozen in deep_buffer/settings.tcl and as the die-area goal in the
+level's configuration. Later RTL changes of the level need a reason from a
+report, a review or a failing test.
+
+Floorplan
+---------
+
+The new key buffers are 84 um tall. The bottom leg under the notch has 73.7 um
+of core height and the upper arm 59.6 um, so both key buffers stand in the left
+part, where the core is 136.9 um high. That turns revision 1.1's floorplan
+round: the key buffers move to the left part and the candidate banks under the
+notch, beside the result pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 26 14 40
+
+   * - macros
+     - place (um)
+     - orientation
+     - reason
+   * - key buffers
+     - (12.42, 6.48) and (67.28, 6.48)
+     - MY and R0
+     - On the bottom edge of the left part, pin edges facing each other across
+       a channel of 21.6 um, where R data writes both and the score array reads
+       both. A band of 10.8 um on the left keeps the APB registers by their
+       pins.
+   * - candidate banks
+     - x 187.60 to 245.11, y 32.40
+     - R0
+     - Under the notch, flush with its lower edge, pins facing the merge engine
+       at the inside corner, with channels of 10.8 um.
+   * - representative-index buffers
+     - (117.72, 12.96) and (136.89, 12.96)
+     - MY
+     - Above the AR pins, pins facing the sorter and the gather engine.
+
+Each macro keeps the flow's halo (2.16 by 1.08 um) and a hold buffer band along
+its pin edge (2.32 um for a key buffer, 0.76 um for the others). Placement puts
+the score array beside the key buffers, the sorter toward the inside corner in
+the upper arm, and the run registers and merge engine under the notch next to
+the banks, so that the adder tree and the sorter's wide paths meet at the
+elbow. Placed timing at SS, with scan flops, clock gates, OCV and uncertainty
+in, is +32.1 ps, and the worst placed paths are the score array's partial sums
+(run d1l).
+
+Pins
+----
+
+The edges and layers are release 1.0's, and so is the result pin order. The
+level sets its own spans, as shares of the edge.
+
+===============  =====  =============  ====================================
+group            pins   span           place
+===============  =====  =============  ====================================
+R                262    0.04 to 0.36   bottom, 11.4 to 100.7 um, under the
+                                       key buffers
+AR               51     0.40 to 0.62   bottom, 112.7 to 173.1 um, under the
+                                       representative-index buffers
+query            258    0.60 to 0.98   left, 84.2 to 137.2 um, above the key
+                                       buffers
+clocks, resets   5      0.54 to 0.58   left
+APB              81     0.12 to 0.52   left, 17.1 to 72.5 um
+scan             16     0.02 to 0.10   left
+result           35     0.06 to 0.94   notch edge, 81.5 to 135.6 um
+===============  =====  =============  ====================================
+
+Release 1.0's spans would have put most R pins under the notch, below the
+candidate banks.
+
+Power grid
+----------
+
+The grid is release 1.0's scheme, laid out on the new outline by
+flow/pdn.tcl: rails on M1 and M2, straps on M5, M6 and M7, and M5 across the
+macros' M4 supply pins. The top level's M8 straps are expected at 21.6 um
+across the block's M7 straps, which gives 123 feed points on VDD and 129 on
+VSS. They stand in signoff/tka_deep_buffer.power.toml, copied from the
+floorplan stage at the outline freeze.
+
+Sign-off
+--------
+
+The level's configuration includes its locked limits, in which the new key
+buffer is charged 2 mW, and its power file. It adds the die-area goal and the
+27,000-cycle goal on the locked workload's head time. The level's synthesized
+netlist is its netlist of record, there is no frozen table, since the layout is
+new, and the committed views in views/tka_deep_buffer/ are compared with
+rebuilt ones. ``make signoff`` also runs the own checks on the level: scan
+shift through the eight chains, the four-state reset, the SLVT share, the
+floorplan targets on the final DEF with both utilizations of the L core, and
+the latency testbench at 200 and at 500 cycles of fabric latency, which must
+give head times within 27,000 and 45,000 cycles, sort and respawn latencies
+within 20 and 6 cycles, and no cycle waiting on ``group_grant``. CI runs the
+level's lock, design, bench, coverage and mutants, its unit testbenches, its
+flow through placement with the constraint and floorplan checks, and the
+early sign-off on its placed DEF.

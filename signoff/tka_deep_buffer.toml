@@ -75,8 +75,8 @@ reason = "scan chains are stitched after placement"
 # scan lockup latch
 [[allow]]
 what = "latch"
-names = ["scan_lockup_1"]
-reason = "the lockup latch between the APB-clock and main-clock sections of chain 1, open while pclk is low"
+names = ["scan_lockup_2"]
+reason = "the lockup latch between the APB-clock and main-clock sections of chain 2, open while pclk is low; placement puts the APB flops on chain 2 in this layout"
 
 # outputs fixed by the interface
 [[allow]]
