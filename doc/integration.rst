@@ -133,6 +133,83 @@ What changes for your level:
   At SS the total is 39.11 mW, the leakage 1.977 mW per engine (126.5 mW for
   64). Static IR drop is 1.36% at TT and 1.68% at SS, within the 3% limit.
 
+Deep key-buffer derivative
+==========================
+
+The derivative (level ``tka_deep_buffer``, release 1.4) is revision 1.1 with
+128 keys in flight instead of 32. Its function, ID (0x544B4102) and result
+stream are revision 1.1's, and its clocks, port budgets, modes, pin edges,
+layers and result pin order are release 1.0's. It needs a larger slot in the
+die. Its views come from ``make db-handoff`` in
+``build/tka_deep_buffer/handoff/``, and its abstract and timing models are
+committed in ``views/tka_deep_buffer/``. The figures below come from sign-off
+run ``d1s``, ``make db-power-typical`` (run ``d1t``), the latency check (run
+``d1o``) and ``make db-handoff`` on the same layout.
+
+What changes for your level:
+
+- The outline is the same L, 280.26 by 140.13 um, with the notch cut away
+  above and to the right of (182.196, 76.95), so the notch is 98.064 by
+  63.18 um. The abstract gives ``SIZE 280.26 BY 140.13``. The orientation
+  rules below hold unchanged.
+- The pins keep their edges and layers, at new places:
+
+  ================================  =======  ======================  ===========
+  pins                              edge     first to last (um)      layer
+  ================================  =======  ======================  ===========
+  ``axi_rvalid`` to ``axi_rlast``   bottom   x 11.388 to 100.716     M5
+  ``axi_arvalid`` to ``axi_arlen``  bottom   x 112.716 to 173.148    M5
+  ``q_valid`` to ``q_data[255]``    left     y 137.244 to 84.204     M4
+  ``clk`` to ``scan_en``            left     y 80.700 to 76.236      M4
+  ``apb_psel`` to ``apb_pslverr``   left     y 72.540 to 17.148      M4
+  ``scan_in``, ``scan_out``         left     y 13.644 to 3.132       M4
+  ``res_*``                         notch    y 135.564 to 81.516     M4
+  ================================  =======  ======================  ===========
+
+  Each group keeps the order of the tables under Pins, at its own steps, and
+  the result pins keep the order under Result pin order on the notch edge at
+  x = 182.196. The abstract gives every pin exactly.
+- The M7 straps are 25 on VDD (x = 9.72 to 268.92) and 26 on VSS (x = 4.32 to
+  274.32), at the same 10.8 um pitch and width. Your M8 straps at 21.6, 43.2
+  and 64.8 um cross the whole width, and those at 86.4, 108.0 and 129.6 um
+  only the tall leg. Sign-off fed the block at these crossings, 123 points on
+  VDD and 129 on VSS. The drop was 1.33% on VDD and 0.95% on VSS at TT, and
+  1.64% and 1.05% at SS, at candidate bank 1 (estimates).
+- Up to 128 key reads are outstanding, all on ID 1, and the fabric must accept
+  that many. The other rules of *tka interface* hold unchanged.
+- A head takes 21,860 cycles at 200 cycles of fabric latency and 26,402 at
+  500 (latency testbench, run ``d1o``, revision 1.1: 31,685 and 72,226), and
+  the locked workload 21,856 cycles. Up to about 500 cycles of latency the read
+  port, not the latency, sets the head time.
+- Power with the workload is 39.05 mW per engine at TT and 2,499 mW for 64
+  engines, of which 28.80 mW per engine are the SRAMs (estimate). Clock power
+  is 1.98 mW and leakage 1.13 mW at TT. At SS the total is 38.13 mW and the
+  leakage 1.86 mW per engine (119 mW for 64). A head takes less energy than in
+  revision 1.1, because it ends sooner.
+- The minimum period of ``clk`` in the slow model is 947.7 ps (revision 1.1:
+  942.5 ps), and that of ``pclk`` 547.2 ps. Worst setup inside the block is
+  +41.2 ps at SS and worst hold +6.1 ps at FF. The input setup arcs in the slow
+  model, the largest over each bus at the smallest slews and over the whole
+  table, are within 23 ps of revision 1.1's and mostly shorter:
+
+  ================  =====  ===========  =======  ===========  =======
+  input             bits   derivative   max      1.1 first    1.1 max
+                           first
+  ================  =====  ===========  =======  ===========  =======
+  ``axi_arready``   1      96.0         140.3    126.3        170.6
+  ``axi_rdata``     256    -40.0        22.7     -16.1        34.2
+  ``axi_rid``       1      -66.2        -30.5    -31.0        31.6
+  ``axi_rresp``     1      -54.6        8.1      -63.8        -14.9
+  ``axi_rvalid``    1      -2.4         33.1     50.0         75.7
+  ``q_data``        256    -49.2        2.9      10.8         58.1
+  ``q_valid``       1      71.0         121.0    181.6        205.4
+  ================  =====  ===========  =======  ===========  =======
+
+- The netlist is new: 56,485 cells with 5.74% SLVT, and scan chains of 1,651
+  and 1,652 flops. The lockup latch is ``scan_lockup_2`` at position 80 of
+  chain 2, which holds the APB flops. Release 1.0's chain tables below do not
+  hold for it.
+
 Outline
 =======
 

@@ -963,6 +963,7 @@ bottom leg under the notch                98.1 by 76.95 um
 left leg's upper arm                      182.2 by 63.2 um
 L core                                    31,725.6 um2
 starting utilization                      45.99% (d1), 46.08% (d0)
+final utilization                         53.37% (d1l), limit 55%
 bounding box, the level's die-area goal   39,273 um2
 ========================================  ============================
 

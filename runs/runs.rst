@@ -6,7 +6,9 @@ Each row is one run of the flow or of the sign-off command that decided
 something. Timing is the worst slack in ps: setup at the slow corner (SS)
 and hold at the fast corner (FF), from the flow's own reports up to
 routing and from the sign-off command after it. Area is the standard-cell
-area without fill, with 5,218.9 um2 of macros on top.
+area without fill, with 5,218.9 um2 of macros on top (7,692.7 um2 in the
+deep key-buffer derivative's rows, d0 to d3t). Synthesis rows give the worst
+slack before layout, with high-fanout nets unbuffered.
 
 =====  ========  =========================  ==============  ========  =====  =========  ========  =====  ===========  ======
 run    commit    stage reached              netlist cells   WNS       TNS    hold (FF)  overflow  DRC    area (um2)   record
@@ -64,6 +66,16 @@ rel14  06c0d9a   1.0 --release, PASS        46,559          +58.5     0      +8.
 rel15  06c0d9a   1.1 --release, PASS        46,737          +58.5     0      +6.5       0         0      7,395.9      r20
 rel16  06c0d9a   low-leakage --release      46,737          +15.3     0      +7.9       0         0      7,395.9      r20
 rel17  06c0d9a   1g2 --release, PASS        47,357          +35.1     0      +6.9       0         0      7,433.5      r20
+d0     4bf584f+  deep synthesis, first      44,193          -325.8    n/a    n/a        n/a       n/a    6,926.2      r21
+d0l    4bf584f+  deep layout of d0, to GDS  56,497          +47.5     0      +6.9       0         0      n/a          r21
+d1     126a603   deep synthesis             43,747          -327.1    n/a    n/a        n/a       n/a    6,896.6      r21
+d1p    126a603   deep placement             n/a             +32.1     0      n/a        n/a       n/a    8,253.5      r21
+d1l    126a603   deep layout to GDS         56,485          +48.8     0      +6.2       0         0      n/a          r21
+d1o    e68d925   deep own checks, PASS      56,485          n/a       n/a    n/a        n/a       n/a    n/a          r21
+d3r    e68d925+  deep, three runs, latency  n/a             n/a       n/a    n/a        n/a       n/a    n/a          r21
+d3t    e68d925   1.1 latency, 200 and 500   n/a             n/a       n/a    n/a        n/a       n/a    n/a          r21
+d1s    4a06be2   deep full sign-off, PASS   56,485          +41.2     0      +6.1       0         0      9,080.5      r21
+d1t    4a06be2   deep power at TT           56,485          n/a       n/a    n/a        n/a       n/a    9,080.5      r21
 =====  ========  =========================  ==============  ========  =====  =========  ========  =====  ===========  ======
 
 Rows starting with k are of the ECO level tka_result_key (revision 1.1),
@@ -105,3 +117,4 @@ Records:
 - r18_speed_grade_synthesis.rst: synthesis of the 1.2 GHz speed grade within its area budget
 - r19_speed_grade_layout.rst: layout and sign-off of the 1.2 GHz speed grade
 - r20_release_1_3.rst: the release runs of 1.3, with all four levels signed off
+- r21_deep_buffer.rst: the deep key-buffer derivative from its first synthesis and outline to its full sign-off, with the latency of three run registers

@@ -27,6 +27,20 @@ tka_1g2,setup_slack_ns,0.03511
 tka_1g2,synth_cells,38153
 tka_1g2,timed_endpoints,44556
 tka_1g2,wire_length_um,350248
+tka_deep_buffer,bench_head_cycles,21856
+tka_deep_buffer,cell_area_um2,9080.5
+tka_deep_buffer,core_area_um2,37921.3
+tka_deep_buffer,die_area_um2,39272.8
+tka_deep_buffer,excepted_endpoints,120
+tka_deep_buffer,exceptions,11
+tka_deep_buffer,hold_slack_ns,0.006143
+tka_deep_buffer,max_delays_ns,1
+tka_deep_buffer,period_ns,1
+tka_deep_buffer,power_mw,38.1324
+tka_deep_buffer,setup_slack_ns,0.041213
+tka_deep_buffer,synth_cells,43747
+tka_deep_buffer,timed_endpoints,55064
+tka_deep_buffer,wire_length_um,379343
 tka_low_leakage,bench_head_cycles,31681
 tka_low_leakage,cell_area_um2,7395.85
 tka_low_leakage,core_area_um2,28482.8

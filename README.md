@@ -9,7 +9,7 @@ index tables are read over a 256-bit AXI4 read port, the query arrives on a
 attention core. It is one flat block on ASAP7 at 1.0 GHz with eight SRAM
 macros, and the die carries 64 of them.
 
-Four layouts are built from this repository. Release 1.0
+Five layouts are built from this repository. Release 1.0
 returns each token index as {16'b0, token}. Revision 1.1 returns {score,
 token}, so that the attention core gets each token's score with it, and
 reads ID 0x544B4102. It is made as an ECO on the routed layout of 1.0 (level
@@ -21,7 +21,11 @@ cells' leakage at SS and changes nothing else. The 1.2 GHz speed grade of
 release 1.3 (level `tka_1g2`, `speed_grade/`) is revision 1.1 synthesized
 and laid out again for a 0.833 ns main clock in the slot of release 1.0,
 with its outline, pins and power straps, so that the top level can take
-either abstract.
+either abstract. The deep key-buffer derivative of release 1.4 (level
+`tka_deep_buffer`, `deep_buffer/`) is revision 1.1 with 128 keys in flight
+instead of 32, in key buffers of twice the height, a larger tag FIFO and five
+run registers. It keeps the read port busy up to about 500 cycles of fabric
+latency, and is laid out anew in its own, larger L.
 
 ![Routed layout of tka](doc/tka_layout.png)
 
@@ -35,32 +39,36 @@ Every column comes from `make signoff` run `rel13` on a clean checkout of
 commit 06c0d9a (release 1.3), which gave SIGNOFF PASS at all four levels.
 The 1.0, 1.1 and low-leakage layouts are those of releases 1.0 to 1.2, cell
 for cell, so their figures are those of run `rel9` of release 1.2.
+The deep key-buffer derivative's column comes from its full sign-off, run
+`d1s` on commit 4a06be2 (SIGNOFF PASS, 29 checks), its power at TT (run
+`d1t`) and its own checks (run `d1o`), all on one layout.
 SRAM timing and power rest on the macros' typical-only abstract views and
 are estimates.
 
-| target | limit | 1.0 (`rel13`, 06c0d9a) | 1.1 (`rel13`, 06c0d9a) | low-leakage (`rel13`, 06c0d9a) | 1.2 GHz (`rel13`, 06c0d9a) | source |
-|---|---|---|---|---|---|---|
-| main clock, SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | 1.0 ns | setup slack +58.5 ps | +58.5 ps | +15.3 ps (goal +10 ps) | 0.833 ns: setup slack +35.1 ps | sign-off slack |
-| hold at FF, 8 ps uncertainty | 0 ps | +8.0 ps (func and shift) | +6.5 ps | +7.9 ps | +6.9 ps (func and shift) | sign-off slack |
-| APB clock, asynchronous | 10 ns | met | met | met | met | sign-off slack, crossings |
-| scan shift, eight chains | 10 ns | setup +988 ps (SS); every chain shifts | setup +988 ps; every chain shifts | setup +988 ps; every chain shifts | setup +817.6 ps (the 0.833 ns bound on `rst_n`); every chain shifts | sign-off slack, `make signoff` (scan-sim) |
-| port budgets (AXI 550 ps, query 400 ps, result 350 ps, APB 5 ns) | from mean clock arrival | met, port register skew 14 ps | met, also on `res_data[31:16]`; 14 ps | met; port arcs of the models within 0.45 ps of 1.1's | met in picoseconds at 0.833 ns; no AXI or query handshake reaches a clock-gate enable | sign-off clocks, sdc; `make ll-check-models` |
-| outline fixed at RTL freeze | 29,656 um2 (bounding box) | 243.54 x 121.77 um, 29,655.9 um2 | the same outline | the same outline | 1.0's outline, pins and pin order, kept by sign-off frozen | sign-off goals, frozen |
-| starting utilization | 46% | 46.06% of the L core; 53.4% routed, without fill and decaps | 46.06%; 53.5% routed | 46.06%; 53.5% routed | 46.35%; 53.64% routed (limit 55%) | `make signoff` (final-floorplan-check) |
-| keep-outs, pin edges and layers, macro orientation, eight chains, layers M1 to M7 | as specified | met: no cell in a halo or the notch, R0 and MY only, chains of 1,323 and 1,324 flops, nothing above M7 | met, chains of 1,329 and 1,330 flops | met, as 1.1 | met, chains of 1,329 and 1,330 flops | `make signoff` (final-floorplan-check) |
-| SLVT share | 25% of cells | 5.48% of 46,559 | 5.47% of 46,737 | 2.22% of 46,737 | 19.60% of 47,357 | `make signoff` (slvt-check) |
-| static IR drop on each rail | 3% | 1.23% | 1.23% | 1.51% at SS | 1.68% at SS, 1.36% at TT (`g2t`) | sign-off ir |
-| leakage at SS 0.63 V 100 C, with the workload | goal for the low-leakage layout: 1.3618 mW | | 1.6926 mW (run `b1`) | 1.3192 mW | 1.977 mW | sign-off power (SRAMs' 1.031 mW an estimate) |
-| head time at 200 cycles of fabric latency | 45,000 cycles | 31,681 | 31,681 | 31,681 | 31,681; 37,084 at 240 cycles and 0.833 ns (latency-check) | bench `FIGURE head_cycles` |
-| sort latency, last key beat to sorted run | 20 cycles | 17 | 17 | 17 | 17 | `make signoff` (latency-check) |
-| respawn latency, survivor to its first read | 6 cycles | 5 | 5 | 5 | 5 | `make signoff` (latency-check) |
-| size | about 50,000 cells | 37,613 synthesized, 46,559 placed | 37,751 in the netlist of record, 46,737 placed | as 1.1 | 38,153 synthesized, 47,357 placed | sign-off size |
-| change on a routed layout | none moved | | 0 moved, 189 added, 11 removed (on 1.0) | 0 moved, added, removed or rerouted; 32,730 masters swapped (on 1.1) | laid out anew in 1.0's outline and pins | sign-off frozen, goals |
-| DRC and LVS | clean | 0 markers, LVS pass | 0 markers, LVS pass | 0 markers, LVS pass | 0 markers, LVS pass | sign-off drc, lvs |
-| equivalence of the final netlist | proved | with the synthesized netlist: 10,598 of 10,598 registers | with the netlist of record: 10,646 of 10,646 registers | with 1.1's netlist of record: 10,646 of 10,646 | with the synthesized netlist: 10,646 of 10,646 registers | sign-off equiv |
-| coverage, lines and branches | 90% | 99.7%, 99.7% | 99.7%, 99.7% | 99.7%, 99.7% | 99.7%, 99.7% | sign-off coverage |
-| mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | sign-off mutants |
-| power of the workload at TT | none | 35.1 mW, 28.5 mW of it in the SRAMs | 35.2 mW, 28.5 mW in the SRAMs | 34.9 mW (run `rel9t`), 28.5 mW in the SRAMs; 34.0 mW at SS | 39.3 mW (`g2t`), 30.8 mW in the SRAMs; 39.1 mW at SS | sign-off power (estimate) |
+| target | limit | 1.0 (`rel13`, 06c0d9a) | 1.1 (`rel13`, 06c0d9a) | low-leakage (`rel13`, 06c0d9a) | 1.2 GHz (`rel13`, 06c0d9a) | deep buffer (`d1s`, 4a06be2) | source |
+|---|---|---|---|---|---|---|---|
+| main clock, SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | 1.0 ns | setup slack +58.5 ps | +58.5 ps | +15.3 ps (goal +10 ps) | 0.833 ns: setup slack +35.1 ps | setup slack +41.2 ps | sign-off slack |
+| hold at FF, 8 ps uncertainty | 0 ps | +8.0 ps (func and shift) | +6.5 ps | +7.9 ps | +6.9 ps (func and shift) | +6.1 ps (func and shift) | sign-off slack |
+| APB clock, asynchronous | 10 ns | met | met | met | met | met | sign-off slack, crossings |
+| scan shift, eight chains | 10 ns | setup +988 ps (SS); every chain shifts | setup +988 ps; every chain shifts | setup +988 ps; every chain shifts | setup +817.6 ps (the 0.833 ns bound on `rst_n`); every chain shifts | setup +4,519.7 ps; every chain shifts | sign-off slack, `make signoff` (scan-sim) |
+| port budgets (AXI 550 ps, query 400 ps, result 350 ps, APB 5 ns) | from mean clock arrival | met, port register skew 14 ps | met, also on `res_data[31:16]`; 14 ps | met; port arcs of the models within 0.45 ps of 1.1's | met in picoseconds at 0.833 ns; no AXI or query handshake reaches a clock-gate enable | met; input setup arcs within 23 ps of 1.1's, most shorter | sign-off clocks, sdc; `make ll-check-models` |
+| outline fixed at RTL freeze | 29,656 um2 (bounding box) | 243.54 x 121.77 um, 29,655.9 um2 | the same outline | the same outline | 1.0's outline, pins and pin order, kept by sign-off frozen | a new L of 280.26 x 140.13 um, 39,272.8 um2 (its own goal of 39,273), sized from its synthesis | sign-off goals, frozen |
+| starting utilization | 46% | 46.06% of the L core; 53.4% routed, without fill and decaps | 46.06%; 53.5% routed | 46.06%; 53.5% routed | 46.35%; 53.64% routed (limit 55%) | 45.99%; 53.37% routed | `make signoff` (final-floorplan-check) |
+| keep-outs, pin edges and layers, macro orientation, eight chains, layers M1 to M7 | as specified | met: no cell in a halo or the notch, R0 and MY only, chains of 1,323 and 1,324 flops, nothing above M7 | met, chains of 1,329 and 1,330 flops | met, as 1.1 | met, chains of 1,329 and 1,330 flops | met, key buffers MY and R0, banks R0, chains of 1,651 and 1,652 flops | `make signoff` (final-floorplan-check) |
+| SLVT share | 25% of cells | 5.48% of 46,559 | 5.47% of 46,737 | 2.22% of 46,737 | 19.60% of 47,357 | 5.74% of 56,485 | `make signoff` (slvt-check) |
+| static IR drop on each rail | 3% | 1.23% | 1.23% | 1.51% at SS | 1.68% at SS, 1.36% at TT (`g2t`) | 1.64% at SS, 1.33% at TT (`d1t`) | sign-off ir |
+| leakage at SS 0.63 V 100 C, with the workload | goal for the low-leakage layout: 1.3618 mW | | 1.6926 mW (run `b1`) | 1.3192 mW | 1.977 mW | 1.864 mW | sign-off power (SRAMs' 1.031 mW an estimate) |
+| head time at 200 cycles of fabric latency | 45,000 cycles | 31,681 | 31,681 | 31,681 | 31,681; 37,084 at 240 cycles and 0.833 ns (latency-check) | 21,856 (goal 27,000); 21,860 at 200 and 26,402 at 500 cycles (latency-check, goals 27,000 and 45,000) | bench `FIGURE head_cycles` |
+| sort latency, last key beat to sorted run | 20 cycles | 17 | 17 | 17 | 17 | 17 at 200 and 500 cycles | `make signoff` (latency-check) |
+| respawn latency, survivor to its first read | 6 cycles | 5 | 5 | 5 | 5 | 5 at 200 and 500 cycles | `make signoff` (latency-check) |
+| score array waiting on `group_grant` | never, at 200 and 500 cycles (deep buffer) | | | | | 0 cycles at 200 and 500 | `make signoff` (latency-check) |
+| size | about 50,000 cells | 37,613 synthesized, 46,559 placed | 37,751 in the netlist of record, 46,737 placed | as 1.1 | 38,153 synthesized, 47,357 placed | 43,747 synthesized, 56,485 placed | sign-off size |
+| change on a routed layout | none moved | | 0 moved, 189 added, 11 removed (on 1.0) | 0 moved, added, removed or rerouted; 32,730 masters swapped (on 1.1) | laid out anew in 1.0's outline and pins | laid out anew in its own L | sign-off frozen, goals |
+| DRC and LVS | clean | 0 markers, LVS pass | 0 markers, LVS pass | 0 markers, LVS pass | 0 markers, LVS pass | 0 markers, LVS pass | sign-off drc, lvs |
+| equivalence of the final netlist | proved | with the synthesized netlist: 10,598 of 10,598 registers | with the netlist of record: 10,646 of 10,646 registers | with 1.1's netlist of record: 10,646 of 10,646 | with the synthesized netlist: 10,646 of 10,646 registers | with the synthesized netlist: 13,222 of 13,222 registers | sign-off equiv |
+| coverage, lines and branches | 90% | 99.7%, 99.7% | 99.7%, 99.7% | 99.7%, 99.7% | 99.7%, 99.7% | 99.7%, 99.7% | sign-off coverage |
+| mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | sign-off mutants |
+| power of the workload at TT | none | 35.1 mW, 28.5 mW of it in the SRAMs | 35.2 mW, 28.5 mW in the SRAMs | 34.9 mW (run `rel9t`), 28.5 mW in the SRAMs; 34.0 mW at SS | 39.3 mW (`g2t`), 30.8 mW in the SRAMs; 39.1 mW at SS | 39.0 mW (`d1t`), 28.8 mW in the SRAMs; 38.1 mW at SS | sign-off power (estimate) |
 
 ### Power and threshold voltage
 
@@ -71,32 +79,37 @@ check run at TT (`make ll-baseline`, run `b1`, and `make ll-power-typical`,
 run `rel9t`). 1.1's SS figures are run `b1`, and the low-leakage layout's SS figures run `rel9`.
 The speed grade's SS figures come from its sign-off (run `rel13`) and its TT
 figures from `make sg-power-typical` (run `g2t`), with the workload at
-0.833 ns, which finishes in 80.2 us instead of 96.0 us. The SRAMs' parts come from
+0.833 ns, which finishes in 80.2 us instead of 96.0 us. The deep key-buffer
+derivative's SS figures come from its sign-off (run `d1s`) and its TT
+figures from `make db-power-typical` (run `d1t`); its workload finishes in
+66.5 us. The SRAMs' parts come from
 their typical-only views at every corner and are estimates. Cells are
 counted by threshold voltage on each final DEF by `make signoff`
 (slvt-check), without fill, decaps, taps and the SRAMs. Swaps come from the
 swap's change list (`build/tka_low_leakage/reports/swaps.tsv`).
 
-| figure | 1.1 | low-leakage | 1.2 GHz |
-|---|---|---|---|
-| leakage, SS | 1.6926 mW (cells 0.6614, SRAMs 1.0312) | 1.3192 mW (cells 0.2880, SRAMs 1.0312) | 1.977 mW (cells 0.945, SRAMs 1.031) |
-| total power, SS | 34.665 mW | 33.993 mW | 39.110 mW |
-| clock network, SS | 1.010 mW | 1.007 mW | 1.229 mW |
-| leakage, TT | 1.1058 mW (cells 0.0746) | 1.0615 mW (cells 0.0303) | 1.156 mW (cells 0.125) |
-| total power, TT | 35.160 mW | 34.932 mW | 39.307 mW |
-| clock network, TT | 1.234 mW | 1.231 mW | 1.510 mW |
-| IR drop, SS and TT | 1.515%, 1.228% | 1.515%, 1.227% | 1.684%, 1.364% |
-| RVT cells | 0 | 32,376 (69.27%) | 0 |
-| LVT cells | 44,182 (94.53%) | 13,325 (28.51%) | 38,075 (80.40%) |
-| SLVT cells | 2,555 (5.47%) | 1,036 (2.22%) | 9,282 (19.60%) |
-| worst setup at SS, func and shift | +58.5 ps, +988.5 ps | +15.3 ps, +988.4 ps | +35.1 ps, +817.6 ps (at 0.833 ns) |
-| worst hold at FF, func and shift | +6.5 ps, +6.5 ps | +7.9 ps, +7.9 ps | +6.9 ps, +6.9 ps |
-| worst hold at SS, func and shift | +16.7 ps, +16.7 ps | +15.6 ps, +15.6 ps | +6.2 ps, +6.2 ps |
-| swaps | | 32,730: 31,211 LVT to RVT (7,961 of them flops), 1,165 SLVT to RVT, 354 SLVT to LVT | |
+| figure | 1.1 | low-leakage | 1.2 GHz | deep buffer |
+|---|---|---|---|---|
+| leakage, SS | 1.6926 mW (cells 0.6614, SRAMs 1.0312) | 1.3192 mW (cells 0.2880, SRAMs 1.0312) | 1.977 mW (cells 0.945, SRAMs 1.031) | 1.864 mW (cells 0.833, SRAMs 1.031) |
+| total power, SS | 34.665 mW | 33.993 mW | 39.110 mW | 38.132 mW |
+| clock network, SS | 1.010 mW | 1.007 mW | 1.229 mW | 1.616 mW |
+| leakage, TT | 1.1058 mW (cells 0.0746) | 1.0615 mW (cells 0.0303) | 1.156 mW (cells 0.125) | 1.125 mW (cells 0.094) |
+| total power, TT | 35.160 mW | 34.932 mW | 39.307 mW | 39.046 mW |
+| clock network, TT | 1.234 mW | 1.231 mW | 1.510 mW | 1.975 mW |
+| IR drop, SS and TT | 1.515%, 1.228% | 1.515%, 1.227% | 1.684%, 1.364% | 1.639%, 1.328% |
+| RVT cells | 0 | 32,376 (69.27%) | 0 | 0 |
+| LVT cells | 44,182 (94.53%) | 13,325 (28.51%) | 38,075 (80.40%) | 53,245 (94.26%) |
+| SLVT cells | 2,555 (5.47%) | 1,036 (2.22%) | 9,282 (19.60%) | 3,240 (5.74%) |
+| worst setup at SS, func and shift | +58.5 ps, +988.5 ps | +15.3 ps, +988.4 ps | +35.1 ps, +817.6 ps (at 0.833 ns) | +41.2 ps, +4,519.7 ps |
+| worst hold at FF, func and shift | +6.5 ps, +6.5 ps | +7.9 ps, +7.9 ps | +6.9 ps, +6.9 ps | +6.1 ps, +6.1 ps |
+| worst hold at SS, func and shift | +16.7 ps, +16.7 ps | +15.6 ps, +15.6 ps | +6.2 ps, +6.2 ps | +20.7 ps, +20.7 ps |
+| swaps | | 32,730: 31,211 LVT to RVT (7,961 of them flops), 1,165 SLVT to RVT, 354 SLVT to LVT | | |
 
 ## State
 
-All four levels are signed off. Run `rel13`, `make signoff` from a clean
+The four levels of release 1.3 are signed off, and the deep key-buffer
+derivative `tka_deep_buffer` passed its own full sign-off (run `d1s`) and own
+checks (run `d1o`) on the layout of commit 126a603. Run `rel13`, `make signoff` from a clean
 checkout of 06c0d9a (release 1.3), gave SIGNOFF PASS for `tka`,
 `tka_result_key`, `tka_low_leakage` and `tka_1g2`, and every own check passed
 on each level: scan shift, four-state reset, latency, SLVT share and the
@@ -105,6 +118,25 @@ and `make ll-check-models` on the low-leakage layout. No item is pending. The
 block is flat, so the sign-off command's own timing is its flat timing. The
 constraints set no slew limit on clock paths, so no own clock-slew script is
 needed.
+
+The deep key-buffer derivative is revision 1.1's RTL with its own patch
+(`deep_buffer/deep_buffer.patch`): two `fakeram7_256x256` key buffers behind
+a 512-beat FIFO, 128 key reads outstanding, a 128-entry tag FIFO and five run
+registers, so that the merge engine keeps pace with keys that arrive at the
+read port's rate. Its first full synthesis set the L at 280.26 by 140.13 um
+for 46%, and its floorplan turns revision 1.1's round: the 84 um tall key
+buffers stand on the bottom edge of the left part with the R pins under
+them, and the candidate banks under the notch beside the result pins
+(`doc/plan.rst`, section Deep key-buffer derivative). Its first layout closed
+without a change of RTL, floorplan or flow settings, and its full sign-off
+(run `d1s`) passed once the configuration named the layout's lockup latch
+(`runs/r21_deep_buffer.rst`). Its latency check holds the head time at 200
+and 500 cycles of fabric latency and requires that the score array never
+waits for a run register. It was seen to fail on revision 1.1 (72,226 cycles
+at 500) and on the derivative with three run registers (10,464 waiting
+cycles and a sort latency of 652 at 200).
+
+![Routed layout of the deep key-buffer derivative](doc/tka_deep_buffer_layout.png)
 
 The 1.2 GHz speed grade is synthesized from revision 1.1's RTL with its own
 patch (`speed_grade/speed_grade.patch`), which opens the clock gates of the
@@ -308,19 +340,25 @@ says what the top level sees differently.
                      # then lock, design, bench, coverage, mutants and early
                      # sign-off of revision 1.1 on its patched copy, and early
                      # sign-off of the low-leakage level; lock, design, bench
-                     # and early sign-off of the speed grade
+                     # and early sign-off of the speed grade; lock, design,
+                     # bench, coverage, mutants, unit tests, the flow through
+                     # placement with its checks and early sign-off of the
+                     # deep key-buffer derivative
     make layout      # the whole layout of 1.0 to GDS in build/tka
     make eco-layout  # revision 1.1 on 1.0's routed layout, in build/tka_result_key
     make ll-layout   # the low-leakage layout on 1.1's routed layout, in
                      # build/tka_low_leakage (about 35 minutes)
     make sg-layout   # the 1.2 GHz speed grade to GDS, in build/tka_1g2
-    make signoff     # the four layouts, the sign-off command on each level
+    make db-layout   # the deep key-buffer derivative to GDS, in
+                     # build/tka_deep_buffer
+    make signoff     # the five layouts, the sign-off command on each level
                      # side by side (logs in build/signoff_logs), and the own
                      # checks on each: scan shift, four-state, latency, SLVT
                      # share and the floorplan targets on the final DEF,
                      # make eco-check-cones and make ll-check-models; the
                      # speed grade's latency check runs at 240 cycles of
-                     # fabric latency and 0.833 ns
+                     # fabric latency and 0.833 ns, the derivative's at 200
+                     # and 500 cycles
     make handoff     # GDS, LEF, Liberty (functional at SS, FF and TT, shift
                      # at SS and FF), netlist, SPEF, SDC and power intent of
                      # each level, in build/*/handoff
@@ -328,11 +366,12 @@ says what the top level sees differently.
                            # low-leakage level measures its own
     make ll-power-typical  # power and IR drop of the low-leakage layout at TT
     make sg-power-typical  # power and IR drop of the speed grade at TT
+    make db-power-typical  # power and IR drop of the derivative at TT
     make check-handoff-sdc # hand-off SDC against the project's, within 1 ps
     make clock-report      # clock insertion and skew at SS and FF
     make views       # the committed LEF and Liberty views in views/,
-                     # views/tka_result_key/, views/tka_low_leakage/ and
-                     # views/tka_1g2/
+                     # views/tka_result_key/, views/tka_low_leakage/,
+                     # views/tka_1g2/ and views/tka_deep_buffer/
 
 The project needs the `signoff` command, which is the project's sign-off,
 and the tools named in `tools/README.rst`. `build/` may be a link to a
@@ -348,3 +387,4 @@ cache folder.
 - `eco/result_key/`: the patch of revision 1.1 and the scripts that build it on the routed layout of 1.0
 - `eco/low_leakage/`: the threshold-voltage swap on the routed layout of 1.1 and its checks
 - `speed_grade/`: the patch, constraints and layout settings of the 1.2 GHz speed grade
+- `deep_buffer/`: the patch, constraints and layout settings of the deep key-buffer derivative
