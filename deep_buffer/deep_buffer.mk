@@ -74,8 +74,15 @@ db-views: db-layout
 	+$(DB_MAKE) views $(DB_VIEW_SETTINGS)
 
 # Unit testbenches of the level's copy, run in the copy
+# The copy's latency file list names its files from the project's folder, so
+# the latency testbench runs as the level's latency check at 200 cycles
+# instead, with the level's bounds.
+DB_UNITS := $(filter-out latency,$(patsubst tests/%/files.f,%,$(wildcard tests/*/files.f)))
+
 db-unit: $(DB_COPY)
-	+$(DB_MAKE) unit UNIT_ROOT=$(DB_SRC)
+	+$(DB_MAKE) unit UNIT_ROOT=$(DB_SRC) UNITS='$(DB_UNITS)'
+	+$(DB_MAKE) latency-check LATENCY_FILES=$(DB_SRC)/tests/latency/files.f GROUP_WAIT_LIMIT=0 \
+	  LATENCY_FABRIC=200 HEAD_TIME_LIMIT=27000 LATENCY_DIR=$(DB_BUILD)/latency_unit
 
 # Own checks on the final netlist and DEF, with the level's tests
 # The latency testbench runs twice: at the fabric's 200 cycles, where the
