@@ -7,8 +7,9 @@ something. Timing is the worst slack in ps: setup at the slow corner (SS)
 and hold at the fast corner (FF), from the flow's own reports up to
 routing and from the sign-off command after it. Area is the standard-cell
 area without fill, with 5,218.9 um2 of macros on top (7,692.7 um2 in the
-deep key-buffer derivative's rows, d0 to d3t). Synthesis rows give the worst
-slack before layout, with high-fanout nets unbuffered.
+deep key-buffer derivative's rows d0 to d3t, rel18, rel23, rel24 and rel29).
+Synthesis rows give the worst slack before layout, with high-fanout nets
+unbuffered.
 
 =====  ========  =========================  ==============  ========  =====  =========  ========  =====  ===========  ======
 run    commit    stage reached              netlist cells   WNS       TNS    hold (FF)  overflow  DRC    area (um2)   record
@@ -76,6 +77,18 @@ d3r    e68d925+  deep, three runs, latency  n/a             n/a       n/a    n/a
 d3t    e68d925   1.1 latency, 200 and 500   n/a             n/a       n/a    n/a        n/a       n/a    n/a          r21
 d1s    4a06be2   deep full sign-off, PASS   56,485          +41.2     0      +6.1       0         0      9,080.5      r21
 d1t    4a06be2   deep power at TT           56,485          n/a       n/a    n/a        n/a       n/a    9,080.5      r21
+rel18  51e3bea   make signoff, five, PASS   56,485          +41.2     0      +6.1       0         0      9,080.5      r22
+rel19  51e3bea   1.0 --release, PASS        46,559          +58.5     0      +8.0       0         0      7,367.3      r22
+rel20  51e3bea   1.1 --release, PASS        46,737          +58.5     0      +6.5       0         0      7,395.9      r22
+rel21  51e3bea   low-leakage --release      46,737          +15.3     0      +7.9       0         0      7,395.9      r22
+rel22  51e3bea   1g2 --release, PASS        47,357          +35.1     0      +6.9       0         0      7,433.5      r22
+rel23  51e3bea   deep --release, PASS       56,485          +41.2     0      +6.1       0         0      9,080.5      r22
+rel24  b15f535   make signoff, five, PASS   56,485          +41.2     0      +6.1       0         0      9,080.5      r22
+rel25  b15f535   1.0 --release, PASS        46,559          +58.5     0      +8.0       0         0      7,367.3      r22
+rel26  b15f535   1.1 --release, PASS        46,737          +58.5     0      +6.5       0         0      7,395.9      r22
+rel27  b15f535   low-leakage --release      46,737          +15.3     0      +7.9       0         0      7,395.9      r22
+rel28  b15f535   1g2 --release, PASS        47,357          +35.1     0      +6.9       0         0      7,433.5      r22
+rel29  b15f535   deep --release, PASS       56,485          +41.2     0      +6.1       0         0      9,080.5      r22
 =====  ========  =========================  ==============  ========  =====  =========  ========  =====  ===========  ======
 
 Rows starting with k are of the ECO level tka_result_key (revision 1.1),
@@ -87,6 +100,8 @@ guard round to +15.0 ps.
 Rows starting with g are of the 1.2 GHz speed grade tka_1g2, timed against
 its 0.833 ns clock, and so is row rel13, which signed off all four levels. Row g1l gives sign-off's slack check on that layout, and
 g2l the flow's final report.
+Rows starting with d are of the deep key-buffer derivative tka_deep_buffer,
+and so are rows rel18 and rel24, which signed off all five levels.
 Rows t1 and e1 to e3 give the flow's own final report; t1 still timed the
 router's own extraction, and from e1 on the flow times the extraction that
 sign-off uses. The ECO rows give the figures after the ECO stage.
@@ -118,3 +133,4 @@ Records:
 - r19_speed_grade_layout.rst: layout and sign-off of the 1.2 GHz speed grade
 - r20_release_1_3.rst: the release runs of 1.3, with all four levels signed off
 - r21_deep_buffer.rst: the deep key-buffer derivative from its first synthesis and outline to its full sign-off, with the latency of three run registers
+- r22_release_1_4.rst: the release runs of 1.4, with all five levels signed off, after a first candidate whose derivative's design description named release 1.0's constraints

@@ -35,17 +35,16 @@ the upper arm and the representative-index buffers at the bottom left.
 
 ## Targets and results
 
-Every column comes from `make signoff` run `rel13` on a clean checkout of
-commit 06c0d9a (release 1.3), which gave SIGNOFF PASS at all four levels.
-The 1.0, 1.1 and low-leakage layouts are those of releases 1.0 to 1.2, cell
-for cell, so their figures are those of run `rel9` of release 1.2.
-The deep key-buffer derivative's column comes from its full sign-off, run
-`d1s` on commit 4a06be2 (SIGNOFF PASS, 29 checks), its power at TT (run
-`d1t`) and its own checks (run `d1o`), all on one layout.
+Every column comes from `make signoff` run `rel24` on a clean checkout of
+commit b15f535 (release 1.4), which gave SIGNOFF PASS at all five levels.
+The 1.0, 1.1, low-leakage and 1.2 GHz layouts are those of releases 1.0 to
+1.3, cell for cell, so their figures are also those of run `rel13` of
+release 1.3. The deep key-buffer derivative's layout is that of its
+development runs, so its power at TT is that of run `d1t`.
 SRAM timing and power rest on the macros' typical-only abstract views and
 are estimates.
 
-| target | limit | 1.0 (`rel13`, 06c0d9a) | 1.1 (`rel13`, 06c0d9a) | low-leakage (`rel13`, 06c0d9a) | 1.2 GHz (`rel13`, 06c0d9a) | deep buffer (`d1s`, 4a06be2) | source |
+| target | limit | 1.0 (`rel24`, b15f535) | 1.1 (`rel24`, b15f535) | low-leakage (`rel24`, b15f535) | 1.2 GHz (`rel24`, b15f535) | deep buffer (`rel24`, b15f535) | source |
 |---|---|---|---|---|---|---|---|
 | main clock, SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | 1.0 ns | setup slack +58.5 ps | +58.5 ps | +15.3 ps (goal +10 ps) | 0.833 ns: setup slack +35.1 ps | setup slack +41.2 ps | sign-off slack |
 | hold at FF, 8 ps uncertainty | 0 ps | +8.0 ps (func and shift) | +6.5 ps | +7.9 ps | +6.9 ps (func and shift) | +6.1 ps (func and shift) | sign-off slack |
@@ -58,7 +57,7 @@ are estimates.
 | SLVT share | 25% of cells | 5.48% of 46,559 | 5.47% of 46,737 | 2.22% of 46,737 | 19.60% of 47,357 | 5.74% of 56,485 | `make signoff` (slvt-check) |
 | static IR drop on each rail | 3% | 1.23% | 1.23% | 1.51% at SS | 1.68% at SS, 1.36% at TT (`g2t`) | 1.64% at SS, 1.33% at TT (`d1t`) | sign-off ir |
 | leakage at SS 0.63 V 100 C, with the workload | goal for the low-leakage layout: 1.3618 mW | | 1.6926 mW (run `b1`) | 1.3192 mW | 1.977 mW | 1.864 mW | sign-off power (SRAMs' 1.031 mW an estimate) |
-| head time at 200 cycles of fabric latency | 45,000 cycles | 31,681 | 31,681 | 31,681 | 31,681; 37,084 at 240 cycles and 0.833 ns (latency-check) | 21,856 (goal 27,000); 21,860 at 200 and 26,402 at 500 cycles (latency-check, goals 27,000 and 45,000) | bench `FIGURE head_cycles` |
+| head time at 200 cycles of fabric latency | 45,000 cycles | 31,681 | 31,681; 72,226 at 500 cycles (latency testbench, run `d3t`) | 31,681 | 31,681; 37,084 at 240 cycles and 0.833 ns (latency-check) | 21,856 (goal 27,000); 21,860 at 200 and 26,402 at 500 cycles (latency-check, goals 27,000 and 45,000) | bench `FIGURE head_cycles` |
 | sort latency, last key beat to sorted run | 20 cycles | 17 | 17 | 17 | 17 | 17 at 200 and 500 cycles | `make signoff` (latency-check) |
 | respawn latency, survivor to its first read | 6 cycles | 5 | 5 | 5 | 5 | 5 at 200 and 500 cycles | `make signoff` (latency-check) |
 | score array waiting on `group_grant` | never, at 200 and 500 cycles (deep buffer) | | | | | 0 cycles at 200 and 500 | `make signoff` (latency-check) |
@@ -77,10 +76,12 @@ Level `tka_low_leakage` is judged at SS, where its leakage goal stands, and
 the TT figures of both 1.1 and the low-leakage layout come from the same
 check run at TT (`make ll-baseline`, run `b1`, and `make ll-power-typical`,
 run `rel9t`). 1.1's SS figures are run `b1`, and the low-leakage layout's SS figures run `rel9`.
-The speed grade's SS figures come from its sign-off (run `rel13`) and its TT
+The speed grade's SS figures come from its sign-off (runs `rel13` and
+`rel24`) and its TT
 figures from `make sg-power-typical` (run `g2t`), with the workload at
 0.833 ns, which finishes in 80.2 us instead of 96.0 us. The deep key-buffer
-derivative's SS figures come from its sign-off (run `d1s`) and its TT
+derivative's SS figures come from its sign-off (runs `d1s` and `rel24`)
+and its TT
 figures from `make db-power-typical` (run `d1t`); its workload finishes in
 66.5 us. The SRAMs' parts come from
 their typical-only views at every corner and are estimates. Cells are
@@ -107,12 +108,10 @@ swap's change list (`build/tka_low_leakage/reports/swaps.tsv`).
 
 ## State
 
-The four levels of release 1.3 are signed off, and the deep key-buffer
-derivative `tka_deep_buffer` passed its own full sign-off (run `d1s`) and own
-checks (run `d1o`) on the layout of commit 126a603. Run `rel13`, `make signoff` from a clean
-checkout of 06c0d9a (release 1.3), gave SIGNOFF PASS for `tka`,
-`tka_result_key`, `tka_low_leakage` and `tka_1g2`, and every own check passed
-on each level: scan shift, four-state reset, latency, SLVT share and the
+The five levels of release 1.4 are signed off. Run `rel24`, `make signoff`
+from a clean checkout of b15f535 (release 1.4), gave SIGNOFF PASS for `tka`,
+`tka_result_key`, `tka_low_leakage`, `tka_1g2` and `tka_deep_buffer`, and
+every own check passed on each level: scan shift, four-state reset, latency, SLVT share and the
 floorplan targets on the final DEF, `make eco-check-cones` on revision 1.1
 and `make ll-check-models` on the low-leakage layout. No item is pending. The
 block is flat, so the sign-off command's own timing is its flat timing. The
@@ -331,6 +330,53 @@ handshake reaches a clock-gate enable any longer, as `doc/plan.rst`, section
 says what the top level sees differently.
 
 ![Routed layout of the 1.2 GHz speed grade](doc/tka_1g2_layout.png)
+
+## Release 1.4
+
+Release 1.4 is commit b15f535. It holds releases 1.0 to 1.3 unchanged
+(their final DEFs are byte for byte those of release 1.3, their GDS files
+match release 1.3's under `strmcmp`, and their views differ only in the first
+line) and adds the deep key-buffer derivative of revision 1.1 as level
+`tka_deep_buffer`. On a clean checkout of it in the project's folder, with
+an empty build folder (`runs/r22_release_1_4.rst`):
+
+- `make signoff` (run `rel24`, 72 minutes) gave SIGNOFF PASS at all five
+  levels ("SIGNOFF PASS tka_deep_buffer: 30 passed" for the derivative), and
+  every own check passed on each level, with the derivative's latency check
+  at 200 and 500 cycles of fabric latency.
+- `make handoff` wrote sixteen views of each level.
+- `signoff run --release` gave SIGNOFF PASS on each of the five
+  configurations (runs `rel25` to `rel29`), with nothing open.
+
+A first candidate, commit 51e3bea, had passed the same runs (`rel18` to
+`rel23`), but its derivative's copy of the design description still named
+release 1.0's functional constraints, which sign-off noted. No flow or check
+read that entry, and the rebuilt layout of b15f535 is byte for byte the same.
+
+The derivative keeps 128 key reads in flight instead of 32, so the read port
+stays busy and the head time follows the port's bandwidth rather than the
+fabric latency:
+
+| figure | revision 1.1 | deep buffer |
+|---|---|---|
+| head time, locked workload at 200 cycles (`head_cycles`) | 31,681 cycles | 21,856 cycles (goal 27,000) |
+| head time, latency testbench at 200 cycles | 31,685 cycles | 21,860 cycles (limit 27,000) |
+| head time, latency testbench at 500 cycles | 72,226 cycles (run `d3t`) | 26,402 cycles (limit 45,000) |
+| cycles waiting on `group_grant`, 200 and 500 cycles | | 0 and 0 |
+| power of the workload, TT and SS | 35.2 mW (`b1`), 34.7 mW (`b1`) | 39.0 mW (`d1t`), 38.1 mW |
+| power of 64 engines at TT | 2.25 W | 2.50 W |
+| outline | 243.54 x 121.77 um, 29,656 um2 | 280.26 x 140.13 um, 39,273 um2 |
+| starting and final utilization of the L core | 46.06%, 53.5% | 45.99%, 53.37% |
+| cells by threshold voltage (final DEF) | LVT 44,182 (94.53%), SLVT 2,555 (5.47%) | LVT 53,245 (94.26%), SLVT 3,240 (5.74%) |
+| worst setup at SS, worst hold at FF | +58.5 ps, +6.5 ps | +41.2 ps, +6.1 ps |
+
+The derivative's figures are run `rel24` unless named, and every power figure
+rests on the SRAMs' typical-only views and is an estimate. The top level
+places the derivative in a larger slot, with the same pin edges, layers and
+result pin order, and its fabric must accept 128 key reads outstanding on
+one ID. `doc/integration.rst`, section Deep key-buffer derivative, says what
+the top level sees differently, and `doc/plan.rst`, section Deep key-buffer
+derivative, how the floorplan was derived.
 
 ## Use
 
