@@ -61,8 +61,39 @@ proc findings {file} {
   return $found
 }
 
+# Allow the clock pins of unused spare flops, which tie cells hold
+proc tied_spare_clock {name} {
+  if {![string match spare_*/CLK $name]} {
+    return 0
+  }
+  foreach driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction == output"] {
+    if {[string match TIE* [get_name [get_property [get_property $driver instance] liberty_cell]]]} {
+      return 1
+    }
+  }
+  return 0
+}
+set failures {}
+set spare_clocks 0
+foreach entry [findings $report] {
+  if {[string match "*unclocked register/latch pins*" [lindex $entry 0]] && [tied_spare_clock [lindex $entry 1]]} {
+    incr spare_clocks
+    continue
+  }
+  lappend failures $entry
+}
+set failures [lmap entry $failures {
+  set heading [lindex $entry 0]
+  if {[lindex $entry 1] eq "-" && ![llength [lsearch -all -index 0 -exact [lsearch -all -inline -not -index 1 -exact $failures -] $heading]]} {
+    continue
+  }
+  set entry
+}]
+if {$spare_clocks} {
+  puts "check_sdc: $spare_clocks clock pins of unused spare flops held by tie cells"
+}
+
 # Allow only the asynchronous inputs without an input delay
-set failures [findings $report]
 foreach entry [findings $report.inputs] {
   if {[lindex $entry 1] ni [list - {*}$::env(CHECK_ASYNC_INPUTS)]} {
     lappend failures $entry
