@@ -5,7 +5,7 @@ $(error DB_BUILD is empty)
 endif
 
 .PHONY: db-copy db-synth db-place db-flow-place db-check-floorplan db-layout db-handoff db-views-built db-views \
-        db-own-checks db-lock-design-bench db-signoff-early db-power-typical db-unit db-clean
+        db-own-checks db-spare-report db-lock-design-bench db-signoff-early db-power-typical db-unit db-clean
 
 DB_SRC          := $(DB_BUILD)/src
 DB_STAGE        := $(DB_BUILD)/src.new
@@ -94,9 +94,17 @@ DB_OWN_CHECKS = +$(DB_MAKE) $(1) LATENCY_FILES=$(DB_SRC)/tests/latency/files.f T
 
 db-own-checks: $(DB_COPY)
 	$(call DB_OWN_CHECKS,scan-sim xcheck slvt-check final-floorplan-check)
+	+$(MAKE) db-spare-report
 	$(call DB_OWN_CHECKS,latency-check) LATENCY_FABRIC=200 HEAD_TIME_LIMIT=27000 LATENCY_DIR=$(DB_BUILD)/latency_200
 	$(call DB_OWN_CHECKS,latency-check) LATENCY_FABRIC=500 HEAD_TIME_LIMIT=45000 LATENCY_DIR=$(DB_BUILD)/latency_500
-	@echo "db-own-checks: PASS, scan-sim xcheck slvt-check final-floorplan-check latency-check at 200 and 500 cycles"
+	@echo "db-own-checks: PASS, scan-sim xcheck slvt-check final-floorplan-check db-spare-report latency-check at 200 and 500 cycles"
+
+# Spare flops and gates within reach of every row point of the final DEF
+db-spare-report:
+	@test -s $(DB_BUILD)/final.def || { echo "db-spare-report: FAIL, $(DB_BUILD)/final.def is missing or empty"; exit 1; }
+	@python3 flow/spare_report.py --def $(DB_BUILD)/final.def --lef $(TECH_LEF) $(CELL_LEFS) $(DB_MACRO_LEFS) \
+	  --settings flow/settings.tcl $(DB_SETTINGS) || { echo "db-spare-report: FAIL on $(DB_BUILD)/final.def"; exit 1; }
+	@echo "db-spare-report: PASS"
 
 # Power and IR drop at TT, beside the sign-off at SS
 db-power-typical: db-layout

@@ -1,8 +1,8 @@
 # Layout settings of the deep key-buffer derivative
 
 # Read over flow/settings.tcl. The power grid, rows, clock tree, repair,
-# routing and fill settings stay; the outline, macros and pin spans are the
-# level's own.
+# routing and fill settings stay; the outline, macros, pin spans and spare
+# cells are the level's own, and the ECO stage keeps the spares as well.
 
 # Outline
 # The L keeps the specification's shape and 46% starting utilization. The
@@ -39,3 +39,27 @@ set pin_span_query {0.60 0.98}
 set pin_span_control {0.54 0.58}
 set pin_span_apb {0.12 0.52}
 set pin_span_scan {0.02 0.10}
+
+# Spare cells
+# A cluster holds half of the flops and gates that a metal-only change of
+# revision 1.2 needs in one place, so every row point must have two clusters
+# within reach. Each line {x0 y0 x1 y1 n} spreads n clusters evenly from its
+# first point to its last, in um, and each cell goes on the free site nearest
+# its cluster's point.
+set spare_cells 1
+set spare_cluster {SDFHx1_ASAP7_75t_L 4 NAND2x1_ASAP7_75t_L 2 NOR2x1_ASAP7_75t_L 2 INVx1_ASAP7_75t_L 2 AO21x1_ASAP7_75t_L 1 AO22x1_ASAP7_75t_L 1 OA21x2_ASAP7_75t_L 1 OA22x2_ASAP7_75t_L 1 XOR2x1_ASAP7_75t_L 1 BUFx4_ASAP7_75t_L 1}
+set spare_tie_high TIEHIx1_ASAP7_75t_L
+set spare_tie_low TIELOx1_ASAP7_75t_L
+set spare_reach 40
+set spare_flops_needed 8
+set spare_gates_needed 24
+set spare_search 10
+set spare_regions {interior edges macros apb_band}
+set spare_interior {{25.75 114 156.25 114 7} {164 10 164 80 3} {192 14 276 14 4}}
+set spare_edges {{4 114 4 114 1} {178 114 178 114 1} {30 3 84 3 2} {275 70 275 70 1}}
+set spare_macros {{56.48 10 56.48 88 4} {105 10 105 70 3} {131.86 25 131.86 75 2} {182.63 60 182.63 60 1} {200.98 60 200.98 60 1} {220.15 60 220.15 60 1} {239.32 60 239.32 60 1} {262 45 262 45 1}}
+set spare_apb_band {{5.94 14 5.94 94 5}}
+
+# ECO after routing
+# The spare cells keep their master, place and connections too.
+set eco_keep_cells {scan_lockup_* u_main_reset.stage* u_regs.u_apb_reset.stage* u_regs.u_sync_*.stage* spare_*}

@@ -1065,3 +1065,228 @@ within 20 and 6 cycles, and no cycle waiting on ``group_grant``. CI runs the
 level's lock, design, bench, coverage and mutants, its unit testbenches, its
 flow through placement with the constraint and floorplan checks, and the
 early sign-off on its placed DEF.
+
+Spare cells
+===========
+
+The deep key-buffer derivative carries a grid of unused cells, so that a
+later fix such as revision 1.2 can be made on its routed layout by a change of
+metal alone, without new base masks. The cells are placed by a stage of the
+layout flow, flow/spare_cells.tcl, between global placement and the scan
+stitch. The stage runs only where a level's settings set ``spare_cells`` to
+1, which deep_buffer/settings.tcl does, and the older levels run exactly the
+commands that they ran before.
+
+Placement or RTL
+----------------
+
+Spare cells could also be instantiated by a wrapper module in the RTL. The
+sign-off command was run on the derivative's placed layout with three
+clusters added by the stage (run sc0, ``runs/r23_spare_cells.rst``), and
+again on the whole grid of the routed layout (run sc2s):
+
+===========  ==========================================================
+check        finding
+===========  ==========================================================
+equiv        13,222 of 13,222 registers proved, as without spares. The
+             spare flops, whose outputs are open, are not compared.
+rtl          13,075 of 13,230 registers proved and the rest equal over
+             the random runs, with no spare cell named.
+structure    no unlisted finding: the open outputs, the tie nets and
+             the spare inputs on them are not reported.
+crossings    no register whose clock can switch without a clock of the
+             SDC, and no unlisted crossing.
+constrained  nothing unconstrained, on the placed layout (early run)
+             and on the routed one.
+===========  ==========================================================
+
+The configuration therefore needs no entry for the spares, neither
+``[[allow]]`` nor ``[[inserted]]``, and none is made. The cells are placed in
+the layout flow, because a wrapper in the RTL would change the derivative's
+locked RTL, its bench, coverage and mutants for cells that carry no
+function, synthesis would have to be told to keep cells that drive nothing,
+and the grid would still have to be placed by the flow.
+
+Need
+----
+
+Revision 1.2 adds 8 flops and about 20 to 25 gates (section Revision 1.2),
+most of them in the APB registers at the left edge and the rest in the round
+controller and the gather engine. Since any one place may have to take all of
+them, every point of every standard-cell row must have at least 8 spare
+flops and 24 spare gates whose centres lie within 40 um of it. Tie cells and
+fill are not counted as gates.
+
+=========================  =============================================
+setting                    value
+=========================  =============================================
+``spare_reach``            40 um
+``spare_flops_needed``     8
+``spare_gates_needed``     24
+=========================  =============================================
+
+Cluster
+-------
+
+A cluster holds half of that, so every row point needs two clusters within
+reach. Smaller clusters at a finer pitch serve the narrow row areas beside
+the macros and at the edges better than whole ones would. Every cell is LVT
+and counts in no SLVT budget.
+
+===================  =====  ====================================  ==========
+cell                 count  use                                   area (um2)
+===================  =====  ====================================  ==========
+SDFHx1_ASAP7_75t_L   4      the design's scan flop                1.458
+NAND2x1_ASAP7_75t_L  2      two-input NAND                        0.175
+NOR2x1_ASAP7_75t_L   2      two-input NOR                         0.175
+INVx1_ASAP7_75t_L    2      inverter                              0.087
+AO21x1_ASAP7_75t_L   1      AND-OR                                0.087
+AO22x1_ASAP7_75t_L   1      AND-OR, also a two-input multiplexer  0.131
+OA21x2_ASAP7_75t_L   1      OR-AND                                0.102
+OA22x2_ASAP7_75t_L   1      OR-AND                                0.146
+XOR2x1_ASAP7_75t_L   1      two-input XOR                         0.175
+BUFx4_ASAP7_75t_L    1      buffer for a long wire                0.102
+TIEHIx1_ASAP7_75t_L  1      ties the gates' inputs                0.044
+TIELOx1_ASAP7_75t_L  1      ties the flops' inputs                0.044
+total                18     4 flops and 12 gates                  2.727
+===================  =====  ====================================  ==========
+
+The flops' clock, scan enable, scan input and D are on the tie-low cell and
+the gates' inputs on the tie-high cell, and every output is left open, so no
+spare loads a net of the design, the clock tree included. Instances are
+named ``spare_c<cluster>_<function>_<index>``, such as
+``spare_c12_nand2_0``, and the tie nets ``spare_c<cluster>_tie_high`` and
+``spare_c<cluster>_tie_low``.
+
+Grid
+----
+
+Each cluster has a point in the level's settings, and each of its cells is
+placed on the free site nearest that point. Sites under the hold buffer bands
+and the notch (every placement blockage) and under taps are not used, and the
+rows leave out the macro halos. The cells stand within 1 um of their point.
+The grid is laid out for two clusters within 35 um of every row point, which
+leaves 5 um of the 40 um for the spread of a cluster's cells and for the
+shift to free sites.
+
+The points are given as lines ``{x0 y0 x1 y1 n}``, with n clusters spread
+evenly from the first point to the last, and are grouped by region. The
+columns beside the banks stand in the channels at x = 182.63, 200.98, 220.15
+and 239.32 um.
+
+=================  ==========================  ========================  ========  ==========
+region             rows                        points (um)               clusters  pitch (um)
+=================  ==========================  ========================  ========  ==========
+interior           upper arm                   y 114, x 25.75 to 156.25  7         21.75
+interior           right of the key buffers    x 164, y 10 to 80         3         35
+interior           under the banks             y 14, x 192 to 276        4         28
+edges and corners  ends of the upper arm       (4, 114), (178, 114)      2
+edges and corners  under the key buffers       (30, 3), (84, 3)          2
+edges and corners  right of the banks          (275, 70)                 1
+beside the macros  between the key buffers     x 56.48, y 10 to 88       4         26
+beside the macros  right of the R0 key buffer  x 105, y 10 to 70         3         30
+beside the macros  between the index buffers   x 131.86, y 25 and 75     2         50
+beside the macros  beside the banks            y 60, x 182.63 to 239.32  4
+beside the macros  right of the banks          (262, 45)                 1
+APB band           left of the MY key buffer   x 5.94, y 14 to 94        5         20
+total                                                                    38
+=================  ==========================  ========================  ========  ==========
+
+A strip of rows of height h is served by one line along it. A point on the
+strip's edge then lies d = h/2 from the line, so its two clusters must be
+within sqrt(35^2 - d^2) along the line, which bounds the pitch:
+
+* Upper arm: 47 um of rows above the key buffers, with the line 24.4 um from
+  the top row. The bound is 25.1 um, and the pitch is 21.75 um.
+* Under the banks: 29.7 um of rows, the line 17.3 um from the farther edge.
+  The bound is 30.4 um, and the pitch is 28 um.
+* APB band: 8.6 um of rows left of the MY key buffer, from 5.4 to 91.6 um.
+  No other line comes within 40 um of the band's middle, so the band has a
+  column of its own. Near its ends both clusters lie on one side, at p/2
+  and 3p/2 for a column that starts about half a pitch in, so 3p/2 must
+  stay within 35 um and p within 23.3 um. The pitch is 20 um.
+
+At the core's edges and corners a point has clusters on one side only, so a
+line ends on the edge, and the corners of the upper arm, of the strip under
+the key buffers (3.8 um of rows) and of the space right of the banks have
+clusters of their own. Beside the macros the free rows are 4.1 to 12.7 um
+wide channels: the channel between the key buffers takes a column at 26 um
+pitch, the rows right of the R0 key buffer one at 30 um, the channel between
+the representative-index buffers two clusters, and the channels beside the
+candidate banks one each. The right part's interior between the
+representative-index buffers and the notch takes a column at x = 164 um.
+
+The 38 clusters hold 152 flops, 456 gates and 76 tie cells, 684 cells of
+103.6 um2. That is 1.12% of the standard-cell area of the routed layout
+(9,281.9 um2 with taps, without fill and decaps) and 0.33 points of the L
+core's utilization.
+
+After placement
+---------------
+
+The cells are placed fixed, and they and their tie nets are set dont_touch.
+The level's ``eco_keep_cells`` also lists ``spare_*``, so that the ECO stage
+after routing neither sizes nor buffers them. Timing repair, the clock tree,
+fill and the ECO stage then leave them as placed: every spare cell of the
+routed layout of run sc2 stands where the stage put it, with its master and
+its tie nets unchanged. A spare flop set dont_touch does not stop the clock
+tree builder in this flow (run sc0). A change that uses a spare must clear
+dont_touch on the cell and on its tie net first, because odb refuses to
+connect or disconnect their pins.
+
+Scan
+----
+
+The spare flops are not stitched. flow/scan_stitch.tcl leaves out a flop
+named ``spare_*`` whose clock, scan enable and scan input are all driven by
+tie cells, and prints how many it left out. Every other scan flop is
+stitched as before. The stitch still stops on a flop whose clock comes from a
+tie cell, so a spare flop with a tied clock but a connected scan enable or
+scan input stops it, and a spare flop with a connected clock is stitched
+like any other. flow/check_floorplan.py counts the unused spare flops by the same rule from
+the DEF's nets and requires every other scan flop to be on a chain, a spare
+flop with a connected clock among them. A flop that revision 1.2 takes from
+the grid joins a chain when the change stitches it.
+
+Report
+------
+
+You can check the grid of the level's final DEF with ``make db-spare-report``,
+which ``make db-own-checks`` also runs. flow/spare_report.py takes points every 1 um along the
+centre of every row, counts the spare flops and gates within 40 um of each,
+and prints the worst point, the one that needs the largest distance to reach
+its 8 flops and 24 gates, with the clusters within reach of it, and the
+spares by kind with their area. It fails when a point has fewer than 8 flops
+or 24 gates within reach.
+
+Layout
+------
+
+Run sc2 laid out the derivative with the spare stage to GDS. Its figures
+against those of release 1.4, which has no spares (runs d1l and rel24):
+
+========================================  ================  ================
+figure                                    release 1.4       with spares
+                                                            (sc2, sc2s)
+========================================  ================  ================
+setup at SS, func (flow, final)           +48.8 ps          +36.0 ps
+setup at SS, func (sign-off)              +41.2 ps          +37.0 ps
+hold at FF, func and shift (flow)         +6.2 ps           +8.8 ps
+hold at FF, func and shift (sign-off)     +6.1 ps           +8.7 ps
+setup at SS, shift (sign-off)             +4,519.7 ps       +4,498.6 ps
+starting utilization                      45.99%            45.99%
+placed utilization                        50.26%            50.59%
+final utilization (limit 55%)             53.37%            53.50%
+cells, without fill, decaps and taps      56,485            56,622
+SLVT share (limit 25%)                    5.74%             2.70%
+cell area (sign-off, without taps)        9,080.5 um2       9,122.4 um2
+leakage of the cells at SS (flow)         0.769 mW          0.704 mW
+DRC markers, wiring faults                0, 0              0, 0
+========================================  ================  ================
+
+The 684 spares leak 0.009 mW at SS. The layout around them came out with 547
+fewer cells than release 1.4's and half its SLVT cells, since placement and
+repair took another path from the fixed clusters on, which also explains the
+lower setup slack. The spare report's worst point is (158.62, 1.755) um on
+the bottom row, right of the representative-index buffers, which reaches its 8
+flops and 24 gates within 35.5 um (12 flops and 36 gates within 40 um).

@@ -169,6 +169,23 @@ def read_routing(design, lef_vias):
     return wires, used, pin_layers, vias
 
 
+# Find the unused spare flops, with clock, scan enable and scan input on tie cells
+def unused_spare_flops(design):
+    ties = {name for name, entry in design["components"].items() if entry[0].startswith("TIE")}
+    tied = {}
+    for entry in design["text"].get("NETS", "").split(";"):
+        if "spare_" not in entry:
+            continue
+        connections = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", entry.split("+", 1)[0])
+        on_tie = any(name in ties for name, _ in connections)
+        for name, pin in connections:
+            if name.startswith("spare_"):
+                tied[(name, pin)] = on_tie
+    return {name for name, entry in design["components"].items()
+            if name.startswith("spare_") and entry[0].startswith("SDFH")
+            and all(tied.get((name, pin), False) for pin in ("CLK", "SE", "SI"))}
+
+
 def footprint(master, x, y, orient, masters, units):
     width, height = masters[master]["size"]
     if ORIENTS.get(orient, orient) in ("R90", "R270", "MXR90", "MYR90"):
@@ -383,11 +400,19 @@ def main():
     report.check(len(chains) == settings["scan_chain_count"], "chain count", f"{len(chains)} chains")
     report.check(bool(flop_lengths) and max(flop_lengths) - min(flop_lengths) <= 1, "chain balance",
                  f"lengths {flop_lengths}")
+    # An unused spare flop stays off the chains. Every other scan flop, a spare
+    # one with a connected clock among them, must be on one.
     stitched = [name for key in chains for kind, name in chains[key] if kind == "flop"]
-    scan_flops = {name.replace("\\", "") for name, entry in design["components"].items() if entry[0].startswith("SDFH")}
+    spares = unused_spare_flops(design)
+    print(f"check_floorplan: {len(spares)} unused spare flops, with clock, scan enable and scan input on tie cells, "
+          f"left off the chains")
+    scan_flops = {name.replace("\\", "") for name, entry in design["components"].items()
+                  if entry[0].startswith("SDFH") and name not in spares}
     stitched_names = {name.replace("\\", "") for name in stitched}
+    off_chains = sorted(scan_flops - stitched_names)
     report.check(len(stitched) == len(stitched_names) == len(scan_flops) and stitched_names == scan_flops,
-                 "chain membership", f"{len(stitched)} stitched, {len(scan_flops)} scan flops in the layout")
+                 "chain membership", f"{len(stitched)} stitched, {len(scan_flops)} scan flops in the layout besides "
+                 f"the unused spares, {len(off_chains)} off the chains {off_chains[:3]}")
     first_stage = re.compile(r"\.stage1(\\?\[\d+\\?\])*(\$.*)?$")
     bad_ends = []
     for key, members in chains.items():

@@ -61,8 +61,23 @@ floorplan: $(BUILD)/2_floorplan.odb
 $(BUILD)/3_1_global_place.odb: $(BUILD)/2_floorplan.odb flow/global_place.tcl
 	$(call run_layout,FLOW_IN=$(BUILD)/2_floorplan FLOW_OUT=$(BUILD)/3_1_global_place,flow/global_place.tcl,3_1_global_place)
 
-$(BUILD)/3_2_scan_stitch.odb $(BUILD)/scan_chains.txt &: $(BUILD)/3_1_global_place.odb flow/scan_stitch.tcl
-	$(call run_layout,FLOW_IN=$(BUILD)/3_1_global_place FLOW_OUT=$(BUILD)/3_2_scan_stitch \
+# Spare cells, between global placement and the stitch, where the level's
+# settings ask for them. Other levels stitch the global placement as before.
+SPARE_CELLS := $(shell printf 'source flow/settings.tcl\nputs $$spare_cells\n' | \
+                 FLOW_LEVEL_SETTINGS='$(LEVEL_SETTINGS)' tclsh 2>&1)
+ifeq ($(SPARE_CELLS),1)
+STITCH_IN := $(BUILD)/3_1_spare_cells
+
+$(STITCH_IN).odb $(STITCH_IN).def &: $(BUILD)/3_1_global_place.odb flow/spare_cells.tcl $(FLOW_SETTINGS)
+	$(call run_layout,FLOW_IN=$(BUILD)/3_1_global_place FLOW_OUT=$(STITCH_IN),flow/spare_cells.tcl,3_1_spare_cells)
+else ifeq ($(SPARE_CELLS),0)
+STITCH_IN := $(BUILD)/3_1_global_place
+else
+$(error spare_cells must be 0 or 1 in $(FLOW_SETTINGS), read as '$(SPARE_CELLS)')
+endif
+
+$(BUILD)/3_2_scan_stitch.odb $(BUILD)/scan_chains.txt &: $(STITCH_IN).odb flow/scan_stitch.tcl
+	$(call run_layout,FLOW_IN=$(STITCH_IN) FLOW_OUT=$(BUILD)/3_2_scan_stitch \
 	  FLOW_CHAINS=$(BUILD)/scan_chains.txt,flow/scan_stitch.tcl,3_2_scan_stitch)
 
 $(BUILD)/3_place.odb $(BUILD)/3_place.def $(BUILD)/placed.v &: $(BUILD)/3_2_scan_stitch.odb flow/place.tcl \

@@ -46,11 +46,32 @@ proc centre {inst} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
+# Tell whether a pin's net is driven by a tie cell
+proc tied {inst pin} {
+  set net [[$inst findITerm $pin] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [regexp {^TIE(HI|LO)} [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Collect the scan flops by clock
+# An unused spare flop, with its clock, scan enable and scan input on tie
+# cells, stays off the chains. Any other spare flop is taken like the rest.
 set flops {}
 set domain [dict create]
+set spare_flops 0
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  if {[string match spare_* [$inst getName]] && [tied $inst CLK] && [tied $inst SE] && [tied $inst SI]} {
+    incr spare_flops
     continue
   }
   if {![$inst isPlaced]} {
@@ -64,7 +85,7 @@ foreach inst [$block getInsts] {
   dict set domain [$inst getName] $clock
 }
 set flop_count [llength $flops]
-puts "scan_stitch: $flop_count scan flops"
+puts "scan_stitch: $flop_count scan flops, $spare_flops unused spare flops left off the chains"
 
 # Pair synchronizer stages
 # A first stage whose QN reaches the second stage's D, directly or through

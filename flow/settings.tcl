@@ -104,6 +104,10 @@ set place_seed 1
 set scan_chain_count 8
 set lockup_cell DLLx1_ASAP7_75t_L
 
+# Spare cells
+# A level that needs them turns them on and gives their grid.
+set spare_cells 0
+
 # Clock tree
 # Clock wires are estimated on M5, which carries the tree's long runs. The
 # tree and its root are built of LVT buffers. Skew and slew are in ps. The

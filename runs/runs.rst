@@ -89,6 +89,13 @@ rel26  b15f535   1.1 --release, PASS        46,737          +58.5     0      +6.
 rel27  b15f535   low-leakage --release      46,737          +15.3     0      +7.9       0         0      7,395.9      r22
 rel28  b15f535   1g2 --release, PASS        47,357          +35.1     0      +6.9       0         0      7,433.5      r22
 rel29  b15f535   deep --release, PASS       56,485          +41.2     0      +6.1       0         0      9,080.5      r22
+sc0    2e7be51+  spare study, logic, PASS   n/a             n/a       n/a    n/a        n/a       n/a    n/a          r23
+sc1    2e7be51+  1.0 from new flow, to GDS  46,559          +57.5     0      +8.0       0         0      n/a          r23
+sc2    2e7be51+  deep spares, to GDS        56,622          +36.0     0      +8.8       0         0      n/a          r23
+sc2o   2e7be51+  deep spares checks, PASS   56,622          n/a       n/a    n/a        n/a       n/a    n/a          r23
+sc2s   2e7be51+  deep spares partial, PASS  56,622          +37.0     0      +8.7       n/a       n/a    9,122.4      r23
+sc2n   2e7be51+  deep, spares off, to GDS   56,485          +48.8     0      +6.2       0         0      n/a          r23
+sc3    2e7be51+  sparser grid, report FAIL  56,613          +38.6     0      +7.0       0         0      n/a          r23
 =====  ========  =========================  ==============  ========  =====  =========  ========  =====  ===========  ======
 
 Rows starting with k are of the ECO level tka_result_key (revision 1.1),
@@ -102,6 +109,11 @@ its 0.833 ns clock, and so is row rel13, which signed off all four levels. Row g
 g2l the flow's final report.
 Rows starting with d are of the deep key-buffer derivative tka_deep_buffer,
 and so are rows rel18 and rel24, which signed off all five levels.
+Rows starting with sc are of the same level with spare cells, but for sc2n,
+laid out by the same flow with the spare stage off, and sc1, release 1.0
+rebuilt from that flow. Row sc2 gives the flow's final report and row sc2s
+sign-off's slack, electrical, placement and logic checks, without routing,
+DRC and LVS.
 Rows t1 and e1 to e3 give the flow's own final report; t1 still timed the
 router's own extraction, and from e1 on the flow times the extraction that
 sign-off uses. The ECO rows give the figures after the ECO stage.
@@ -134,3 +146,4 @@ Records:
 - r20_release_1_3.rst: the release runs of 1.3, with all four levels signed off
 - r21_deep_buffer.rst: the deep key-buffer derivative from its first synthesis and outline to its full sign-off, with the latency of three run registers
 - r22_release_1_4.rst: the release runs of 1.4, with all five levels signed off, after a first candidate whose derivative's design description named release 1.0's constraints
+- r23_spare_cells.rst: the spare cell grid of the deep key-buffer derivative, how sign-off takes the spares, and the spare report and scan rule seen to fail
