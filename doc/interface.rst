@@ -57,7 +57,8 @@ byte.
 domain, is 1 and no head is loaded. The next four transfers after a descriptor
 are its query beats. They are taken whatever ENABLE does, and ``q_ready`` stays
 high for them except during ``rst_n``. The head uses the SHIFT value that the
-main domain holds when the descriptor is accepted.
+main domain holds when the descriptor is accepted. In revision 1.2 it takes
+LIMIT from the main domain at the same moment.
 
 AXI read port
 =============
@@ -106,6 +107,10 @@ The rules below hold at the port:
   (``tka_deep_buffer``) has room for 128 keys, so up to 128 key reads are
   outstanding there, all on ID 1, and the fabric must accept that many on one
   ID. Every other rule of this document holds for it unchanged.
+  Revision 1.2 (level ``tka_read_limit``, made on the derivative) bounds them
+  by the LIMIT that the head took with its descriptor: at most 128, 64 or 32
+  key reads are outstanding for LIMIT 0, 1 or 2, and LIMIT 3 acts as 2. The
+  fabric must accept as many on one ID as that LIMIT allows.
 * At most 256 index reads are outstanding. They are not limited by credits.
 * ``axi_rready`` is high in every cycle in which the main domain is out of
   reset, so the engine never stalls R.
@@ -173,19 +178,27 @@ offset  name      access     reset        fields
 0x008   STATUS    RO, W1C    0            bit 0 BUSY (RO), bit 1 INDEX_ERR (W1C), bit 2
                                           READ_ERR (W1C)
 0x00C   HEADS     RO         0            heads completed, 32 bits, wraps to 0
-0x010   ID        RO         0x544B4102   constant, the revision (0x544B4101 in 1.0)
+0x010   ID        RO         0x544B4102   constant, the revision (0x544B4101 in 1.0,
+                                          0x544B4103 in 1.2)
+0x018   KEYREADS  RW         0            bits 1:0 LIMIT, in revision 1.2 only (level
+                                          ``tka_read_limit``)
 ======  ========  =========  ===========  ===============================================
 
 Bits that a row does not name read 0, and writes to them are ignored. BUSY is 1
 while a head is loaded. INDEX_ERR and READ_ERR are set by the errors of *tka
 specification*, section Search, and stay set until a write of 1 to the bit
-clears it. Writes to HEADS and ID are ignored without an error.
+clears it. Writes to HEADS and ID are ignored without an error. LIMIT sets
+the bound on key reads outstanding that section Flow control and ordering
+gives, and LIMIT 3 reads back as 3. Revisions 1.0 and 1.1 treat 0x018 as any
+other address.
 
 Any other address, including one with ``apb_paddr[1:0]`` not zero, answers with
 ``apb_pslverr`` = 1 and ``apb_prdata`` = 0, and has no effect.
 
 CTRL and SHIFT live in the APB domain. The main domain holds its own copy of
 them as one word {ENABLE, SHIFT}, sent by a request and acknowledge handshake.
+In revision 1.2 KEYREADS lives beside them, and the word is {LIMIT, ENABLE,
+SHIFT}.
 STATUS and HEADS live in the main domain, so a read of them takes a snapshot
 there and a write to STATUS crosses as a request.
 
@@ -202,10 +215,10 @@ follows.
 
    * - access
      - ``apb_pready`` goes high
-   * - read of CTRL, SHIFT or ID, write to HEADS or ID, any access to another
-       address
+   * - read of CTRL, SHIFT, KEYREADS or ID, write to HEADS or ID, any access
+       to another address
      - without waiting for the main domain
-   * - write to CTRL or SHIFT
+   * - write to CTRL, SHIFT or KEYREADS
      - once the main domain holds the new word, or at once while the main
        domain is in reset as seen from the APB domain
    * - read of STATUS or HEADS
@@ -243,11 +256,14 @@ behind it is in reset.
        reset synchronizer may resolve a release close to an edge one edge
        earlier or later. Descriptors are refused until the APB domain has
        resent {ENABLE, SHIFT}, after which ``q_ready`` follows ENABLE. STATUS
-       and HEADS start again from 0.
+       and HEADS start again from 0. In revision 1.2 KEYREADS keeps its value
+       and is resent with the word, so the first head after the reset takes
+       the LIMIT last written.
    * - ``presetn``
      - ``apb_pready`` is low in every ``pclk`` cycle, from the moment
        ``presetn`` falls. A running head goes on, and the query beats of an
-       accepted descriptor are still taken.
+       accepted descriptor are still taken. In revision 1.2 the running head
+       keeps the LIMIT that it took with its descriptor.
      - An access that starts in the first cycles after the release waits
        until the APB domain is out of reset. When ``presetn`` rises between
        two edges of ``pclk``, ``apb_pready`` stays low through the fourth
@@ -257,7 +273,9 @@ behind it is in reset.
        edge, as for ``rst_n``. CTRL and SHIFT read 0, and the
        main domain holds ENABLE at 0, so descriptors are refused until ENABLE
        is written to 1. STATUS and HEADS keep their values, and no read
-       returns a value from before the reset.
+       returns a value from before the reset. In revision 1.2 KEYREADS reads
+       0 too, and the main domain holds LIMIT 0 once the reset word has
+       arrived.
 
 Where requests meet
 ===================
@@ -295,6 +313,13 @@ resource. Where the order is free, a testbench must not depend on it.
      - The head uses the word that the main domain holds at that moment, old
        or new. Once the write has completed, every later descriptor sees the
        new word.
+   * - KEYREADS write during a head (revision 1.2)
+     - The running head keeps its limit, because LIMIT is captured with the
+       descriptor. The new limit applies from the next head.
+   * - descriptor accepted while a KEYREADS write waits (revision 1.2)
+     - The head takes the limit that the main domain holds at that moment,
+       old or new. Once the write has completed, every later descriptor sees
+       the new one.
    * - write of 1 to INDEX_ERR or READ_ERR and a new error of that kind in the
        same main-clock cycle
      - The bit stays set.
@@ -307,6 +332,13 @@ resource. Where the order is free, a testbench must not depend on it.
        the reset waits for the resend and then for its own transfer.
    * - CTRL or SHIFT write and ``presetn``
      - The access is abandoned, and CTRL and SHIFT return to 0.
+   * - KEYREADS write and ``rst_n`` (revision 1.2)
+     - As for a CTRL or SHIFT write. A write during the main reset, or one
+       still waiting when it begins, completes at once and updates KEYREADS,
+       and the main domain gets LIMIT with the resend after the reset.
+   * - KEYREADS write and ``presetn`` (revision 1.2)
+     - The access is abandoned, and KEYREADS returns to 0. The running head
+       keeps its limit.
    * - STATUS or HEADS read and ``rst_n``
      - The read completes at once with 0, also when it was already waiting as
        the reset began.

@@ -1066,6 +1066,133 @@ level's lock, design, bench, coverage and mutants, its unit testbenches, its
 flow through placement with the constraint and floorplan checks, and the
 early sign-off on its placed DEF.
 
+Revision 1.2
+============
+
+Revision 1.2 lets you lower the number of key reads that the deep key-buffer
+derivative keeps outstanding on ID 1, from 128 to 64 or 32, for each head. It
+adds the register KEYREADS and reads ID 0x544B4103. The results are revision
+1.1's, bit for bit, for every value of the limit, and only the timing of the
+read port changes. The level is ``tka_read_limit``, made on the derivative's
+routed layout. Its RTL is the derivative's with a third patch,
+eco/read_limit/read_limit.patch, applied after revision 1.1's and the
+derivative's.
+
+Register
+--------
+
+The limit needs a register of its own, because CTRL's upper bits are not free.
+Writes to bits that a register does not name are ignored, and existing
+drivers write random values there, so a field in CTRL would take a random
+limit from them.
+
+======  ========  ======  =====  ==============
+offset  name      access  reset  fields
+======  ========  ======  =====  ==============
+0x018   KEYREADS  RW      0      bits 1:0 LIMIT
+======  ========  ======  =====  ==============
+
+=====  =====================
+LIMIT  key reads outstanding
+=====  =====================
+0      128
+1      64
+2      32
+3      32, and reads back 3
+=====  =====================
+
+Bits 31:2 read 0, and writes to them are ignored. 0x014 stays unmapped.
+
+KEYREADS is an APB-domain register in the bank of CTRL and SHIFT, under their
+clock gate, and ``presetn`` clears it with them. A write to it starts the
+configuration transfer as a CTRL or SHIFT write does, and completes once the
+main domain holds the new word, or at once while the main domain is in reset.
+A read answers without waiting. The configuration word grows from {ENABLE,
+SHIFT} to {LIMIT, ENABLE, SHIFT}, seven bits with LIMIT in bits 6:5, and
+keeps its four-phase handshake and its rules on both resets. An APB reset
+therefore resends LIMIT 0.
+
+Limit of a head
+---------------
+
+The round controller captures LIMIT from the main domain's copy in the cycle
+of the descriptor transfer, in the bank that takes SHIFT, and holds it to the
+end of the head. The gather engine reads the head's LIMIT from there. A new
+value applies from the next head, exactly as SHIFT does. The gather engine's
+key-base bank would be too late a place, because it loads when the head
+starts, after the fourth query beat: a write or an APB reset between the
+descriptor and that beat would then still change the head's limit. Two cases
+need the capture:
+
+* An APB reset in mid-head resends LIMIT 0. Taken at once, it would raise the
+  running head's limit to 128 on a fabric that was set up for fewer.
+* A key read is walked a few cycles before AR issues it. A limit that took
+  effect within a head could let a read walked under the old limit be issued
+  after a write that lowers it had completed.
+
+A head's key reads have all returned before its last result leaves, and so
+before the next descriptor is accepted. Each head therefore runs under one
+limit from its first key read to its last.
+
+Key reads outstanding
+---------------------
+
+The gather engine holds a tag FIFO entry for each key read from the read's
+walk until its key has been scored, which is after its last beat has
+returned. The FIFO's count is therefore never below the key reads
+outstanding, and a key read is walked only while the count is below the
+head's limit.
+
+=====  ===================================  =============
+LIMIT  a key read is walked while            count
+=====  ===================================  =============
+0      the FIFO is not full (``tag_full``)  under 128
+1      bits 7:6 of the count are 0          under 64
+2, 3   bits 7:5 of the count are 0          under 32
+=====  ===================================  =============
+
+A walk is blocked while an earlier walk or key request is pending, so the
+earlier read's tag has been pushed and the count is exact whenever a read is
+considered. The bound thus holds exactly, and a head at a long fabric latency
+reaches it. LIMIT 0 keeps ``tag_full`` as its only term, so that the
+derivative's timing stays as it was.
+
+Limits offered
+--------------
+
+The limits stop at 32, the key reads outstanding of revision 1.1. Sixteen would miss the
+specification's head time. The head time of revision 1.1 at 32 key reads
+grows by about 135 cycles for each cycle of fabric latency (31,685 cycles at
+200 and 72,226 at 500 in the latency testbench, run d3t), which is about 17
+latencies a round. Sixteen key reads would double a round's 16 turns of the
+key slots to 32, each of about 207 cycles at 200 cycles of latency. The eight
+rounds would then add about 26,500 cycles, for a head time of about 58,000
+cycles against the bound of 45,000. This figure is an estimate from revision
+1.1's measured head times.
+
+Logic
+-----
+
+=====================  ========  =================================  =====
+register               clock     bank                               flops
+=====================  ========  =================================  =====
+``keyreads_limit``     ``pclk``  CTRL and SHIFT, ``u_cg_config``    2
+``config_word[6:5]``   ``pclk``  configuration word                 2
+``config_main[6:5]``   ``clk``   main copy of the word              2
+``limit`` (round)      ``clk``   SHIFT of the head, ``u_cg_shift``  2
+=====================  ========  =================================  =====
+
+The eight flops come with about 20 to 25 gates. The APB registers take most
+of them: the decode of 0x018 and its terms in the unmapped and start
+conditions, the bank's load select, the readback and ID bit 0. The gather
+engine takes about five for the compare on the tag count and its term in
+``walk_read``.
+
+No clock gate, pipeline stage or port of the block is added. The tag FIFO gives its count
+to the gather engine as a new output, the APB registers give the main
+domain's LIMIT to the round controller beside ``cfg_shift``, and the round
+controller gives the head's LIMIT to the gather engine.
+
 Spare cells
 ===========
 
