@@ -23,6 +23,10 @@ SG_CONFIG := signoff/tka_1g2.toml
 DB_BUILD  := build/tka_deep_buffer
 DB_CONFIG := signoff/tka_deep_buffer.toml
 
+# Revision 1.2 tka_read_limit, a metal-only change on the derivative's spare cells
+RL_BUILD  := build/tka_read_limit
+RL_CONFIG := signoff/tka_read_limit.toml
+
 .DELETE_ON_ERROR:
 .PHONY: test signoff model lock-design-bench flow-place equiv check-floorplan signoff-early \
         synth check-sdc check-sdc-placed unit clean
@@ -85,19 +89,21 @@ PLACED_DEF     ?= $(BUILD)/3_place.def
 # ECO level
 # Its rules stay out of the runs that make starts on its build, where the
 # layout stages' rules name the same files.
-ifeq ($(filter $(abspath $(ECO_BUILD)) $(abspath $(LL_BUILD)) $(abspath $(SG_BUILD)) $(abspath $(DB_BUILD)),$(abspath $(BUILD))),)
+ifeq ($(filter $(abspath $(ECO_BUILD)) $(abspath $(LL_BUILD)) $(abspath $(SG_BUILD)) $(abspath $(DB_BUILD)) \
+  $(abspath $(RL_BUILD)),$(abspath $(BUILD))),)
 include eco/result_key/result_key.mk
 include eco/low_leakage/low_leakage.mk
 include speed_grade/speed_grade.mk
 include deep_buffer/deep_buffer.mk
-handoff: eco-handoff ll-handoff sg-handoff db-handoff
-views: eco-views ll-views sg-views db-views
+include eco/read_limit/read_limit.mk
+handoff: eco-handoff ll-handoff sg-handoff db-handoff rl-handoff
+views: eco-views ll-views sg-views db-views rl-views
 endif
 
-# Whole sign-off from a clean checkout: the five levels' layouts to GDS, the
+# Whole sign-off from a clean checkout: the six levels' layouts to GDS, the
 # sign-off command on each, then the project's own checks on each: scan shift,
 # four-state, latency, SLVT share and the floorplan targets on the final DEF
-# The five sign-off runs go side by side, each with its own log, while the
+# The six sign-off runs go side by side, each with its own log, while the
 # own checks run. A failing run does not stop the others or the own checks, so
 # that every miss shows.
 SIGNOFF_JOBS ?= 4
@@ -108,14 +114,16 @@ define signoff_level
 	  echo $$? > $(SIGNOFF_LOGS)/$(2).status) &
 endef
 
-signoff: layout eco-layout eco-views-built ll-layout ll-views-built sg-layout sg-views-built db-layout db-views-built
+signoff: layout eco-layout eco-views-built ll-layout ll-views-built sg-layout sg-views-built db-layout db-views-built \
+         rl-layout rl-views-built
 	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS)
-	@echo "signoff: $(CONFIG), $(ECO_CONFIG), $(LL_CONFIG), $(SG_CONFIG) and $(DB_CONFIG), logs in $(SIGNOFF_LOGS)"
+	@echo "signoff: $(CONFIG), $(ECO_CONFIG), $(LL_CONFIG), $(SG_CONFIG), $(DB_CONFIG) and $(RL_CONFIG), logs in $(SIGNOFF_LOGS)"
 	@$(call signoff_level,$(CONFIG),tka) \
 	$(call signoff_level,$(ECO_CONFIG),tka_result_key) \
 	$(call signoff_level,$(LL_CONFIG),tka_low_leakage) \
 	$(call signoff_level,$(SG_CONFIG),tka_1g2) \
 	$(call signoff_level,$(DB_CONFIG),tka_deep_buffer) \
+	$(call signoff_level,$(RL_CONFIG),tka_read_limit) \
 	status=0; \
 	echo "signoff: own checks on $(BUILD)"; \
 	$(MAKE) own-checks || status=1; \
@@ -129,8 +137,10 @@ signoff: layout eco-layout eco-views-built ll-layout ll-views-built sg-layout sg
 	$(MAKE) sg-own-checks || status=1; \
 	echo "signoff: own checks on $(DB_BUILD)"; \
 	$(MAKE) db-own-checks || status=1; \
+	echo "signoff: own checks on $(RL_BUILD)"; \
+	$(MAKE) rl-own-checks || status=1; \
 	wait; \
-	for level in tka tka_result_key tka_low_leakage tka_1g2 tka_deep_buffer; do \
+	for level in tka tka_result_key tka_low_leakage tka_1g2 tka_deep_buffer tka_read_limit; do \
 	  echo "signoff: $$level"; \
 	  cat $(SIGNOFF_LOGS)/$$level.log; \
 	  test "$$(cat $(SIGNOFF_LOGS)/$$level.status 2>/dev/null)" = 0 || status=1; \
@@ -141,7 +151,8 @@ signoff: layout eco-layout eco-views-built ll-layout ll-views-built sg-layout sg
 # CI entry, in this order
 test: lock-design-bench model unit flow-place equiv check-floorplan signoff-early \
       eco-lock-design-bench eco-signoff-early ll-signoff-early sg-lock-design-bench sg-signoff-early \
-      db-lock-design-bench db-unit db-flow-place db-check-floorplan db-signoff-early
+      db-lock-design-bench db-unit db-flow-place db-check-floorplan db-signoff-early \
+      rl-lock-design-bench rl-unit rl-signoff-early
 
 # Reference model tests
 model:
@@ -202,6 +213,7 @@ EQUIV_DIR := $(BUILD)/equiv
 
 EQUIV_NETLIST ?= $(PLACED_NETLIST)
 EQUIV_TARGET  ?= $(PLACED_TARGET)
+EQUIV_HINTS   ?= $(BUILD)/stages
 
 equiv: $(EQUIV_TARGET)
 	@echo "equiv: $(EQUIV_NETLIST) against the RTL"
@@ -209,7 +221,7 @@ equiv: $(EQUIV_TARGET)
 	$(call EQUIV_REF,$(SLOW_LIBS) $(MACRO_LIBS),$(SCAN_OUTPUTS),$(EQUIV_DIR)/reference.v,$(RTL_FILES))
 	$(EQUIV_JOB) --netlist $(EQUIV_NETLIST) --reference $(EQUIV_DIR)/reference.v --top $(TOP) \
 	  --folder $(EQUIV_DIR)/run --libs $(SLOW_LIBS) $(MACRO_LIBS) --clocks clk pclk \
-	  --hold $(SCAN_HOLD) --remove-ports $(SCAN_OUTPUTS) --hints $(BUILD)/stages \
+	  --hold $(SCAN_HOLD) --remove-ports $(SCAN_OUTPUTS) --hints $(EQUIV_HINTS) \
 	  --wall $(EQUIV_WALL) --threads $(THREADS)
 	$(call EQUIV_RUN,$(EQUIV_DIR)/run) > $(abspath $(EQUIV_DIR))/run/stdout.log 2>&1; status=$$?; \
 	  tail -n 3 $(abspath $(EQUIV_DIR))/run/stdout.log | cut -c1-400; \

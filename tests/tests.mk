@@ -75,6 +75,9 @@ own-checks: scan-sim xcheck latency-check slvt-check final-floorplan-check
 # on group_grant over the run. It is empty by default, and then the figure is
 # printed but not judged. Once it is set, exactly one readable figure line at
 # or under the limit is needed.
+# LATENCY_LIMIT, where a level has the KEYREADS register, is the LIMIT field
+# that the testbench writes before the first head. It is empty by default,
+# and then the testbench writes no KEYREADS.
 SORT_LATENCY_LIMIT    ?= 20
 RESPAWN_LATENCY_LIMIT ?= 6
 HEAD_TIME_LIMIT       ?= 45000
@@ -83,6 +86,7 @@ LATENCY_FABRIC        ?= 200
 LATENCY_PERIOD_NS     ?= 1.0
 LATENCY_FILES         ?= tests/latency/files.f
 LATENCY_DIR           ?= $(BUILD)/latency
+LATENCY_LIMIT         ?=
 
 latency-check:
 	@case '$(strip $(GROUP_WAIT_LIMIT))' in \
@@ -90,11 +94,11 @@ latency-check:
 	  *[!0-9]*) echo "latency-check: FAIL, GROUP_WAIT_LIMIT '$(GROUP_WAIT_LIMIT)' is not a whole number of cycles"; exit 1;; \
 	esac
 	@mkdir -p $(LATENCY_DIR)
-	@echo "latency-check: tka_latency_tb from $(LATENCY_FILES), fabric latency $(LATENCY_FABRIC) cycles, clk period $(LATENCY_PERIOD_NS) ns"
+	@echo "latency-check: tka_latency_tb from $(LATENCY_FILES), fabric latency $(LATENCY_FABRIC) cycles, clk period $(LATENCY_PERIOD_NS) ns$(if $(strip $(LATENCY_LIMIT)), and LIMIT $(strip $(LATENCY_LIMIT)))"
 	@log=$(LATENCY_DIR)/run.log; \
 	$(call SIM_RUN,$(LATENCY_FILES),tka_latency_tb) +sort_bound=$(SORT_LATENCY_LIMIT) \
 	  +respawn_bound=$(RESPAWN_LATENCY_LIMIT) +head_bound=$(HEAD_TIME_LIMIT) \
-	  +lat=$(LATENCY_FABRIC) +period_ns=$(LATENCY_PERIOD_NS) \
+	  +lat=$(LATENCY_FABRIC) +period_ns=$(LATENCY_PERIOD_NS) $(if $(strip $(LATENCY_LIMIT)),+limit=$(strip $(LATENCY_LIMIT))) \
 	  $(if $(strip $(GROUP_WAIT_LIMIT)),+group_wait_bound=$(strip $(GROUP_WAIT_LIMIT))) > $$log 2>&1; status=$$?; \
 	grep -E '^((sort|respawn) latency|head time|group wait):' $$log; \
 	misses=0; \
