@@ -4,8 +4,8 @@ ifeq ($(strip $(RL_BUILD)),)
 $(error RL_BUILD is empty)
 endif
 
-.PHONY: rl-copy rl-synth rl-plan rl-edit rl-layout rl-masks rl-handoff rl-views-built rl-views rl-own-checks \
-        rl-unit rl-equiv-record rl-lock-design-bench rl-signoff-early rl-power-typical rl-paths rl-clean
+.PHONY: rl-copy rl-synth rl-plan rl-edit rl-layout rl-layout-stages rl-masks rl-handoff rl-views-built rl-views \
+        rl-own-checks rl-unit rl-equiv-record rl-lock-design-bench rl-signoff-early rl-power-typical rl-paths rl-clean
 
 RL_SRC          := $(RL_BUILD)/src
 RL_STAGE        := $(RL_BUILD)/src.new
@@ -61,6 +61,9 @@ endef
 
 # Spare cells for each gate and flop of the change, the scan order, and the
 # netlist of record
+# The derivative's layout is made by its own make run, so the entries of
+# this level run that first and then make their files in a run of their own,
+# which sees the derivative's final files as they then are.
 $(RL_PLAN) &: $(DB_BUILD)/synth.v $(RL_START).v $(RL_START).def $(DB_BUILD)/scan_chains.txt \
     eco/read_limit/change.txt eco/read_limit/plan.py eco/result_key/netlist.py
 	@mkdir -p $(RL_BUILD)
@@ -69,7 +72,8 @@ $(RL_PLAN) &: $(DB_BUILD)/synth.v $(RL_START).v $(RL_START).def $(DB_BUILD)/scan
 	  --lef $(CELL_LEFS) $(DB_MACRO_LEFS) --edits $(RL_BUILD)/edits.tsv --chains-out $(RL_BUILD)/scan_chains.txt \
 	  --mapping $(RL_BUILD)/mapping.tsv --record $(RL_RECORD) --ends $(RL_BUILD)/ends.txt
 
-rl-plan: $(RL_PLAN)
+rl-plan: db-layout
+	+$(MAKE) $(RL_PLAN)
 
 # The edit on the derivative's routed database: wires and vias only
 $(RL_BUILD)/1_edit.odb $(RL_BUILD)/1_edit.def &: $(RL_START).odb $(RL_BUILD)/edits.tsv eco/read_limit/apply.tcl \
@@ -77,7 +81,8 @@ $(RL_BUILD)/1_edit.odb $(RL_BUILD)/1_edit.def &: $(RL_START).odb $(RL_BUILD)/edi
 	$(call run_rl_layout,FLOW_IN=$(RL_START) FLOW_OUT=$(RL_BUILD)/1_edit FLOW_EDITS=$(RL_BUILD)/edits.tsv,\
 	  eco/read_limit/apply.tcl,1_edit)
 
-rl-edit: $(RL_BUILD)/1_edit.odb
+rl-edit: db-layout
+	+$(MAKE) $(RL_BUILD)/1_edit.odb
 
 # Extraction, as for the derivative
 $(RL_BUILD)/%.spef: $(RL_BUILD)/%.def flow/extract.tcl
@@ -162,7 +167,8 @@ $(RL_REPORTS)/paths_after.tsv: $(RL_BUILD)/final.odb $(RL_BUILD)/final.spef $(RL
     eco/read_limit/paths.tcl
 	$(call time_rl_paths,$(RL_BUILD)/final,after,$(RL_SDC_SHIFT))
 
-rl-paths: $(RL_REPORTS)/paths_before.tsv $(RL_REPORTS)/paths_after.tsv
+rl-paths: db-layout
+	+$(MAKE) $(RL_REPORTS)/paths_before.tsv $(RL_REPORTS)/paths_after.tsv
 
 # Masks that the change costs: the layers in which the two GDS files differ
 $(RL_REPORTS)/masks.txt: $(RL_BUILD)/final.gds $(DB_BUILD)/final.gds eco/read_limit/masks.py
@@ -170,11 +176,15 @@ $(RL_REPORTS)/masks.txt: $(RL_BUILD)/final.gds $(DB_BUILD)/final.gds eco/read_li
 	$(PYTHON_GDS) eco/read_limit/masks.py --start $(DB_BUILD)/final.gds --final $(RL_BUILD)/final.gds \
 	  --lyt $(LAYER_TECH) -o $@
 
-rl-masks: $(RL_REPORTS)/masks.txt
+rl-masks: db-layout
+	+$(MAKE) $(RL_REPORTS)/masks.txt
 
-rl-layout: $(RL_PLAN) $(RL_BUILD)/final.gds $(RL_BUILD)/final.spef $(RL_BUILD)/layout.png \
+rl-layout-stages: $(RL_PLAN) $(RL_BUILD)/final.gds $(RL_BUILD)/final.spef $(RL_BUILD)/layout.png \
     $(RL_BUILD)/floorplan.json $(RL_REPORTS)/6_final_summary.txt $(RL_REPORTS)/paths_before.tsv \
     $(RL_REPORTS)/paths_after.tsv $(RL_REPORTS)/masks.txt
+
+rl-layout: db-layout
+	+$(MAKE) rl-layout-stages
 
 # Make on the level's build: name, target, variables
 # As for revision 1.1, that run takes the final files as they stand.
@@ -238,7 +248,8 @@ rl-unit: $(RL_COPY)
 # synthesis stages serve as hints.
 RL_EQUIV_HINTS ?= $(DB_BUILD)/stages
 
-rl-equiv-record: $(RL_RECORD) $(RL_COPY)
+rl-equiv-record: db-layout $(RL_COPY)
+	+$(MAKE) $(RL_RECORD)
 	+$(RL_MAKE) equiv EQUIV_NETLIST=$(RL_RECORD) EQUIV_TARGET=$(RL_RECORD) EQUIV_DIR=$(RL_BUILD)/equiv_record \
 	  EQUIV_HINTS=$(RL_EQUIV_HINTS)
 
@@ -252,7 +263,8 @@ rl-power-typical: rl-layout
 rl-lock-design-bench: $(RL_COPY)
 	$(SIGNOFF) run $(RL_CONFIG) --only lock,design,bench,coverage,mutants --out $(RL_BUILD)/design_bench
 
-rl-signoff-early: $(RL_RECORD) $(RL_COPY)
+rl-signoff-early: db-layout $(RL_COPY)
+	+$(MAKE) $(RL_RECORD)
 	$(SIGNOFF) run $(RL_CONFIG) --early $(RL_RECORD) --out $(RL_BUILD)/early
 
 rl-clean:
