@@ -15,8 +15,11 @@ clock in release 1.0's slot, gave G1 to G5. A reading of the plan of the deep
 key-buffer derivative, which holds 128 keys in flight in a new L outline, gave
 D1 to D4; its reviewer checked the head-time arithmetic against revision 1.1's
 measured head times (31,749 and 37,148 cycles by arithmetic against 31,681
-and 37,084 measured) before applying it to the change. Every fix is part of
-*tka specification* and *tka interface*.
+and 37,084 measured) before applying it to the change. A reading of the plan
+of the spare cells and of revision 1.2, a KEYREADS limit on key reads
+outstanding made as a metal-only change on the derivative's spares, gave M1
+to M5; its head times are estimates from revision 1.1's measured ones. Every
+fix is part of *tka specification* and *tka interface*.
 
 The last column names the tests and runs that cover each case. Their results
 are kept with the runs, and a case counts as closed only when they pass.
@@ -377,3 +380,66 @@ are kept with the runs, and a case counts as closed only when they pass.
      - the floorplan check's pin sides on the level's placed and final DEFs,
        and the placed timing of the R inputs in the placement record (run
        d1l)
+   * - M1
+     - CTRL's bits 5:4 are not free for the limit. The interface ignores
+       writes to bits that a row does not name, and a driver of release 1.4,
+       the locked testbench among them, writes random values there, so one
+       seed in four would set a limit of 16 (about 59,000 cycles a head) and
+       one in four a limit of 32, missing the level's 27,000-cycle goal.
+     - serious
+     - The limit has its own register, KEYREADS at 0x018, which release 1.4
+       answers with an error and the testbench never probes. 0x014 stays
+       unmapped, since the testbench probes it.
+     - the locked testbench's copy on the level with only the ID changed,
+       every run passing (sign-off bench, run rl1s), and the added KEYREADS
+       cases in the reset_both run
+   * - M2
+     - An APB reset in mid-head resends LIMIT 0, so a running head set up for
+       16 or 32 reads could then hold 128 on ID 1. A read walked under the old
+       limit could also be issued after a lowering write has completed.
+     - serious
+     - A head takes LIMIT once and holds it to its end. The change placed the
+       capture in the gather engine's key-base bank, which loads at head
+       start, after the fourth query beat; the testbench's copy showed a
+       write between the descriptor and that beat changing the head's limit
+       (33 reads outstanding against 32). LIMIT is therefore taken with SHIFT
+       by the round controller in the cycle of the descriptor transfer.
+     - the testbench copy's KEYREADS cases: ``presetn`` in mid-head with
+       LIMIT 2, never above 32 to the end of the head; a write between the
+       descriptor and its query beats; the register unit bench's head at
+       round 8
+   * - M3
+     - A uniform spare grid at 28 um pitch cannot give 8 flops and 24 gates
+       within 40 um where the change needs them most: the APB registers sit
+       in a band 8.6 um wide left of the MY key buffer, and every edge and
+       corner sees two or three clusters at most.
+     - serious
+     - The grid is derived by region, with a column of clusters in the APB
+       band at 20 um pitch and clusters along the edges and beside the
+       macros, and a spare report gives the worst row point.
+     - the spare report on the derivative's final DEF (worst point
+       (158.62, 1.755) um with 12 flops and 36 gates, run sc2o), seen to fail
+       on a sparser grid (93 points short, run sc3)
+   * - M4
+     - The scan stitch stops on a flop clocked from a tie cell and the
+       floorplan check wants every scan flop on a chain, so unused spare flops
+       fail both. On the change, only chain 2 has a ``pclk`` section behind
+       the one lockup latch, so the new ``pclk`` flops can join only chain 2,
+       which breaks the balance of one flop.
+     - serious
+     - A ``spare_`` flop whose clock, scan enable and scan input are tied is
+       left out and counted apart, and any other flop off a chain fails. The
+       new ``pclk`` flops join chain 2's ``pclk`` section and flops move from
+       chain 2 to the others by rewiring, so the chains stay within one flop.
+     - the floorplan check on both levels' final DEFs (runs sc2o and rl1o),
+       seen to fail on a spare flop with a connected clock (run sc4); the scan
+       shift simulation of all eight chains on the change's layout (run rl1o)
+   * - M5
+     - A limit of 16 reads takes about 59,000 cycles a head at 200 cycles of
+       fabric latency, beyond the specification's 45,000, and the plan
+       measured only the default limit.
+     - serious
+     - The limit offers 128, 64 and 32 (LIMIT 3 acts as 2), and the latency
+       testbench gives the head time at each, each within 45,000.
+     - the latency check at 200 cycles with LIMIT 1 and 2 (21,860 and 31,685
+       cycles, run rl1o)

@@ -136,15 +136,19 @@ What changes for your level:
 Deep key-buffer derivative
 ==========================
 
-The derivative (level ``tka_deep_buffer``, release 1.4) is revision 1.1 with
-128 keys in flight instead of 32. Its function, ID (0x544B4102) and result
+The derivative (level ``tka_deep_buffer``, release 1.4, laid out again with
+spare cells in release 1.5) is revision 1.1 with 128 keys in flight instead
+of 32. Its function, ID (0x544B4102) and result
 stream are revision 1.1's, and its clocks, port budgets, modes, pin edges,
 layers and result pin order are release 1.0's. It needs a larger slot in the
 die. Its views come from ``make db-handoff`` in
 ``build/tka_deep_buffer/handoff/``, and its abstract and timing models are
-committed in ``views/tka_deep_buffer/``. The figures below come from sign-off
-run ``d1s``, ``make db-power-typical`` (run ``d1t``), the latency check (run
-``d1o``) and ``make db-handoff`` on the same layout.
+committed in ``views/tka_deep_buffer/``. The figures below are those of
+release 1.5's layout, with 684 spare cells, from sign-off run ``sc5s``,
+``make db-power-typical`` (run ``sc5t``), the latency check (run ``sc2o``)
+and ``make db-handoff`` on the same layout. Release 1.4's layout, without
+spares, gave the same abstract, pins and straps; its figures are in the
+README's section Release 1.4.
 
 What changes for your level:
 
@@ -173,42 +177,95 @@ What changes for your level:
   274.32), at the same 10.8 um pitch and width. Your M8 straps at 21.6, 43.2
   and 64.8 um cross the whole width, and those at 86.4, 108.0 and 129.6 um
   only the tall leg. Sign-off fed the block at these crossings, 123 points on
-  VDD and 129 on VSS. The drop was 1.33% on VDD and 0.95% on VSS at TT, and
-  1.64% and 1.05% at SS, at candidate bank 1 (estimates).
+  VDD and 129 on VSS. The drop was 1.33% at TT and 1.64% at SS, at candidate
+  bank 1 (estimates).
 - Up to 128 key reads are outstanding, all on ID 1, and the fabric must accept
   that many. The other rules of *tka interface* hold unchanged.
 - A head takes 21,860 cycles at 200 cycles of fabric latency and 26,402 at
-  500 (latency testbench, run ``d1o``, revision 1.1: 31,685 and 72,226), and
+  500 (latency testbench, run ``sc2o``, revision 1.1: 31,685 and 72,226), and
   the locked workload 21,856 cycles. Up to about 500 cycles of latency the read
   port, not the latency, sets the head time.
-- Power with the workload is 39.05 mW per engine at TT and 2,499 mW for 64
+- Power with the workload is 38.97 mW per engine at TT and 2,494 mW for 64
   engines, of which 28.80 mW per engine are the SRAMs (estimate). Clock power
-  is 1.98 mW and leakage 1.13 mW at TT. At SS the total is 38.13 mW and the
-  leakage 1.86 mW per engine (119 mW for 64). A head takes less energy than in
-  revision 1.1, because it ends sooner.
-- The minimum period of ``clk`` in the slow model is 947.7 ps (revision 1.1:
-  942.5 ps), and that of ``pclk`` 547.2 ps. Worst setup inside the block is
-  +41.2 ps at SS and worst hold +6.1 ps at FF. The input setup arcs in the slow
-  model, the largest over each bus at the smallest slews and over the whole
-  table, are within 23 ps of revision 1.1's and mostly shorter:
+  is 1.96 mW and leakage 1.11 mW at TT. At SS the total is 37.94 mW and the
+  leakage 1.80 mW per engine (115 mW for 64). A head takes less energy than in
+  revision 1.1, because it ends sooner. The spare cells leak 0.009 mW at SS
+  and take no other power, since no net of the design reaches them.
+- The minimum period of ``clk`` in the slow model is 964.0 ps (revision 1.1:
+  942.5 ps; release 1.4's layout: 947.7 ps), and that of ``pclk`` 550.9 ps.
+  Worst setup inside the block is +37.0 ps at SS and worst hold +8.7 ps at FF.
+  The input setup arcs in the slow model, the largest over each bus at the
+  smallest slews and over the whole table, are at most 12 ps longer than
+  revision 1.1's, and most are shorter:
 
   ================  =====  ===========  =======  ===========  =======
   input             bits   derivative   max      1.1 first    1.1 max
                            first
   ================  =====  ===========  =======  ===========  =======
-  ``axi_arready``   1      96.0         140.3    126.3        170.6
-  ``axi_rdata``     256    -40.0        22.7     -16.1        34.2
-  ``axi_rid``       1      -66.2        -30.5    -31.0        31.6
-  ``axi_rresp``     1      -54.6        8.1      -63.8        -14.9
-  ``axi_rvalid``    1      -2.4         33.1     50.0         75.7
-  ``q_data``        256    -49.2        2.9      10.8         58.1
-  ``q_valid``       1      71.0         121.0    181.6        205.4
+  ``axi_arready``   1      81.3         121.1    126.3        170.6
+  ``axi_rdata``     256    -47.1        10.8     -16.1        34.2
+  ``axi_rid``       1      -78.6        -36.2    -31.0        31.6
+  ``axi_rresp``     1      -52.6        -3.2     -63.8        -14.9
+  ``axi_rvalid``    1      -10.6        37.3     50.0         75.7
+  ``q_data``        256    -47.3        1.8      10.8         58.1
+  ``q_valid``       1      62.1         112.1    181.6        205.4
   ================  =====  ===========  =======  ===========  =======
 
-- The netlist is new: 56,485 cells with 5.74% SLVT, and scan chains of 1,651
-  and 1,652 flops. The lockup latch is ``scan_lockup_2`` at position 80 of
-  chain 2, which holds the APB flops. Release 1.0's chain tables below do not
-  hold for it.
+- The netlist is new: 56,622 cells with 2.70% SLVT, 684 of them spare cells
+  named ``spare_*`` whose inputs are tied and outputs open, and scan chains
+  of 1,651 and 1,652 flops. The 152 spare flops are on no chain. The lockup
+  latch is ``scan_lockup_2`` at position 80 of chain 2, which holds the APB
+  flops. Release 1.0's chain tables below do not hold for it.
+
+Revision 1.2
+============
+
+Revision 1.2 (level ``tka_read_limit``, release 1.5) is the derivative with
+the KEYREADS register, made in metal on the derivative's spare cells. Its
+abstract is the derivative's, line for line: the same outline, pins, pin
+order, straps and feed points, so your level swaps only the timing models,
+the netlist and the GDS. Its views come from ``make rl-handoff`` in
+``build/tka_read_limit/handoff/`` and are committed in
+``views/tka_read_limit/``. The figures below come from sign-off run ``rl1s``,
+``make rl-power-typical`` (run ``rl1t``), the latency checks (runs ``rl1o``
+and ``rl1l``) and ``make rl-handoff`` on the same layout.
+
+What changes for your level:
+
+- The ID reads 0x544B4103. KEYREADS at 0x018 (RW, reset 0) holds LIMIT in
+  bits 1:0; *tka interface*, section Registers, gives its rules. A head takes
+  LIMIT when its descriptor is accepted and keeps it to its end.
+- Key reads outstanding on ID 1 are at most 128, 64 or 32 for LIMIT 0, 1 or
+  2 (3 acts as 2). A fabric or a shared reorder buffer that takes fewer than
+  128 reads on one ID needs LIMIT set before the first head. Results do not
+  depend on LIMIT.
+- What a lower limit costs, from the latency testbench (cycles a head):
+
+  =====  =====================  =====================
+  LIMIT  200 cycles of latency  500 cycles of latency
+  =====  =====================  =====================
+  0      21,860                 26,402
+  1      21,860                 40,514
+  2      31,685                 72,226
+  =====  =====================  =====================
+
+  The specification's bound of 45,000 cycles holds at 200 cycles for every
+  LIMIT, and at 500 cycles for LIMIT 0 and 1 only (run ``rl1l``, which judges
+  no bound).
+- The masks: only M2 to M7 and V1 to V6 differ from the derivative's GDS of
+  release 1.5 (``build/tka_read_limit/reports/masks.txt``). The base layers,
+  M1 and every library cell are the derivative's. A die that has the
+  derivative's base masks takes revision 1.2 with those twelve masks.
+- Worst setup inside the block is +37.0 ps at SS and worst hold +5.7 ps at FF
+  (the derivative's: +37.0 ps and +8.7 ps). The minimum period of ``clk`` in
+  the slow model is 964.0 ps, and that of ``pclk`` 664.6 ps, the new register's
+  readback. The input setup arcs are within 2.2 ps of the derivative's.
+- Power with the workload at LIMIT 0 is 37.94 mW at SS, as the derivative's.
+  The derivative without spares (release 1.4) drew 38.13 mW at SS; the spares
+  themselves leak 0.009 mW.
+- The netlist adds eight flops on spare cells and 28 spare gates; its cells
+  keep the derivative's names, the spares theirs (``spare_*``), and the scan
+  chains, of 1,652 and 1,653 flops, follow ``build/tka_read_limit/scan_chains.txt``.
 
 Outline
 =======

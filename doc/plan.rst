@@ -1417,3 +1417,133 @@ repair took another path from the fixed clusters on, which also explains the
 lower setup slack. The spare report's worst point is (158.62, 1.755) um on
 the bottom row, right of the representative-index buffers, which reaches its 8
 flops and 24 gates within 35.5 um (12 flops and 36 gates within 40 um).
+
+Metal-only change of revision 1.2
+=================================
+
+Revision 1.2 is made on the derivative's routed layout with spares as level
+``tka_read_limit``, in eco/read_limit/. Every cell of that layout, spare cells,
+fill, decaps and taps included, keeps its master, place and orientation, and
+only wires and vias change. The derivative's layout stays the start, so make
+rebuilds it first and the change on it after.
+
+Change list
+-----------
+
+The change is written once, as gates on the derivative's synthesized netlist,
+in eco/read_limit/change.txt. Each gate names the nets that it joins by a pin
+of that netlist, so that the same list serves the synthesized and the routed
+netlist. Synthesis left usable partial terms, so the change reuses them: the
+address decode of 0x018 starts from the decode of the upper address bits, the
+start-config condition takes KEYREADS in its address term, the error
+response takes ``unmapped`` and not 0x018, SHIFT's load select is held off on
+a KEYREADS write, and the readback adds KEYREADS and ID bit 0 to bits 1 and 0
+of the read data. In the gather engine, the limit compare on the tag count is
+joined to the full flag where ``walk_read`` reads it.
+
+===================================  =====  =====
+part                                 flops  gates
+===================================  =====  =====
+decode of 0x018                             4
+start, error and SHIFT load terms           4
+KEYREADS register (``pclk``)         2      6
+configuration word (``pclk``)        2      0
+main copy of the word (``clk``)      2      2
+head's LIMIT with SHIFT (``clk``)    2      2
+readback and ID bit 0                       5
+limit compare in ``walk_read``              5
+total                                8      28
+===================================  =====  =====
+
+Mapping onto spares
+-------------------
+
+eco/read_limit/plan.py maps each gate onto a spare cell of the derivative's
+final DEF. A function can be made by several kinds: a two-input AND by AO21,
+OA21, AO22 or OA22 with the unused inputs tied, an OR likewise, an inverter by
+INV, NAND2, NOR2 or XOR2, an AO21 also by AO22. Each gate takes the nearest
+free spare that makes it, measured from the pins that it joins, and a spare
+of the function's own kind is preferred over another kind up to 5 um farther
+away. The flops are placed first, each drawn eight times harder to its bank's
+clock than to its other pins, and the main-clock flops before the APB-clock
+ones, because every um of clock wire to a spare flop moves the skew of that
+bank. Tie inputs stay on, or move to, the nearest tie cell of the value.
+
+Repair may have swapped like pins of a gate or put buffers and inverter pairs
+on a net of the derivative, so the plan finds each pin on the routed netlist
+by the driver behind its net, and fails where it cannot.
+
+Clocks and scan
+---------------
+
+The new flops take the clock net of their bank: KEYREADS that of the CTRL and
+SHIFT bank, the word's bits that of ``config_word``, the main copy's that of
+``config_main``, and the head's LIMIT that of the round controller's SHIFT
+bank. Their scan enable is the net of that bank's flop.
+
+Each new flop joins a chain just before a flop of its clock gate, so that it
+takes over that flop's scan input, with whatever hold buffers the link had,
+and gives its own output on with no skew between the two. The four
+``pclk`` flops join chain 2's ``pclk`` section, since only chain 2 has a lockup
+latch. Flops then move from the longest chains to the shorter ones, each
+leaving where its successor shares its clock gate and joining before a flop
+of its own clock gate, until the eight chains end within one flop of each
+other. No chain ends on a synchronizer's first stage. The plan writes the
+level's scan order, which the scan shift simulation, the floorplan check and
+the hand-off follow.
+
+Routing
+-------
+
+eco/read_limit/apply.tcl opens an incremental global route on the
+derivative's final database, moves each listed pin to its net, destroys the
+wires of the touched nets only, and routes them again. Antennas on the new
+wires are mended by metal bridges in detailed routing, since a diode would be
+a new cell. The spare cells are held with ``dont_touch``, which is lifted for
+the rewiring and set again. The script fails if any cell differs in master,
+place or orientation afterwards, or if the router leaves a violation or an
+antenna.
+
+The flow's ECO stage then runs with eco/read_limit/settings.tcl, which allows
+it no change: it times both modes on the sign-off extraction and fails on any
+repair that it would make, so a violation that the change causes is mended in
+the change list, by a spare buffer or another choice of spares. The router
+only checks the wires.
+
+Constraints
+-----------
+
+The functional constraints are the derivative's. The shift constraints are
+the derivative's with one addition: the two new bits of the main copy of the
+configuration word are crossing ends like the others, whose hold from
+``pclk`` is not checked in shift mode. Spare flops keep their spare names, so
+the constraint finds them by the nets that the change gives their inputs
+(``read_limit_main_next5`` and ``read_limit_main_next6``).
+
+Netlist of record
+-----------------
+
+The netlist of record is the derivative's synthesized netlist with the same
+change list applied, by the same script, with the new gates named as the
+spares that the layout uses and the new flops under their registers' names.
+Sign-off proves the final netlist equal to it, and compares the final netlist
+with revision 1.2's RTL.
+
+Masks
+-----
+
+eco/read_limit/masks.py compares the derivative's GDS with the level's, layer
+by layer, after flattening, and first checks that every library cell stands
+in the same place with the same drawing. The layers in which the two differ
+are the masks that the change costs.
+
+Result
+------
+
+The change used 36 spare cells, 28 gates and 8 flops, in the APB band's
+clusters and between the key buffers. It connected 184 pins on 110 nets, 36
+of them new, routed them with no violation or antenna, and needed no repair
+(run rl1, ``runs/r24_read_limit.rst``). Sign-off (run rl1s) found 0 cells
+added, removed, resized or moved, setup +37.0 ps at SS and hold +5.7 ps at
+FF, against the derivative's +37.0 ps and +8.7 ps (run sc5s), and the masks
+of M2 to M7 and V1 to V6 changed.

@@ -96,6 +96,16 @@ sc2o   2e7be51+  deep spares checks, PASS   56,622          n/a       n/a    n/a
 sc2s   2e7be51+  deep spares partial, PASS  56,622          +37.0     0      +8.7       n/a       n/a    9,122.4      r23
 sc2n   2e7be51+  deep, spares off, to GDS   56,485          +48.8     0      +6.2       0         0      n/a          r23
 sc3    2e7be51+  sparser grid, report FAIL  56,613          +38.6     0      +7.0       0         0      n/a          r23
+sc5s   9400e83   deep spares, sign-off      56,622          +37.0     0      +8.7       0         0      9,122.4      r24
+sc5t   9400e83   deep spares power at TT    56,622          n/a       n/a    n/a        n/a       n/a    n/a          r24
+rl0a   a3a446e+  1.2 on spares, ECO stops   56,622          +36.9     0      -99.5      0         0      n/a          r24
+rl0b   a3a446e+  1.2 on spares, ECO stage   56,622          +36.0     0      +1.9       0         0      n/a          r24
+rl0c   a3a446e+  1.2 on spares, to GDS      56,622          +36.1     0      +5.7       0         0      n/a          r24
+rl1    9400e83   1.2 metal-only, to GDS     56,622          +36.1     0      +5.7       0         0      n/a          r24
+rl1o   9400e83   1.2 own checks, PASS       56,622          n/a       n/a    n/a        n/a       n/a    n/a          r24
+rl1l   9400e83   1.2 latency at 500, LIMIT  n/a             n/a       n/a    n/a        n/a       n/a    n/a          r24
+rl1s   9400e83   1.2 sign-off, PASS         56,622          +37.0     0      +5.7       0         0      9,122.4      r24
+rl1t   9400e83   1.2 power at TT            56,622          n/a       n/a    n/a        n/a       n/a    n/a          r24
 =====  ========  =========================  ==============  ========  =====  =========  ========  =====  ===========  ======
 
 Rows starting with k are of the ECO level tka_result_key (revision 1.1),
@@ -114,6 +124,12 @@ laid out by the same flow with the spare stage off, and sc1, release 1.0
 rebuilt from that flow. Row sc2 gives the flow's final report and row sc2s
 sign-off's slack, electrical, placement and logic checks, without routing,
 DRC and LVS.
+Row sc5s is the full sign-off of that layout, and sc5t its power at TT.
+Rows starting with rl are of revision 1.2, level tka_read_limit, a metal-only
+change on that layout: rl0a to rl0c on a scratch copy of it (the same DEF),
+rl1 the level's layout from the flow's reports, rl1o its own checks, rl1l the
+latency testbench at 500 cycles with LIMIT 1 and 2, rl1s its full sign-off and
+rl1t its power at TT. Row rl0a's hold is the shift mode's.
 Rows t1 and e1 to e3 give the flow's own final report; t1 still timed the
 router's own extraction, and from e1 on the flow times the extraction that
 sign-off uses. The ECO rows give the figures after the ECO stage.
@@ -147,3 +163,4 @@ Records:
 - r21_deep_buffer.rst: the deep key-buffer derivative from its first synthesis and outline to its full sign-off, with the latency of three run registers
 - r22_release_1_4.rst: the release runs of 1.4, with all five levels signed off, after a first candidate whose derivative's design description named release 1.0's constraints
 - r23_spare_cells.rst: the spare cell grid of the deep key-buffer derivative, how sign-off takes the spares, and the spare report and scan rule seen to fail
+- r24_read_limit.rst: revision 1.2 as a metal-only change on the derivative's spare cells, its passes, masks and sign-off, and the derivative's sign-off with spares

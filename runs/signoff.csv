@@ -28,19 +28,19 @@ tka_1g2,synth_cells,38153
 tka_1g2,timed_endpoints,44556
 tka_1g2,wire_length_um,350248
 tka_deep_buffer,bench_head_cycles,21856
-tka_deep_buffer,cell_area_um2,9080.5
+tka_deep_buffer,cell_area_um2,9122.36
 tka_deep_buffer,core_area_um2,37921.3
 tka_deep_buffer,die_area_um2,39272.8
 tka_deep_buffer,excepted_endpoints,120
 tka_deep_buffer,exceptions,11
-tka_deep_buffer,hold_slack_ns,0.006143
+tka_deep_buffer,hold_slack_ns,0.008736
 tka_deep_buffer,max_delays_ns,1
 tka_deep_buffer,period_ns,1
-tka_deep_buffer,power_mw,38.1324
-tka_deep_buffer,setup_slack_ns,0.041213
+tka_deep_buffer,power_mw,37.9395
+tka_deep_buffer,setup_slack_ns,0.03695
 tka_deep_buffer,synth_cells,43747
 tka_deep_buffer,timed_endpoints,55064
-tka_deep_buffer,wire_length_um,379343
+tka_deep_buffer,wire_length_um,379760
 tka_low_leakage,bench_head_cycles,31681
 tka_low_leakage,cell_area_um2,7395.85
 tka_low_leakage,core_area_um2,28482.8
@@ -55,6 +55,20 @@ tka_low_leakage,setup_slack_ns,0.015301
 tka_low_leakage,synth_cells,37751
 tka_low_leakage,timed_endpoints,44556
 tka_low_leakage,wire_length_um,349832
+tka_read_limit,bench_head_cycles,21856
+tka_read_limit,cell_area_um2,9122.36
+tka_read_limit,core_area_um2,37921.3
+tka_read_limit,die_area_um2,39272.8
+tka_read_limit,excepted_endpoints,126
+tka_read_limit,exceptions,12
+tka_read_limit,hold_slack_ns,0.005739
+tka_read_limit,max_delays_ns,1
+tka_read_limit,period_ns,1
+tka_read_limit,power_mw,37.9426
+tka_read_limit,setup_slack_ns,0.036958
+tka_read_limit,synth_cells,43783
+tka_read_limit,timed_endpoints,55096
+tka_read_limit,wire_length_um,381375
 tka_result_key,bench_head_cycles,31681
 tka_result_key,cell_area_um2,7395.85
 tka_result_key,core_area_um2,28482.8

@@ -9,7 +9,7 @@ index tables are read over a 256-bit AXI4 read port, the query arrives on a
 attention core. It is one flat block on ASAP7 at 1.0 GHz with eight SRAM
 macros, and the die carries 64 of them.
 
-Five layouts are built from this repository. Release 1.0
+Six layouts are built from this repository. Release 1.0
 returns each token index as {16'b0, token}. Revision 1.1 returns {score,
 token}, so that the attention core gets each token's score with it, and
 reads ID 0x544B4102. It is made as an ECO on the routed layout of 1.0 (level
@@ -25,7 +25,14 @@ either abstract. The deep key-buffer derivative of release 1.4 (level
 `tka_deep_buffer`, `deep_buffer/`) is revision 1.1 with 128 keys in flight
 instead of 32, in key buffers of twice the height, a larger tag FIFO and five
 run registers. It keeps the read port busy up to about 500 cycles of fabric
-latency, and is laid out anew in its own, larger L.
+latency, and is laid out anew in its own, larger L. From release 1.5 on its
+layout carries a grid of 684 spare cells. Revision 1.2 (level
+`tka_read_limit`, `eco/read_limit/`) adds the KEYREADS register, which limits
+the key reads outstanding to 128, 64 or 32 for a fabric that takes fewer on
+one ID, and reads ID 0x544B4103. It is made on the derivative's routed
+layout as a change of metal only: its 36 gates and flops are spare cells,
+every cell keeps its master and place, and only M2 to M7 and V1 to V6
+change.
 
 ![Routed layout of tka](doc/tka_layout.png)
 
@@ -35,39 +42,45 @@ the upper arm and the representative-index buffers at the bottom left.
 
 ## Targets and results
 
-Every column comes from `make signoff` run `rel24` on a clean checkout of
-commit b15f535 (release 1.4), which gave SIGNOFF PASS at all five levels.
-The 1.0, 1.1, low-leakage and 1.2 GHz layouts are those of releases 1.0 to
-1.3, cell for cell, so their figures are also those of run `rel13` of
-release 1.3. The deep key-buffer derivative's layout is that of its
-development runs, so its power at TT is that of run `d1t`.
+The first four columns come from `make signoff` run `rel24` on a clean
+checkout of commit b15f535 (release 1.4), which gave SIGNOFF PASS at all
+five levels. The 1.0, 1.1, low-leakage and 1.2 GHz layouts are those of
+releases 1.0 to 1.3, cell for cell, so their figures are also those of run
+`rel13` of release 1.3. The deep buffer column describes release 1.5's layout
+of the derivative, with spare cells, from its full sign-off `sc5s` on commit
+9400e83; release 1.4's layout of it, without spares, stays buildable from
+b15f535, and its figures are in the section Release 1.4. The revision 1.2
+column is the metal-only change on that layout, from its full sign-off
+`rl1s` on the same commit. Power at TT comes from runs `sc5t` and `rl1t`.
 SRAM timing and power rest on the macros' typical-only abstract views and
 are estimates.
 
-| target | limit | 1.0 (`rel24`, b15f535) | 1.1 (`rel24`, b15f535) | low-leakage (`rel24`, b15f535) | 1.2 GHz (`rel24`, b15f535) | deep buffer (`rel24`, b15f535) | source |
-|---|---|---|---|---|---|---|---|
-| main clock, SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | 1.0 ns | setup slack +58.5 ps | +58.5 ps | +15.3 ps (goal +10 ps) | 0.833 ns: setup slack +35.1 ps | setup slack +41.2 ps | sign-off slack |
-| hold at FF, 8 ps uncertainty | 0 ps | +8.0 ps (func and shift) | +6.5 ps | +7.9 ps | +6.9 ps (func and shift) | +6.1 ps (func and shift) | sign-off slack |
-| APB clock, asynchronous | 10 ns | met | met | met | met | met | sign-off slack, crossings |
-| scan shift, eight chains | 10 ns | setup +988 ps (SS); every chain shifts | setup +988 ps; every chain shifts | setup +988 ps; every chain shifts | setup +817.6 ps (the 0.833 ns bound on `rst_n`); every chain shifts | setup +4,519.7 ps; every chain shifts | sign-off slack, `make signoff` (scan-sim) |
-| port budgets (AXI 550 ps, query 400 ps, result 350 ps, APB 5 ns) | from mean clock arrival | met, port register skew 14 ps | met, also on `res_data[31:16]`; 14 ps | met; port arcs of the models within 0.45 ps of 1.1's | met in picoseconds at 0.833 ns; no AXI or query handshake reaches a clock-gate enable | met; input setup arcs within 23 ps of 1.1's, most shorter | sign-off clocks, sdc; `make ll-check-models` |
-| outline fixed at RTL freeze | 29,656 um2 (bounding box) | 243.54 x 121.77 um, 29,655.9 um2 | the same outline | the same outline | 1.0's outline, pins and pin order, kept by sign-off frozen | a new L of 280.26 x 140.13 um, 39,272.8 um2 (its own goal of 39,273), sized from its synthesis | sign-off goals, frozen |
-| starting utilization | 46% | 46.06% of the L core; 53.4% routed, without fill and decaps | 46.06%; 53.5% routed | 46.06%; 53.5% routed | 46.35%; 53.64% routed (limit 55%) | 45.99%; 53.37% routed | `make signoff` (final-floorplan-check) |
-| keep-outs, pin edges and layers, macro orientation, eight chains, layers M1 to M7 | as specified | met: no cell in a halo or the notch, R0 and MY only, chains of 1,323 and 1,324 flops, nothing above M7 | met, chains of 1,329 and 1,330 flops | met, as 1.1 | met, chains of 1,329 and 1,330 flops | met, key buffers MY and R0, banks R0, chains of 1,651 and 1,652 flops | `make signoff` (final-floorplan-check) |
-| SLVT share | 25% of cells | 5.48% of 46,559 | 5.47% of 46,737 | 2.22% of 46,737 | 19.60% of 47,357 | 5.74% of 56,485 | `make signoff` (slvt-check) |
-| static IR drop on each rail | 3% | 1.23% | 1.23% | 1.51% at SS | 1.68% at SS, 1.36% at TT (`g2t`) | 1.64% at SS, 1.33% at TT (`d1t`) | sign-off ir |
-| leakage at SS 0.63 V 100 C, with the workload | goal for the low-leakage layout: 1.3618 mW | | 1.6926 mW (run `b1`) | 1.3192 mW | 1.977 mW | 1.864 mW | sign-off power (SRAMs' 1.031 mW an estimate) |
-| head time at 200 cycles of fabric latency | 45,000 cycles | 31,681 | 31,681; 72,226 at 500 cycles (latency testbench, run `d3t`) | 31,681 | 31,681; 37,084 at 240 cycles and 0.833 ns (latency-check) | 21,856 (goal 27,000); 21,860 at 200 and 26,402 at 500 cycles (latency-check, goals 27,000 and 45,000) | bench `FIGURE head_cycles` |
-| sort latency, last key beat to sorted run | 20 cycles | 17 | 17 | 17 | 17 | 17 at 200 and 500 cycles | `make signoff` (latency-check) |
-| respawn latency, survivor to its first read | 6 cycles | 5 | 5 | 5 | 5 | 5 at 200 and 500 cycles | `make signoff` (latency-check) |
-| score array waiting on `group_grant` | never, at 200 and 500 cycles (deep buffer) | | | | | 0 cycles at 200 and 500 | `make signoff` (latency-check) |
-| size | about 50,000 cells | 37,613 synthesized, 46,559 placed | 37,751 in the netlist of record, 46,737 placed | as 1.1 | 38,153 synthesized, 47,357 placed | 43,747 synthesized, 56,485 placed | sign-off size |
-| change on a routed layout | none moved | | 0 moved, 189 added, 11 removed (on 1.0) | 0 moved, added, removed or rerouted; 32,730 masters swapped (on 1.1) | laid out anew in 1.0's outline and pins | laid out anew in its own L | sign-off frozen, goals |
-| DRC and LVS | clean | 0 markers, LVS pass | 0 markers, LVS pass | 0 markers, LVS pass | 0 markers, LVS pass | 0 markers, LVS pass | sign-off drc, lvs |
-| equivalence of the final netlist | proved | with the synthesized netlist: 10,598 of 10,598 registers | with the netlist of record: 10,646 of 10,646 registers | with 1.1's netlist of record: 10,646 of 10,646 | with the synthesized netlist: 10,646 of 10,646 registers | with the synthesized netlist: 13,222 of 13,222 registers | sign-off equiv |
-| coverage, lines and branches | 90% | 99.7%, 99.7% | 99.7%, 99.7% | 99.7%, 99.7% | 99.7%, 99.7% | 99.7%, 99.7% | sign-off coverage |
-| mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | sign-off mutants |
-| power of the workload at TT | none | 35.1 mW, 28.5 mW of it in the SRAMs | 35.2 mW, 28.5 mW in the SRAMs | 34.9 mW (run `rel9t`), 28.5 mW in the SRAMs; 34.0 mW at SS | 39.3 mW (`g2t`), 30.8 mW in the SRAMs; 39.1 mW at SS | 39.0 mW (`d1t`), 28.8 mW in the SRAMs; 38.1 mW at SS | sign-off power (estimate) |
+| target | limit | 1.0 (`rel24`, b15f535) | 1.1 (`rel24`, b15f535) | low-leakage (`rel24`, b15f535) | 1.2 GHz (`rel24`, b15f535) | deep buffer, with spares (`sc5s`, 9400e83) | revision 1.2 (`rl1s`, 9400e83) | source |
+|---|---|---|---|---|---|---|---|---|
+| main clock, SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | 1.0 ns | setup slack +58.5 ps | +58.5 ps | +15.3 ps (goal +10 ps) | 0.833 ns: setup slack +35.1 ps | setup slack +37.0 ps | setup slack +37.0 ps | sign-off slack |
+| hold at FF, 8 ps uncertainty | 0 ps | +8.0 ps (func and shift) | +6.5 ps | +7.9 ps | +6.9 ps (func and shift) | +8.7 ps (func and shift) | +5.7 ps (func and shift) | sign-off slack |
+| APB clock, asynchronous | 10 ns | met | met | met | met | met | met | sign-off slack, crossings |
+| scan shift, eight chains | 10 ns | setup +988 ps (SS); every chain shifts | setup +988 ps; every chain shifts | setup +988 ps; every chain shifts | setup +817.6 ps (the 0.833 ns bound on `rst_n`); every chain shifts | setup +952.5 ps; every chain shifts | setup +952.5 ps; every chain shifts, the 8 new flops on them | sign-off slack, `make signoff` (scan-sim) |
+| port budgets (AXI 550 ps, query 400 ps, result 350 ps, APB 5 ns) | from mean clock arrival | met, port register skew 14 ps | met, also on `res_data[31:16]`; 14 ps | met; port arcs of the models within 0.45 ps of 1.1's | met in picoseconds at 0.833 ns; no AXI or query handshake reaches a clock-gate enable | met; input setup arcs at most 12 ps longer than 1.1's, most shorter | met; input setup arcs within 2.2 ps of the derivative's | sign-off clocks, sdc; `make ll-check-models` |
+| outline fixed at RTL freeze | 29,656 um2 (bounding box) | 243.54 x 121.77 um, 29,655.9 um2 | the same outline | the same outline | 1.0's outline, pins and pin order, kept by sign-off frozen | a new L of 280.26 x 140.13 um, 39,272.8 um2 (its own goal of 39,273), sized from its synthesis | the derivative's outline, pins and pin order, kept by sign-off frozen | sign-off goals, frozen |
+| starting utilization | 46% | 46.06% of the L core; 53.4% routed, without fill and decaps | 46.06%; 53.5% routed | 46.06%; 53.5% routed | 46.35%; 53.64% routed (limit 55%) | 45.99%; 53.50% routed with the spares, 53.17% without | as the derivative: no cell changed | `make signoff` (final-floorplan-check) |
+| keep-outs, pin edges and layers, macro orientation, eight chains, layers M1 to M7 | as specified | met: no cell in a halo or the notch, R0 and MY only, chains of 1,323 and 1,324 flops, nothing above M7 | met, chains of 1,329 and 1,330 flops | met, as 1.1 | met, chains of 1,329 and 1,330 flops | met, key buffers MY and R0, banks R0, chains of 1,651 and 1,652 flops, 152 unused spare flops off the chains | met, chains of 1,652 and 1,653 flops | `make signoff` (final-floorplan-check) |
+| SLVT share | 25% of cells | 5.48% of 46,559 | 5.47% of 46,737 | 2.22% of 46,737 | 19.60% of 47,357 | 2.70% of 56,622 | 2.70% of 56,622 | `make signoff` (slvt-check) |
+| static IR drop on each rail | 3% | 1.23% | 1.23% | 1.51% at SS | 1.68% at SS, 1.36% at TT (`g2t`) | 1.64% at SS, 1.33% at TT (`sc5t`) | 1.64% at SS, 1.33% at TT (`rl1t`) | sign-off ir |
+| leakage at SS 0.63 V 100 C, with the workload | goal for the low-leakage layout: 1.3618 mW | | 1.6926 mW (run `b1`) | 1.3192 mW | 1.977 mW | 1.795 mW | 1.796 mW | sign-off power (SRAMs' 1.031 mW an estimate) |
+| head time at 200 cycles of fabric latency | 45,000 cycles | 31,681 | 31,681; 72,226 at 500 cycles (latency testbench, run `d3t`) | 31,681 | 31,681; 37,084 at 240 cycles and 0.833 ns (latency-check) | 21,856 (goal 27,000); 21,860 at 200 and 26,402 at 500 cycles (latency-check, goals 27,000 and 45,000) | 21,856 (goal 27,000); LIMIT 0: 21,860 at 200 and 26,402 at 500; LIMIT 1: 21,860 and LIMIT 2: 31,685 at 200 (limit 45,000) | bench `FIGURE head_cycles` |
+| sort latency, last key beat to sorted run | 20 cycles | 17 | 17 | 17 | 17 | 17 at 200 and 500 cycles | 17, at every LIMIT | `make signoff` (latency-check) |
+| respawn latency, survivor to its first read | 6 cycles | 5 | 5 | 5 | 5 | 5 at 200 and 500 cycles | 5, at every LIMIT | `make signoff` (latency-check) |
+| score array waiting on `group_grant` | never, at 200 and 500 cycles (deep buffer) | | | | | 0 cycles at 200 and 500 | 0 cycles at 200 and 500 (LIMIT 0) | `make signoff` (latency-check) |
+| size | about 50,000 cells | 37,613 synthesized, 46,559 placed | 37,751 in the netlist of record, 46,737 placed | as 1.1 | 38,153 synthesized, 47,357 placed | 43,747 synthesized, 56,622 placed, 684 of them spare cells | 43,783 in the netlist of record, 56,622 placed | sign-off size |
+| change on a routed layout | none moved | | 0 moved, 189 added, 11 removed (on 1.0) | 0 moved, added, removed or rerouted; 32,730 masters swapped (on 1.1) | laid out anew in 1.0's outline and pins | laid out anew in release 1.4's L, with spare cells | 0 added, removed, resized or moved; 110 nets routed again; masks M2 to M7 and V1 to V6 (on the derivative) | sign-off frozen, goals |
+| DRC and LVS | clean | 0 markers, LVS pass | 0 markers, LVS pass | 0 markers, LVS pass | 0 markers, LVS pass | 0 markers, LVS pass | 0 markers, LVS pass | sign-off drc, lvs |
+| equivalence of the final netlist | proved | with the synthesized netlist: 10,598 of 10,598 registers | with the netlist of record: 10,646 of 10,646 registers | with 1.1's netlist of record: 10,646 of 10,646 | with the synthesized netlist: 10,646 of 10,646 registers | with the synthesized netlist: 13,222 of 13,222 registers | with the netlist of record: 13,230 of 13,230 registers | sign-off equiv |
+| coverage, lines and branches | 90% | 99.7%, 99.7% | 99.7%, 99.7% | 99.7%, 99.7% | 99.7%, 99.7% | 99.7%, 99.7% | 99.7%, 99.7% | sign-off coverage |
+| mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | sign-off mutants |
+| power of the workload at TT | none | 35.1 mW, 28.5 mW of it in the SRAMs | 35.2 mW, 28.5 mW in the SRAMs | 34.9 mW (run `rel9t`), 28.5 mW in the SRAMs; 34.0 mW at SS | 39.3 mW (`g2t`), 30.8 mW in the SRAMs; 39.1 mW at SS | 39.0 mW (`sc5t`), 28.8 mW in the SRAMs; 37.9 mW at SS | 39.0 mW (`rl1t`), 28.8 mW in the SRAMs; 37.9 mW at SS | sign-off power (estimate) |
+| spare cells within 40 um of every row point | 8 flops and 24 gates (deep buffer) | | | | | worst point 12 flops and 36 gates; 684 spares, 103.6 um2, 1.12% of the cells' area | 36 of them used | `make signoff` (db-spare-report) |
+| key reads outstanding with LIMIT 1, 2, 3 | at most 64, 32, 32, and reaching it | | | | | | never above and reaching 64, 32, 32; results equal to the model at every LIMIT | bench (the level's testbench copy) |
 
 ### Power and threshold voltage
 
@@ -80,43 +93,66 @@ The speed grade's SS figures come from its sign-off (runs `rel13` and
 `rel24`) and its TT
 figures from `make sg-power-typical` (run `g2t`), with the workload at
 0.833 ns, which finishes in 80.2 us instead of 96.0 us. The deep key-buffer
-derivative's SS figures come from its sign-off (runs `d1s` and `rel24`)
-and its TT
-figures from `make db-power-typical` (run `d1t`); its workload finishes in
-66.5 us. The SRAMs' parts come from
+derivative's figures are those of release 1.5's layout, with spare cells:
+SS from its sign-off (run `sc5s`) and TT from `make db-power-typical` (run
+`sc5t`); its workload finishes in 66.5 us. Release 1.4's layout of it gave
+38.132 mW at SS and 39.046 mW at TT (runs `d1s` and `d1t`). Revision 1.2's
+come from its sign-off (run `rl1s`) and `make rl-power-typical` (run `rl1t`),
+with the workload at LIMIT 0. The SRAMs' parts come from
 their typical-only views at every corner and are estimates. Cells are
 counted by threshold voltage on each final DEF by `make signoff`
 (slvt-check), without fill, decaps, taps and the SRAMs. Swaps come from the
 swap's change list (`build/tka_low_leakage/reports/swaps.tsv`).
 
-| figure | 1.1 | low-leakage | 1.2 GHz | deep buffer |
-|---|---|---|---|---|
-| leakage, SS | 1.6926 mW (cells 0.6614, SRAMs 1.0312) | 1.3192 mW (cells 0.2880, SRAMs 1.0312) | 1.977 mW (cells 0.945, SRAMs 1.031) | 1.864 mW (cells 0.833, SRAMs 1.031) |
-| total power, SS | 34.665 mW | 33.993 mW | 39.110 mW | 38.132 mW |
-| clock network, SS | 1.010 mW | 1.007 mW | 1.229 mW | 1.616 mW |
-| leakage, TT | 1.1058 mW (cells 0.0746) | 1.0615 mW (cells 0.0303) | 1.156 mW (cells 0.125) | 1.125 mW (cells 0.094) |
-| total power, TT | 35.160 mW | 34.932 mW | 39.307 mW | 39.046 mW |
-| clock network, TT | 1.234 mW | 1.231 mW | 1.510 mW | 1.975 mW |
-| IR drop, SS and TT | 1.515%, 1.228% | 1.515%, 1.227% | 1.684%, 1.364% | 1.639%, 1.328% |
-| RVT cells | 0 | 32,376 (69.27%) | 0 | 0 |
-| LVT cells | 44,182 (94.53%) | 13,325 (28.51%) | 38,075 (80.40%) | 53,245 (94.26%) |
-| SLVT cells | 2,555 (5.47%) | 1,036 (2.22%) | 9,282 (19.60%) | 3,240 (5.74%) |
-| worst setup at SS, func and shift | +58.5 ps, +988.5 ps | +15.3 ps, +988.4 ps | +35.1 ps, +817.6 ps (at 0.833 ns) | +41.2 ps, +4,519.7 ps |
-| worst hold at FF, func and shift | +6.5 ps, +6.5 ps | +7.9 ps, +7.9 ps | +6.9 ps, +6.9 ps | +6.1 ps, +6.1 ps |
-| worst hold at SS, func and shift | +16.7 ps, +16.7 ps | +15.6 ps, +15.6 ps | +6.2 ps, +6.2 ps | +20.7 ps, +20.7 ps |
-| swaps | | 32,730: 31,211 LVT to RVT (7,961 of them flops), 1,165 SLVT to RVT, 354 SLVT to LVT | | |
+| figure | 1.1 | low-leakage | 1.2 GHz | deep buffer, with spares | revision 1.2 |
+|---|---|---|---|---|---|
+| leakage, SS | 1.6926 mW (cells 0.6614, SRAMs 1.0312) | 1.3192 mW (cells 0.2880, SRAMs 1.0312) | 1.977 mW (cells 0.945, SRAMs 1.031) | 1.795 mW (cells 0.764, SRAMs 1.031) | 1.796 mW (cells 0.765, SRAMs 1.031) |
+| total power, SS | 34.665 mW | 33.993 mW | 39.110 mW | 37.939 mW | 37.943 mW |
+| clock network, SS | 1.010 mW | 1.007 mW | 1.229 mW | 1.602 mW | 1.603 mW |
+| leakage, TT | 1.1058 mW (cells 0.0746) | 1.0615 mW (cells 0.0303) | 1.156 mW (cells 0.125) | 1.113 mW (cells 0.082) | 1.113 mW (cells 0.082) |
+| total power, TT | 35.160 mW | 34.932 mW | 39.307 mW | 38.966 mW | 38.969 mW |
+| clock network, TT | 1.234 mW | 1.231 mW | 1.510 mW | 1.958 mW | 1.959 mW |
+| IR drop, SS and TT | 1.515%, 1.228% | 1.515%, 1.227% | 1.684%, 1.364% | 1.640%, 1.328% | 1.640%, 1.328% |
+| RVT cells | 0 | 32,376 (69.27%) | 0 | 0 | 0 |
+| LVT cells | 44,182 (94.53%) | 13,325 (28.51%) | 38,075 (80.40%) | 55,094 (97.30%) | 55,094 (97.30%) |
+| SLVT cells | 2,555 (5.47%) | 1,036 (2.22%) | 9,282 (19.60%) | 1,528 (2.70%) | 1,528 (2.70%) |
+| worst setup at SS, func and shift | +58.5 ps, +988.5 ps | +15.3 ps, +988.4 ps | +35.1 ps, +817.6 ps (at 0.833 ns) | +37.0 ps, +952.5 ps | +37.0 ps, +952.5 ps |
+| worst hold at FF, func and shift | +6.5 ps, +6.5 ps | +7.9 ps, +7.9 ps | +6.9 ps, +6.9 ps | +8.7 ps, +8.7 ps | +5.7 ps, +5.7 ps |
+| worst hold at SS, func and shift | +16.7 ps, +16.7 ps | +15.6 ps, +15.6 ps | +6.2 ps, +6.2 ps | +21.5 ps, +21.5 ps | +21.5 ps, +21.5 ps |
+| swaps | | 32,730: 31,211 LVT to RVT (7,961 of them flops), 1,165 SLVT to RVT, 354 SLVT to LVT | | | |
 
 ## State
 
-The five levels of release 1.4 are signed off. Run `rel24`, `make signoff`
-from a clean checkout of b15f535 (release 1.4), gave SIGNOFF PASS for `tka`,
-`tka_result_key`, `tka_low_leakage`, `tka_1g2` and `tka_deep_buffer`, and
-every own check passed on each level: scan shift, four-state reset, latency, SLVT share and the
-floorplan targets on the final DEF, `make eco-check-cones` on revision 1.1
-and `make ll-check-models` on the low-leakage layout. No item is pending. The
-block is flat, so the sign-off command's own timing is its flat timing. The
+The five levels of release 1.4 are signed off (run `rel24`, `make signoff`
+from a clean checkout of b15f535). For release 1.5, the derivative laid out
+again with spare cells and revision 1.2 on it each gave SIGNOFF PASS in a
+full sign-off of commit 9400e83 (runs `sc5s` and `rl1s`), and every own check
+passed on both: scan shift, four-state reset, latency at 200 and 500 cycles
+(and at LIMIT 1 and 2 on revision 1.2), SLVT share, the floorplan targets on
+the final DEF and the spare report. Releases 1.0 to 1.3 rebuild from the
+changed flow to the same DEFs (b56f8fba, c1ce75c0, f9809bc1, 360fbd2d), and
+their views differ only in their first line. No item is pending. The block is
+flat, so the sign-off command's own timing is its flat timing. The
 constraints set no slew limit on clock paths, so no own clock-slew script is
 needed.
+
+Revision 1.2 is made in metal on the derivative's spare cells
+(`doc/plan.rst`, sections Spare cells and Metal-only change of revision 1.2).
+A flow stage places 38 clusters of 4 scan flops, 12 gates and two ties by
+region, 1.1% of the cells' area, so that every row point has 8 spare flops
+and 24 spare gates within 40 um (`make db-spare-report`, worst point 12 and
+36). The change is a list of 28 gates and 8 flops on the derivative's
+synthesized netlist (`eco/read_limit/change.txt`), which
+`eco/read_limit/plan.py` maps onto the nearest spares and joins to the scan
+chains beside flops of their clock gates. Only the touched nets are routed
+again, the flow's ECO stage may change nothing, and sign-off's frozen check
+finds no cell added, removed, resized or moved. The masks of M2 to M7 and V1
+to V6 change (`make rl-masks`). The testbench's copy found that the change's
+first place for the head's limit, the gather engine's key-base bank, loads
+too late, after the query beats, so the round controller takes LIMIT with
+SHIFT at the descriptor transfer (`runs/r24_read_limit.rst`).
+
+![Routed layout of revision 1.2, with the spare cells that it uses marked (flops red, gates white)](doc/tka_read_limit_layout.png)
 
 The deep key-buffer derivative is revision 1.1's RTL with its own patch
 (`deep_buffer/deep_buffer.patch`): two `fakeram7_256x256` key buffers behind
@@ -135,7 +171,7 @@ waits for a run register. It was seen to fail on revision 1.1 (72,226 cycles
 at 500) and on the derivative with three run registers (10,464 waiting
 cycles and a sort latency of 652 at 200).
 
-![Routed layout of the deep key-buffer derivative](doc/tka_deep_buffer_layout.png)
+![Routed layout of the deep key-buffer derivative with spare cells (release 1.5)](doc/tka_deep_buffer_layout.png)
 
 The 1.2 GHz speed grade is synthesized from revision 1.1's RTL with its own
 patch (`speed_grade/speed_grade.patch`), which opens the clock gates of the
@@ -389,22 +425,30 @@ derivative, how the floorplan was derived.
                      # and early sign-off of the speed grade; lock, design,
                      # bench, coverage, mutants, unit tests, the flow through
                      # placement with its checks and early sign-off of the
-                     # deep key-buffer derivative
+                     # deep key-buffer derivative; lock, design, bench,
+                     # coverage, mutants, unit tests and early sign-off (on
+                     # the netlist of record, after the derivative's
+                     # layout) of revision 1.2
     make layout      # the whole layout of 1.0 to GDS in build/tka
     make eco-layout  # revision 1.1 on 1.0's routed layout, in build/tka_result_key
     make ll-layout   # the low-leakage layout on 1.1's routed layout, in
                      # build/tka_low_leakage (about 35 minutes)
     make sg-layout   # the 1.2 GHz speed grade to GDS, in build/tka_1g2
-    make db-layout   # the deep key-buffer derivative to GDS, in
-                     # build/tka_deep_buffer
-    make signoff     # the five layouts, the sign-off command on each level
+    make db-layout   # the deep key-buffer derivative, with spare cells, to
+                     # GDS in build/tka_deep_buffer
+    make rl-layout   # revision 1.2 in metal on the derivative's spares, in
+                     # build/tka_read_limit, with the layers that it changes
+                     # (reports/masks.txt)
+    make db-spare-report  # spare flops and gates within 40 um of every row point
+    make signoff     # the six layouts, the sign-off command on each level
                      # side by side (logs in build/signoff_logs), and the own
                      # checks on each: scan shift, four-state, latency, SLVT
                      # share and the floorplan targets on the final DEF,
                      # make eco-check-cones and make ll-check-models; the
                      # speed grade's latency check runs at 240 cycles of
                      # fabric latency and 0.833 ns, the derivative's at 200
-                     # and 500 cycles
+                     # and 500 cycles, revision 1.2's also at LIMIT 1 and 2,
+                     # and the derivative's spare report
     make handoff     # GDS, LEF, Liberty (functional at SS, FF and TT, shift
                      # at SS and FF), netlist, SPEF, SDC and power intent of
                      # each level, in build/*/handoff
@@ -413,11 +457,13 @@ derivative, how the floorplan was derived.
     make ll-power-typical  # power and IR drop of the low-leakage layout at TT
     make sg-power-typical  # power and IR drop of the speed grade at TT
     make db-power-typical  # power and IR drop of the derivative at TT
+    make rl-power-typical  # power and IR drop of revision 1.2 at TT
     make check-handoff-sdc # hand-off SDC against the project's, within 1 ps
     make clock-report      # clock insertion and skew at SS and FF
     make views       # the committed LEF and Liberty views in views/,
                      # views/tka_result_key/, views/tka_low_leakage/,
-                     # views/tka_1g2/ and views/tka_deep_buffer/
+                     # views/tka_1g2/, views/tka_deep_buffer/ and
+                     # views/tka_read_limit/
 
 The project needs the `signoff` command, which is the project's sign-off,
 and the tools named in `tools/README.rst`. `build/` may be a link to a
@@ -432,5 +478,6 @@ cache folder.
 - `runs/`: the table of runs and a record of each that decided something
 - `eco/result_key/`: the patch of revision 1.1 and the scripts that build it on the routed layout of 1.0
 - `eco/low_leakage/`: the threshold-voltage swap on the routed layout of 1.1 and its checks
+- `eco/read_limit/`: revision 1.2's RTL and testbench patches, its change list on the derivative's spare cells and the scripts that make it in metal
 - `speed_grade/`: the patch, constraints and layout settings of the 1.2 GHz speed grade
 - `deep_buffer/`: the patch, constraints and layout settings of the deep key-buffer derivative
