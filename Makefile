@@ -103,27 +103,24 @@ endif
 # Whole sign-off from a clean checkout: the six levels' layouts to GDS, the
 # sign-off command on each, then the project's own checks on each: scan shift,
 # four-state, latency, SLVT share and the floorplan targets on the final DEF
-# The six sign-off runs go side by side, each with its own log, while the
-# own checks run. A failing run does not stop the others or the own checks, so
-# that every miss shows.
-SIGNOFF_JOBS ?= 4
-SIGNOFF_LOGS := build/signoff_logs
-
-define signoff_level
-	($(SIGNOFF) run $(1) -j $(SIGNOFF_JOBS) > $(SIGNOFF_LOGS)/$(2).log 2>&1; \
-	  echo $$? > $(SIGNOFF_LOGS)/$(2).status) &
-endef
+# The six sign-off runs go at most SIGNOFF_PARALLEL side by side, each with
+# its own log, while the own checks run. Each run holds about 5 GB of its own
+# besides its tools, and six at once ran the 48 GB machine out of memory, so
+# three go at a time. A failing run does not stop the others or the own
+# checks, so that every miss shows.
+SIGNOFF_JOBS     ?= 3
+SIGNOFF_PARALLEL ?= 3
+SIGNOFF_LOGS     := build/signoff_logs
+SIGNOFF_RUNS     := tka:$(CONFIG) tka_result_key:$(ECO_CONFIG) tka_low_leakage:$(LL_CONFIG) \
+                    tka_1g2:$(SG_CONFIG) tka_deep_buffer:$(DB_CONFIG) tka_read_limit:$(RL_CONFIG)
 
 signoff: layout eco-layout eco-views-built ll-layout ll-views-built sg-layout sg-views-built db-layout db-views-built \
          rl-layout rl-views-built
 	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS)
-	@echo "signoff: $(CONFIG), $(ECO_CONFIG), $(LL_CONFIG), $(SG_CONFIG), $(DB_CONFIG) and $(RL_CONFIG), logs in $(SIGNOFF_LOGS)"
-	@$(call signoff_level,$(CONFIG),tka) \
-	$(call signoff_level,$(ECO_CONFIG),tka_result_key) \
-	$(call signoff_level,$(LL_CONFIG),tka_low_leakage) \
-	$(call signoff_level,$(SG_CONFIG),tka_1g2) \
-	$(call signoff_level,$(DB_CONFIG),tka_deep_buffer) \
-	$(call signoff_level,$(RL_CONFIG),tka_read_limit) \
+	@echo "signoff: $(CONFIG), $(ECO_CONFIG), $(LL_CONFIG), $(SG_CONFIG), $(DB_CONFIG) and $(RL_CONFIG), $(SIGNOFF_PARALLEL) at a time, logs in $(SIGNOFF_LOGS)"
+	@(printf '%s\n' $(SIGNOFF_RUNS) | xargs -P $(SIGNOFF_PARALLEL) -I RUN sh -c \
+	  'level=$${1%%:*}; config=$${1#*:}; $(SIGNOFF) run $$config -j $(SIGNOFF_JOBS) > $(SIGNOFF_LOGS)/$$level.log 2>&1; \
+	   echo $$? > $(SIGNOFF_LOGS)/$$level.status' sh RUN) & \
 	status=0; \
 	echo "signoff: own checks on $(BUILD)"; \
 	$(MAKE) own-checks || status=1; \

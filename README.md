@@ -440,8 +440,9 @@ derivative, how the floorplan was derived.
                      # build/tka_read_limit, with the layers that it changes
                      # (reports/masks.txt)
     make db-spare-report  # spare flops and gates within 40 um of every row point
-    make signoff     # the six layouts, the sign-off command on each level
-                     # side by side (logs in build/signoff_logs), and the own
+    make signoff     # the six layouts, the sign-off command on each level,
+                     # three at a time (SIGNOFF_PARALLEL; logs in
+                     # build/signoff_logs), and the own
                      # checks on each: scan shift, four-state, latency, SLVT
                      # share and the floorplan targets on the final DEF,
                      # make eco-check-cones and make ll-check-models; the
