@@ -106,6 +106,10 @@ rl1o   9400e83   1.2 own checks, PASS       56,622          n/a       n/a    n/a
 rl1l   9400e83   1.2 latency at 500, LIMIT  n/a             n/a       n/a    n/a        n/a       n/a    n/a          r24
 rl1s   9400e83   1.2 sign-off, PASS         56,622          +37.0     0      +5.7       0         0      9,122.4      r24
 rl1t   9400e83   1.2 power at TT            56,622          n/a       n/a    n/a        n/a       n/a    n/a          r24
+rel30  851edc3   make signoff, 1g2 killed   56,622          n/a       n/a    n/a        n/a       n/a    n/a          r25
+ci15   851edc3   CI, make test, PASS        n/a             n/a       n/a    n/a        n/a       n/a    n/a          r25
+rel31  56616b8   make signoff, six, PASS    56,622          +37.0     0      +5.7       0         0      9,122.4      r25
+rel32  56616b8   1.0 --release, PASS        46,559          +58.5     0      +8.0       0         0      7,367.3      r25
 =====  ========  =========================  ==============  ========  =====  =========  ========  =====  ===========  ======
 
 Rows starting with k are of the ECO level tka_result_key (revision 1.1),
@@ -129,7 +133,8 @@ Rows starting with rl are of revision 1.2, level tka_read_limit, a metal-only
 change on that layout: rl0a to rl0c on a scratch copy of it (the same DEF),
 rl1 the level's layout from the flow's reports, rl1o its own checks, rl1l the
 latency testbench at 500 cycles with LIMIT 1 and 2, rl1s its full sign-off and
-rl1t its power at TT. Row rl0a's hold is the shift mode's.
+rl1t its power at TT. Row rl0a's hold is the shift mode's. Rows rel30 and
+rel31 are make signoff over all six levels and give revision 1.2's figures.
 Rows t1 and e1 to e3 give the flow's own final report; t1 still timed the
 router's own extraction, and from e1 on the flow times the extraction that
 sign-off uses. The ECO rows give the figures after the ECO stage.
@@ -164,3 +169,4 @@ Records:
 - r22_release_1_4.rst: the release runs of 1.4, with all five levels signed off, after a first candidate whose derivative's design description named release 1.0's constraints
 - r23_spare_cells.rst: the spare cell grid of the deep key-buffer derivative, how sign-off takes the spares, and the spare report and scan rule seen to fail
 - r24_read_limit.rst: revision 1.2 as a metal-only change on the derivative's spare cells, its passes, masks and sign-off, and the derivative's sign-off with spares
+- r25_release_1_5.rst: the first runs of release 1.5, a first candidate that ran the machine out of memory with six sign-off runs side by side, and make signoff with all six levels signed off

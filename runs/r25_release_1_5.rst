@@ -1,0 +1,84 @@
+===============================
+r25: release 1.5, first runs
+===============================
+
+Release 1.5 adds the derivative's layout with spare cells and revision 1.2
+on it (level ``tka_read_limit``) to the levels of release 1.4, whose older
+layouts it keeps. Every run below was made on a clean clone beside the
+project's folder, with an empty build folder.
+
+First candidate, 851edc3 (run rel30, and CI run ci15)
+=====================================================
+
+``make -j3 signoff SIGNOFF_JOBS=3`` built the six layouts and their views,
+passed every own check, and started the six sign-off runs side by side. The
+final DEFs of the four older levels had release 1.4's checksums (b56f8fba,
+c1ce75c0, f9809bc1 and 360fbd2d), and those of the derivative and revision
+1.2 the development layouts' (87a897a7 and 37e4900b). Fourteen minutes into
+the sign-off runs the kernel killed the speed grade's::
+
+    Out of memory: Killed process 10375 (python3) total-vm:8997484kB, anon-rss:5397132kB
+    tka_1g2.status: 137
+
+Each sign-off run holds about 5 GB of its own besides the tools that it
+starts, and six at once, with the own checks beside them, took the 47 GB of
+the machine. Release 1.4 had run five. The run was stopped. Commit 2d78db6
+runs at most three side by side (``SIGNOFF_PARALLEL``), and 56616b8 commits
+the views, which differ only in their first line.
+
+CI (``.ci/run`` with an empty HOME) passed on a clean clone of 851edc3 in 21
+minutes 10 seconds, while rel30 ran beside it on the same machine. The
+Makefile change since then does not touch ``make test``.
+
+make signoff on 56616b8 (run rel31)
+===================================
+
+``make -j3 signoff`` built the six layouts, ran the sign-off command three at
+a time with three threads each, and the own checks on each level.
+
+It exited 0 after 122 minutes:
+
+====================  ==========================================  =================
+level                 verdict                                     not applicable
+====================  ==========================================  =================
+tka                   SIGNOFF PASS tka: 30 passed                 frozen, antenna,
+                                                                  levels, faults
+tka_result_key        SIGNOFF PASS tka_result_key: 31 passed      antenna, levels,
+                                                                  faults
+tka_low_leakage       SIGNOFF PASS tka_low_leakage: 31 passed     antenna, levels,
+                                                                  faults
+tka_1g2               SIGNOFF PASS tka_1g2: 31 passed             antenna, levels,
+                                                                  faults
+tka_deep_buffer       SIGNOFF PASS tka_deep_buffer: 30 passed     frozen, antenna,
+                                                                  levels, faults
+tka_read_limit        SIGNOFF PASS tka_read_limit: 31 passed      antenna, levels,
+                                                                  faults
+====================  ==========================================  =================
+
+The record check passed 16 of 16 items on each level, the derivative's and
+revision 1.2's against the rows that runs sc5s and rl1s wrote (record r24).
+Their figures repeat those runs exactly: setup +36.95 and +36.96 ps at SS,
+hold +8.74 and +5.74 ps at FF, 37.939 and 37.943 mW. The six final DEFs have
+the checksums of rel30, the four older ones those of release 1.4, and KLayout's
+strmcmp finds the GDS files of five levels equal to those of the development
+builds (exit 0; the derivative's against revision 1.2's exits 1 as a
+control; level ``tka`` had no development GDS to compare).
+
+Every own check passed: scan shift, four-state reset, latency, SLVT share
+and the final floorplan on each level, ``make eco-check-cones`` ("PASS, 1783
+registers with 72578 cells in their cones, each cell as it was"),
+``make ll-check-models`` ("PASS, 5 models"), the derivative's spare report,
+and revision 1.2's latency checks at LIMIT 0, 1 and 2.
+
+Release runs (rel32 onwards)
+============================
+
+``signoff run --release`` on ``signoff/tka.toml`` (run rel32, 38 minutes,
+beside the last three sign-off runs of rel31) gave::
+
+    SIGNOFF PASS tka: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The release runs of the other five configurations were started on the same
+build at the end of rel31 and had not ended when this record was written.
+They, and ``make handoff`` on this build, are the next runs of the release;
+its section in the README follows them.

@@ -124,10 +124,16 @@ swap's change list (`build/tka_low_leakage/reports/swaps.tsv`).
 ## State
 
 The five levels of release 1.4 are signed off (run `rel24`, `make signoff`
-from a clean checkout of b15f535). For release 1.5, the derivative laid out
-again with spare cells and revision 1.2 on it each gave SIGNOFF PASS in a
-full sign-off of commit 9400e83 (runs `sc5s` and `rl1s`), and every own check
-passed on both: scan shift, four-state reset, latency at 200 and 500 cycles
+from a clean checkout of b15f535). Release 1.5's candidate is commit 56616b8:
+on a clean checkout of it, `make signoff` (run `rel31`, 122 minutes) gave
+SIGNOFF PASS at all six levels, with the record check passing on each and
+every own check passing, and `signoff run --release` gave SIGNOFF PASS on
+`signoff/tka.toml` (run `rel32`). The release runs of the other five
+configurations and `make handoff` on that checkout are still to be made, so
+release 1.5 is not yet declared (`runs/r25_release_1_5.rst`). Before that,
+the derivative laid out again with spare cells and revision 1.2 on it each
+gave SIGNOFF PASS in a full sign-off of commit 9400e83 (runs `sc5s` and
+`rl1s`), and every own check passed on both: scan shift, four-state reset, latency at 200 and 500 cycles
 (and at LIMIT 1 and 2 on revision 1.2), SLVT share, the floorplan targets on
 the final DEF and the spare report. Releases 1.0 to 1.3 rebuild from the
 changed flow to the same DEFs (b56f8fba, c1ce75c0, f9809bc1, 360fbd2d), and
