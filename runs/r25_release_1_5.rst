@@ -70,15 +70,25 @@ registers with 72578 cells in their cones, each cell as it was"),
 ``make ll-check-models`` ("PASS, 5 models"), the derivative's spare report,
 and revision 1.2's latency checks at LIMIT 0, 1 and 2.
 
-Release runs (rel32 onwards)
-============================
+Release runs (rel32 to rel34) and the hand-off
+==============================================
 
 ``signoff run --release`` on ``signoff/tka.toml`` (run rel32, 38 minutes,
 beside the last three sign-off runs of rel31) gave::
 
     SIGNOFF PASS tka: 30 passed; not applicable: frozen, antenna, levels, faults
 
-The release runs of the other five configurations were started on the same
-build at the end of rel31 and had not ended when this record was written.
-They, and ``make handoff`` on this build, are the next runs of the release;
-its section in the README follows them.
+and on the configurations of revision 1.1 and of the low-leakage layout
+(runs rel33 and rel34, 39 and 40 minutes, side by side with the
+derivative's and revision 1.2's)::
+
+    SIGNOFF PASS tka_result_key: 31 passed; not applicable: antenna, levels, faults
+    SIGNOFF PASS tka_low_leakage: 31 passed; not applicable: antenna, levels, faults
+
+``make handoff`` on the same build wrote sixteen views of each of the six
+levels ("handoff: PASS, 16 views").
+
+The release runs of the derivative's and revision 1.2's configurations had
+passed 21 and 22 checks with none failed when this record was written, and
+the speed grade's had not been started. Those three are the runs left of the
+release; its section in the README follows them.

@@ -110,6 +110,8 @@ rel30  851edc3   make signoff, 1g2 killed   56,622          n/a       n/a    n/a
 ci15   851edc3   CI, make test, PASS        n/a             n/a       n/a    n/a        n/a       n/a    n/a          r25
 rel31  56616b8   make signoff, six, PASS    56,622          +37.0     0      +5.7       0         0      9,122.4      r25
 rel32  56616b8   1.0 --release, PASS        46,559          +58.5     0      +8.0       0         0      7,367.3      r25
+rel33  56616b8   1.1 --release, PASS        46,737          +58.5     0      +6.5       0         0      7,395.9      r25
+rel34  56616b8   low-leakage --release      46,737          +15.3     0      +7.9       0         0      7,395.9      r25
 =====  ========  =========================  ==============  ========  =====  =========  ========  =====  ===========  ======
 
 Rows starting with k are of the ECO level tka_result_key (revision 1.1),

@@ -127,10 +127,12 @@ The five levels of release 1.4 are signed off (run `rel24`, `make signoff`
 from a clean checkout of b15f535). Release 1.5's candidate is commit 56616b8:
 on a clean checkout of it, `make signoff` (run `rel31`, 122 minutes) gave
 SIGNOFF PASS at all six levels, with the record check passing on each and
-every own check passing, and `signoff run --release` gave SIGNOFF PASS on
-`signoff/tka.toml` (run `rel32`). The release runs of the other five
-configurations and `make handoff` on that checkout are still to be made, so
-release 1.5 is not yet declared (`runs/r25_release_1_5.rst`). Before that,
+every own check passing, `make handoff` wrote sixteen views of each level,
+and `signoff run --release` gave SIGNOFF PASS on the configurations of 1.0,
+1.1 and the low-leakage layout (runs `rel32` to `rel34`). The release runs of
+the speed grade's, the derivative's and revision 1.2's configurations are
+still to be made, so release 1.5 is not yet declared
+(`runs/r25_release_1_5.rst`). Before that,
 the derivative laid out again with spare cells and revision 1.2 on it each
 gave SIGNOFF PASS in a full sign-off of commit 9400e83 (runs `sc5s` and
 `rl1s`), and every own check passed on both: scan shift, four-state reset, latency at 200 and 500 cycles
