@@ -1,6 +1,6 @@
-===============================
-r25: release 1.5, first runs
-===============================
+=================
+r25: release 1.5
+=================
 
 Release 1.5 adds the derivative's layout with spare cells and revision 1.2
 on it (level ``tka_read_limit``) to the levels of release 1.4, whose older
@@ -89,6 +89,37 @@ derivative's and revision 1.2's)::
 levels ("handoff: PASS, 16 views").
 
 The release runs of the derivative's and revision 1.2's configurations had
-passed 21 and 22 checks with none failed when this record was written, and
-the speed grade's had not been started. Those three are the runs left of the
-release; its section in the README follows them.
+passed 21 and 22 checks, with none failed, when every run on the machine was
+stopped. They were run again below.
+
+Release runs rel35 to rel37
+===========================
+
+The three runs left were made on the same clone and build, whose six final
+DEFs still had the checksums above, three side by side with three threads
+each and an empty HOME::
+
+    signoff run signoff/tka_1g2.toml --release -j 3 --out build/release_tka_1g2
+
+    SIGNOFF PASS tka_1g2: 31 passed; not applicable: antenna, levels, faults
+    SIGNOFF PASS tka_deep_buffer: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS tka_read_limit: 31 passed; not applicable: antenna, levels, faults
+
+They took 38, 46 and 50 minutes. Each repeats rel31's figures:
+
+=================  ==========  =========  ========  ===========  ===========
+level              setup, SS   hold       power SS  cell area    record
+=================  ==========  =========  ========  ===========  ===========
+tka_1g2            +35.11 ps   +6.25 ps   39.110    7,433.5 um2  16 of 16
+tka_deep_buffer    +36.95 ps   +8.74 ps   37.939    9,122.4 um2  16 of 16
+tka_read_limit     +36.96 ps   +5.74 ps   37.943    9,122.4 um2  16 of 16
+=================  ==========  =========  ========  ===========  ===========
+
+The hold column is sign-off's worst over its corners, which for the speed
+grade is at SS (+6.9 ps at FF). Revision 1.2's frozen check passed 5 of 5
+items against the derivative's final DEF, and its rtl check matched the
+final netlist with revision 1.2's RTL.
+
+With these, every configuration of release 1.5 has SIGNOFF PASS from
+``--release`` on a clean checkout of 56616b8, nothing is open and no item is
+pending. Release 1.5 is declared on 56616b8.

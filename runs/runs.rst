@@ -7,7 +7,8 @@ something. Timing is the worst slack in ps: setup at the slow corner (SS)
 and hold at the fast corner (FF), from the flow's own reports up to
 routing and from the sign-off command after it. Area is the standard-cell
 area without fill, with 5,218.9 um2 of macros on top (7,692.7 um2 in the
-deep key-buffer derivative's rows d0 to d3t, rel18, rel23, rel24 and rel29).
+deep key-buffer derivative's and revision 1.2's rows d0 to d3t, sc2 to sc5t,
+rl0a to rl1t, rel18, rel23, rel24, rel29, rel31, rel36 and rel37).
 Synthesis rows give the worst slack before layout, with high-fanout nets
 unbuffered.
 
@@ -112,6 +113,9 @@ rel31  56616b8   make signoff, six, PASS    56,622          +37.0     0      +5.
 rel32  56616b8   1.0 --release, PASS        46,559          +58.5     0      +8.0       0         0      7,367.3      r25
 rel33  56616b8   1.1 --release, PASS        46,737          +58.5     0      +6.5       0         0      7,395.9      r25
 rel34  56616b8   low-leakage --release      46,737          +15.3     0      +7.9       0         0      7,395.9      r25
+rel35  56616b8   1g2 --release, PASS        47,357          +35.1     0      +6.9       0         0      7,433.5      r25
+rel36  56616b8   deep --release, PASS       56,622          +37.0     0      +8.7       0         0      9,122.4      r25
+rel37  56616b8   1.2 --release, PASS        56,622          +37.0     0      +5.7       0         0      9,122.4      r25
 =====  ========  =========================  ==============  ========  =====  =========  ========  =====  ===========  ======
 
 Rows starting with k are of the ECO level tka_result_key (revision 1.1),
@@ -171,4 +175,4 @@ Records:
 - r22_release_1_4.rst: the release runs of 1.4, with all five levels signed off, after a first candidate whose derivative's design description named release 1.0's constraints
 - r23_spare_cells.rst: the spare cell grid of the deep key-buffer derivative, how sign-off takes the spares, and the spare report and scan rule seen to fail
 - r24_read_limit.rst: revision 1.2 as a metal-only change on the derivative's spare cells, its passes, masks and sign-off, and the derivative's sign-off with spares
-- r25_release_1_5.rst: the first runs of release 1.5, a first candidate that ran the machine out of memory with six sign-off runs side by side, and make signoff with all six levels signed off
+- r25_release_1_5.rst: the release runs of 1.5, with all six levels signed off, after a first candidate that ran the machine out of memory with six sign-off runs side by side

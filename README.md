@@ -42,20 +42,19 @@ the upper arm and the representative-index buffers at the bottom left.
 
 ## Targets and results
 
-The first four columns come from `make signoff` run `rel24` on a clean
-checkout of commit b15f535 (release 1.4), which gave SIGNOFF PASS at all
-five levels. The 1.0, 1.1, low-leakage and 1.2 GHz layouts are those of
-releases 1.0 to 1.3, cell for cell, so their figures are also those of run
-`rel13` of release 1.3. The deep buffer column describes release 1.5's layout
-of the derivative, with spare cells, from its full sign-off `sc5s` on commit
-9400e83; release 1.4's layout of it, without spares, stays buildable from
-b15f535, and its figures are in the section Release 1.4. The revision 1.2
-column is the metal-only change on that layout, from its full sign-off
-`rl1s` on the same commit. Power at TT comes from runs `sc5t` and `rl1t`.
-SRAM timing and power rest on the macros' typical-only abstract views and
-are estimates.
+Every column comes from `make signoff` run `rel31` on a clean checkout of
+commit 56616b8 (release 1.5), which gave SIGNOFF PASS at all six levels;
+the release runs `rel32` to `rel37` repeat its figures. The 1.0, 1.1,
+low-leakage and 1.2 GHz layouts are those of releases 1.0 to 1.4, cell for
+cell. The deep buffer column describes release 1.5's layout of the
+derivative, with spare cells; release 1.4's layout of it, without spares,
+stays buildable from b15f535, and its figures are in the section Release
+1.4. The revision 1.2 column is the metal-only change on that layout. Power
+at TT comes from runs `sc5t` and `rl1t` on commit 9400e83, whose layouts
+are the same DEFs. SRAM timing and power rest on the macros' typical-only
+abstract views and are estimates.
 
-| target | limit | 1.0 (`rel24`, b15f535) | 1.1 (`rel24`, b15f535) | low-leakage (`rel24`, b15f535) | 1.2 GHz (`rel24`, b15f535) | deep buffer, with spares (`sc5s`, 9400e83) | revision 1.2 (`rl1s`, 9400e83) | source |
+| target | limit | 1.0 (`rel31`, 56616b8) | 1.1 (`rel31`, 56616b8) | low-leakage (`rel31`, 56616b8) | 1.2 GHz (`rel31`, 56616b8) | deep buffer, with spares (`rel31`, 56616b8) | revision 1.2 (`rel31`, 56616b8) | source |
 |---|---|---|---|---|---|---|---|---|
 | main clock, SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | 1.0 ns | setup slack +58.5 ps | +58.5 ps | +15.3 ps (goal +10 ps) | 0.833 ns: setup slack +35.1 ps | setup slack +37.0 ps | setup slack +37.0 ps | sign-off slack |
 | hold at FF, 8 ps uncertainty | 0 ps | +8.0 ps (func and shift) | +6.5 ps | +7.9 ps | +6.9 ps (func and shift) | +8.7 ps (func and shift) | +5.7 ps (func and shift) | sign-off slack |
@@ -89,15 +88,15 @@ Level `tka_low_leakage` is judged at SS, where its leakage goal stands, and
 the TT figures of both 1.1 and the low-leakage layout come from the same
 check run at TT (`make ll-baseline`, run `b1`, and `make ll-power-typical`,
 run `rel9t`). 1.1's SS figures are run `b1`, and the low-leakage layout's SS figures run `rel9`.
-The speed grade's SS figures come from its sign-off (runs `rel13` and
-`rel24`) and its TT
+The speed grade's SS figures come from its sign-off (runs `rel13`,
+`rel24` and `rel31`) and its TT
 figures from `make sg-power-typical` (run `g2t`), with the workload at
 0.833 ns, which finishes in 80.2 us instead of 96.0 us. The deep key-buffer
 derivative's figures are those of release 1.5's layout, with spare cells:
-SS from its sign-off (run `sc5s`) and TT from `make db-power-typical` (run
+SS from its sign-off (runs `sc5s` and `rel31`) and TT from `make db-power-typical` (run
 `sc5t`); its workload finishes in 66.5 us. Release 1.4's layout of it gave
 38.132 mW at SS and 39.046 mW at TT (runs `d1s` and `d1t`). Revision 1.2's
-come from its sign-off (run `rl1s`) and `make rl-power-typical` (run `rl1t`),
+come from its sign-off (runs `rl1s` and `rel31`) and `make rl-power-typical` (run `rl1t`),
 with the workload at LIMIT 0. The SRAMs' parts come from
 their typical-only views at every corner and are estimates. Cells are
 counted by threshold voltage on each final DEF by `make signoff`
@@ -123,23 +122,19 @@ swap's change list (`build/tka_low_leakage/reports/swaps.tsv`).
 
 ## State
 
-The five levels of release 1.4 are signed off (run `rel24`, `make signoff`
-from a clean checkout of b15f535). Release 1.5's candidate is commit 56616b8:
-on a clean checkout of it, `make signoff` (run `rel31`, 122 minutes) gave
-SIGNOFF PASS at all six levels, with the record check passing on each and
-every own check passing, `make handoff` wrote sixteen views of each level,
-and `signoff run --release` gave SIGNOFF PASS on the configurations of 1.0,
-1.1 and the low-leakage layout (runs `rel32` to `rel34`). The release runs of
-the speed grade's, the derivative's and revision 1.2's configurations are
-still to be made, so release 1.5 is not yet declared
-(`runs/r25_release_1_5.rst`). Before that,
-the derivative laid out again with spare cells and revision 1.2 on it each
-gave SIGNOFF PASS in a full sign-off of commit 9400e83 (runs `sc5s` and
-`rl1s`), and every own check passed on both: scan shift, four-state reset, latency at 200 and 500 cycles
-(and at LIMIT 1 and 2 on revision 1.2), SLVT share, the floorplan targets on
-the final DEF and the spare report. Releases 1.0 to 1.3 rebuild from the
-changed flow to the same DEFs (b56f8fba, c1ce75c0, f9809bc1, 360fbd2d), and
-their views differ only in their first line. No item is pending. The block is
+The six levels of release 1.5 are signed off: on a clean checkout of commit
+56616b8, `make signoff` (run `rel31`, 122 minutes) gave SIGNOFF PASS at
+every level, with the record check and every own check passing, and
+`signoff run --release` gave SIGNOFF PASS on each of the six
+configurations (runs `rel32` to `rel37`, section Release 1.5). Before
+that, the derivative laid out again with spare cells and revision 1.2 on it
+each gave SIGNOFF PASS in a full sign-off of commit 9400e83 (runs `sc5s` and
+`rl1s`), and every own check passed on both: scan shift, four-state reset,
+latency at 200 and 500 cycles (and at LIMIT 1 and 2 on revision 1.2), SLVT
+share, the floorplan targets on the final DEF and the spare report.
+Releases 1.0 to 1.3 rebuild from the changed flow to the same DEFs
+(b56f8fba, c1ce75c0, f9809bc1, 360fbd2d), and their views differ only in
+their first line. No item is pending. The block is
 flat, so the sign-off command's own timing is its flat timing. The
 constraints set no slew limit on clock paths, so no own clock-slew script is
 needed.
@@ -421,6 +416,55 @@ result pin order, and its fabric must accept 128 key reads outstanding on
 one ID. `doc/integration.rst`, section Deep key-buffer derivative, says what
 the top level sees differently, and `doc/plan.rst`, section Deep key-buffer
 derivative, how the floorplan was derived.
+
+## Release 1.5
+
+Release 1.5 is commit 56616b8. It holds releases 1.0 to 1.3 unchanged, lays
+out the deep key-buffer derivative again with a grid of 684 spare cells, and
+adds revision 1.2 as level `tka_read_limit`, made in metal on those spares.
+On a clean checkout of it beside the project's folder, with an empty build
+folder (`runs/r25_release_1_5.rst`):
+
+- `make signoff` (run `rel31`, 122 minutes, three sign-off runs at a time)
+  gave SIGNOFF PASS at all six levels ("SIGNOFF PASS tka_read_limit: 31
+  passed" for revision 1.2), the record check passed 16 of 16 items on each,
+  and every own check passed, with revision 1.2's latency check at LIMIT 0,
+  1 and 2 and the derivative's spare report.
+- `make handoff` wrote sixteen views of each level.
+- `signoff run --release` gave SIGNOFF PASS on each of the six
+  configurations (runs `rel32` to `rel37`), with nothing open.
+
+The final DEFs of releases 1.0 to 1.3 are byte for byte those of release
+1.4, and `strmcmp` finds the GDS files of five levels equal to those of the
+development builds. A first candidate, commit 851edc3 (run `rel30`), ran
+six sign-off runs side by side and the machine out of memory, so `make
+signoff` now runs three at a time.
+
+The spares cost the derivative 1.1% of its cell area and 0.009 mW of
+leakage, and its targets hold with them. Revision 1.2 changes no cell of that
+layout:
+
+| figure | deep buffer, release 1.4 | deep buffer, with spares | revision 1.2 |
+|---|---|---|---|
+| cells placed, without fill, decaps and taps | 56,485 | 56,622, 684 of them spares | 56,622, 36 spares used |
+| cell area, sign-off | 9,080.5 um2 | 9,122.4 um2 (spares 103.6 um2) | 9,122.4 um2 |
+| final utilization of the L core | 53.37% | 53.50% (53.17% without the spares) | 53.50% |
+| SLVT share | 5.74% | 2.70% | 2.70% |
+| worst setup at SS, worst hold at FF | +41.2 ps, +6.1 ps | +37.0 ps, +8.7 ps | +37.0 ps, +5.7 ps |
+| leakage at SS | 1.86 mW | 1.795 mW (spares 0.009 mW) | 1.796 mW |
+| power of the workload, SS and TT | 38.1 mW, 39.0 mW | 37.9 mW, 39.0 mW | 37.9 mW, 39.0 mW |
+| head time at 200 cycles (latency testbench) | 21,860 | 21,860 | LIMIT 0 and 1: 21,860, LIMIT 2: 31,685 |
+| head time at 500 cycles | 26,402 | 26,402 | LIMIT 0: 26,402 |
+| changed against the layout before | | laid out anew in release 1.4's outline and pins | 0 cells added, removed, resized or moved; 110 nets routed again |
+| masks changed | | all | M2 to M7 and V1 to V6 |
+
+The release 1.4 column is run `rel24` but for its power and leakage (runs
+`d1s` and `d1t`), the others are run `rel31`, with power at TT from runs
+`sc5t` and `rl1t`. Head times come from the latency checks of `make
+signoff`. Every power figure rests on the SRAMs'
+typical-only views and is an estimate. The top level sees the same outline,
+pins and pin order as release 1.4's derivative, the KEYREADS register and ID
+0x544B4103 (`doc/integration.rst`, section Revision 1.2).
 
 ## Use
 
