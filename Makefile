@@ -27,6 +27,13 @@ DB_CONFIG := signoff/tka_deep_buffer.toml
 RL_BUILD  := build/tka_read_limit
 RL_CONFIG := signoff/tka_read_limit.toml
 
+# Low-power layout tka_low_power, revision 1.2 with gated candidate-bank clocks,
+# and its control, revision 1.2 by the same flow without the level's patch
+LP_BUILD   := build/tka_low_power
+LP_CONFIG  := signoff/tka_low_power.toml
+LPC_BUILD  := build/tka_low_power_control
+LPC_CONFIG := signoff/tka_low_power_control.toml
+
 .DELETE_ON_ERROR:
 .PHONY: test signoff model lock-design-bench flow-place equiv check-floorplan signoff-early \
         synth check-sdc check-sdc-placed unit clean
@@ -90,20 +97,21 @@ PLACED_DEF     ?= $(BUILD)/3_place.def
 # Its rules stay out of the runs that make starts on its build, where the
 # layout stages' rules name the same files.
 ifeq ($(filter $(abspath $(ECO_BUILD)) $(abspath $(LL_BUILD)) $(abspath $(SG_BUILD)) $(abspath $(DB_BUILD)) \
-  $(abspath $(RL_BUILD)),$(abspath $(BUILD))),)
+  $(abspath $(RL_BUILD)) $(abspath $(LP_BUILD)) $(abspath $(LPC_BUILD)),$(abspath $(BUILD))),)
 include eco/result_key/result_key.mk
 include eco/low_leakage/low_leakage.mk
 include speed_grade/speed_grade.mk
 include deep_buffer/deep_buffer.mk
 include eco/read_limit/read_limit.mk
-handoff: eco-handoff ll-handoff sg-handoff db-handoff rl-handoff
-views: eco-views ll-views sg-views db-views rl-views
+include low_power/low_power.mk
+handoff: eco-handoff ll-handoff sg-handoff db-handoff rl-handoff lp-handoff
+views: eco-views ll-views sg-views db-views rl-views lp-views
 endif
 
-# Whole sign-off from a clean checkout: the six levels' layouts to GDS, the
+# Whole sign-off from a clean checkout: the seven levels' layouts to GDS, the
 # sign-off command on each, then the project's own checks on each: scan shift,
 # four-state, latency, SLVT share and the floorplan targets on the final DEF
-# The six sign-off runs go at most SIGNOFF_PARALLEL side by side, each with
+# The seven sign-off runs go at most SIGNOFF_PARALLEL side by side, each with
 # its own log, while the own checks run. Each run holds about 5 GB of its own
 # besides its tools, and six at once ran the 48 GB machine out of memory, so
 # three go at a time. A failing run does not stop the others or the own
@@ -112,12 +120,13 @@ SIGNOFF_JOBS     ?= 3
 SIGNOFF_PARALLEL ?= 3
 SIGNOFF_LOGS     := build/signoff_logs
 SIGNOFF_RUNS     := tka:$(CONFIG) tka_result_key:$(ECO_CONFIG) tka_low_leakage:$(LL_CONFIG) \
-                    tka_1g2:$(SG_CONFIG) tka_deep_buffer:$(DB_CONFIG) tka_read_limit:$(RL_CONFIG)
+                    tka_1g2:$(SG_CONFIG) tka_deep_buffer:$(DB_CONFIG) tka_read_limit:$(RL_CONFIG) \
+                    tka_low_power:$(LP_CONFIG)
 
 signoff: layout eco-layout eco-views-built ll-layout ll-views-built sg-layout sg-views-built db-layout db-views-built \
-         rl-layout rl-views-built
+         rl-layout rl-views-built lp-layout lp-views-built
 	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS)
-	@echo "signoff: $(CONFIG), $(ECO_CONFIG), $(LL_CONFIG), $(SG_CONFIG), $(DB_CONFIG) and $(RL_CONFIG), $(SIGNOFF_PARALLEL) at a time, logs in $(SIGNOFF_LOGS)"
+	@echo "signoff: $(CONFIG), $(ECO_CONFIG), $(LL_CONFIG), $(SG_CONFIG), $(DB_CONFIG), $(RL_CONFIG) and $(LP_CONFIG), $(SIGNOFF_PARALLEL) at a time, logs in $(SIGNOFF_LOGS)"
 	@(printf '%s\n' $(SIGNOFF_RUNS) | xargs -P $(SIGNOFF_PARALLEL) -I RUN sh -c \
 	  'level=$${1%%:*}; config=$${1#*:}; $(SIGNOFF) run $$config -j $(SIGNOFF_JOBS) > $(SIGNOFF_LOGS)/$$level.log 2>&1; \
 	   echo $$? > $(SIGNOFF_LOGS)/$$level.status' sh RUN) & \
@@ -136,8 +145,10 @@ signoff: layout eco-layout eco-views-built ll-layout ll-views-built sg-layout sg
 	$(MAKE) db-own-checks || status=1; \
 	echo "signoff: own checks on $(RL_BUILD)"; \
 	$(MAKE) rl-own-checks || status=1; \
+	echo "signoff: own checks on $(LP_BUILD)"; \
+	$(MAKE) lp-own-checks || status=1; \
 	wait; \
-	for level in tka tka_result_key tka_low_leakage tka_1g2 tka_deep_buffer tka_read_limit; do \
+	for level in tka tka_result_key tka_low_leakage tka_1g2 tka_deep_buffer tka_read_limit tka_low_power; do \
 	  echo "signoff: $$level"; \
 	  cat $(SIGNOFF_LOGS)/$$level.log; \
 	  test "$$(cat $(SIGNOFF_LOGS)/$$level.status 2>/dev/null)" = 0 || status=1; \
@@ -145,11 +156,31 @@ signoff: layout eco-layout eco-views-built ll-layout ll-views-built sg-layout sg
 	if [ $$status -ne 0 ]; then echo "signoff: FAIL, see the lines above"; fi; \
 	exit $$status
 
-# CI entry, in this order
-test: lock-design-bench model unit flow-place equiv check-floorplan signoff-early \
-      eco-lock-design-bench eco-signoff-early ll-signoff-early sg-lock-design-bench sg-signoff-early \
-      db-lock-design-bench db-unit db-flow-place db-check-floorplan db-signoff-early \
-      rl-lock-design-bench rl-unit rl-signoff-early
+# CI entry
+# Release 1.0's level with the levels made from it, and the derivative with
+# the levels of revision 1.2, run side by side in two makes, each in this
+# order and with its own log, so that CI stays near 20 minutes. They share no
+# build folder.
+TEST_MAIN    := lock-design-bench model unit flow-place equiv check-floorplan signoff-early \
+                eco-lock-design-bench eco-signoff-early ll-signoff-early sg-lock-design-bench sg-signoff-early
+TEST_DERIVED := db-lock-design-bench db-unit db-flow-place db-check-floorplan db-signoff-early \
+                rl-lock-design-bench rl-unit rl-signoff-early lp-lock-design-bench lp-signoff-early
+TEST_LOGS    := build/test_logs
+
+.PHONY: test-main test-derived
+test-main: $(TEST_MAIN)
+test-derived: $(TEST_DERIVED)
+
+test:
+	@rm -rf $(TEST_LOGS) && mkdir -p $(TEST_LOGS)
+	@echo "test: $(TEST_MAIN) and, beside them, $(TEST_DERIVED); logs in $(TEST_LOGS)"
+	@$(MAKE) test-main > $(TEST_LOGS)/main.log 2>&1 & main=$$!; \
+	$(MAKE) test-derived > $(TEST_LOGS)/derived.log 2>&1; derived=$$?; \
+	wait $$main; main=$$?; \
+	cat $(TEST_LOGS)/main.log $(TEST_LOGS)/derived.log; \
+	echo "test: make test-main exit $$main, make test-derived exit $$derived"; \
+	if [ $$main -ne 0 ] || [ $$derived -ne 0 ]; then echo "test: FAIL"; exit 1; fi; \
+	echo "test: PASS"
 
 # Reference model tests
 model:
