@@ -18,7 +18,11 @@ measured head times (31,749 and 37,148 cycles by arithmetic against 31,681
 and 37,084 measured) before applying it to the change. A reading of the plan
 of the spare cells and of revision 1.2, a KEYREADS limit on key reads
 outstanding made as a metal-only change on the derivative's spares, gave M1
-to M5; its head times are estimates from revision 1.1's measured ones. Every
+to M5; its head times are estimates from revision 1.1's measured ones. A
+reading of the plan of the low-power layout, which gates the candidate banks'
+clocks and puts the tag FIFO's entry gates behind group gates, gave P1 to P7;
+its reviewer worked the power figures from the RTL, the SRAM views and
+sign-off's description of its power figures, without running a flow. Every
 fix is part of *tka specification* and *tka interface*.
 
 The last column names the tests and runs that cover each case. Their results
@@ -443,3 +447,74 @@ are kept with the runs, and a case counts as closed only when they pass.
        testbench gives the head time at each, each within 45,000.
      - the latency check at 200 cycles with LIMIT 1 and 2 (21,860 and 31,685
        cycles, run rl1o)
+   * - P1
+     - A clock-network goal of 1.45 mW scaled from revision 1.1 by registers
+       and outline ignores that the derivative runs the workload in 66,491 ns
+       against 95,961 ns. Revision 1.1's 96.9 nJ of clock energy is already
+       1.458 mW at the derivative's pace, over the goal, and the registers'
+       own clock pins count in the register figure, not the clock figure.
+     - serious
+     - Every power goal comes from a control layout of revision 1.2 by the
+       level's flow, broken down by clock gate into free-running and gated
+       parts, and energy a workload is given beside power.
+     - the control's power run and breakdown (run lpc1, r26); the goals in
+       signoff/tka_low_power.toml, committed before the RTL patch
+   * - P2
+     - The suspects named for the clock excess do not qualify: the tag FIFO
+       already gates each of its 128 entries, and a run register loads all
+       512 bits at once. What grew is the number of gates whose clock pins see
+       every edge, about 202 against 104, and splitting gates adds more.
+     - serious
+     - The entry gates go behind group gates opened by a write into their
+       group; any other gate change is judged by the clock and register
+       figures together.
+     - the level's power against the control's: gates on the free-running
+       clock 201 to 85, their every-cycle power 0.171 to 0.063 mW, clock
+       network 1.588 to 1.117 mW and registers 3.029 to 2.828 mW (runs lpc1,
+       lp3)
+   * - P3
+     - Gating removes exactly the idle edges and the gates' power falls in
+       the clock figure, so a macro goal that allows a tenth of the saving
+       lets each bank stay clocked in a tenth of its idle cycles, and the
+       total goal passes on the bank gates alone.
+     - serious
+     - The macro goal is the control's figure less the whole idle clock-pin
+       power, with only counted cycles added back (the reset cycles, 0.016
+       mW); the gates' allowance is in the clock goal.
+     - sign-off's ``macro_power_mw`` goal, 24.084 against 24.094 mW (run
+       lp3s)
+   * - P4
+     - A leakage bound of the derivative's 1.795 mW plus 2% is narrower than
+       the spread between two layouts of one RTL (1.86 mW for release 1.4's
+       layout at 5.74% SLVT, 1.795 mW for release 1.5's at 2.70%).
+     - serious
+     - Leakage is bounded by the control's figure plus 3%.
+     - sign-off's ``leakage_power_mw`` goal, 1.788 against 1.917 mW (run
+       lp3s); the first pass missed it by 0.015 mW at 8.20% SLVT (run lp1)
+   * - P5
+     - Applying only the derivative's and revision 1.2's patches fails:
+       revision 1.2's register hunk expects revision 1.1's ID, and without
+       revision 1.1's patch the result word is {16'b0, token}.
+     - serious
+     - The level applies revision 1.2's list of patches, then its own.
+     - the level's bench, coverage and mutants (``make lp-lock-design-bench``)
+       and sign-off's rtl check on its copy (run lp3s)
+   * - P6
+     - A bank enable read at placement uses ideal clocks, and in the
+       derivative a gate enable went from +32 ps at placement to -53 ps after
+       the tree. An exact enable a cycle ahead would pull in ``axi_arready``
+       and ``axi_rvalid``.
+     - minor
+     - The enable's slack is read after the clock tree with propagated
+       clocks; a failing enable is widened with registered terms and the
+       extra cycles are charged in the macro goal.
+     - ``make lp-gate-slack``: +142.1 ps at SS after the tree and +119.0 ps
+       on the final layout, so no widening (runs lp1, lp3)
+   * - P7
+     - Power cannot be judged on a placed layout, which has no clock tree and
+       no power check in the early run, and holding idle SRAM inputs saves at
+       most about 0.08 mW.
+     - minor
+     - Every pass is judged by sign-off's power on a routed layout, and the
+       idle-input step is dropped.
+     - runs lp1, lp2 and lp3 (r27)

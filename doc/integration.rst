@@ -267,6 +267,55 @@ What changes for your level:
   keep the derivative's names, the spares theirs (``spare_*``), and the scan
   chains, of 1,652 and 1,653 flops, follow ``build/tka_read_limit/scan_chains.txt``.
 
+Low-power layout
+================
+
+The low-power layout (level ``tka_low_power``, release 1.6) is revision 1.2
+laid out anew with the candidate banks' clocks gated by their accesses and
+the tag FIFO's entry gates behind group gates. Its abstract is revision 1.2's,
+line for line: the same outline, pins, pin order, straps and feed points. Its
+registers, ID (0x544B4103), results, cycles at the ports and latency figures
+are revision 1.2's, so your level and its software take either layout. Its
+views come from ``make lp-handoff`` in ``build/tka_low_power/handoff/`` and
+are committed in ``views/tka_low_power/``. The figures below come from
+sign-off run ``lp3s``, ``make lp-power-typical`` (run ``lp3t``) and the
+latency checks (run ``lp3o``) on the same layout.
+
+What changes for your level:
+
+- Power and energy per engine with the locked workload at LIMIT 0 (SRAM
+  parts are estimates):
+
+  ======================  ==========  ==========  =========  ===========
+  corner                  power       SRAMs       clock      energy
+  ======================  ==========  ==========  =========  ===========
+  SS, low-power layout    32.61 mW    24.08 mW    1.12 mW    2,168.1 nJ
+  SS, revision 1.2        37.94 mW    28.80 mW    1.60 mW    2,522.8 nJ
+  TT, low-power layout    33.47 mW    24.08 mW    1.36 mW    2,225.2 nJ
+  TT, revision 1.2        38.97 mW    28.80 mW    1.96 mW    2,591.1 nJ
+  ======================  ==========  ==========  =========  ===========
+
+  For 64 engines that is 2,142 mW at TT against 2,494 mW. Leakage is 1.79
+  mW at SS and 1.11 mW at TT per engine. The SRAM views charge each clock
+  edge whether or not the chip enable is asserted, so the saving on the
+  candidate banks rests on the same estimate as their power.
+- The static drop is 1.26% at SS and 1.03% at TT, against revision 1.2's
+  1.64% and 1.33% (estimates, from the same feed points).
+- Worst setup inside the block is +16.0 ps at SS and worst hold +8.1 ps at
+  FF, because cells off the critical paths went back from SLVT to LVT until
+  15 ps were left in the flow's timing. The minimum period of ``clk``
+  in the slow model is 985.0 ps (revision 1.2: 964.0 ps), and that of
+  ``pclk`` 582.0 ps. The input setup arcs in the slow model are at most
+  12.1 ps longer than revision 1.2's (``axi_rid``), and most are shorter.
+- The netlist is new: 58,759 cells with 1.58% SLVT, 684 of them spare cells
+  as in the derivative, four bank clock gates
+  (``u_select.u_merge.g_bank[*].u_cg_bank``) and eight group gates
+  (``u_gather.u_tags.g_group[*].u_cg_group``). The scan chains hold 1,652 and
+  1,653 flops; the lockup latch is ``scan_lockup_2`` at position 84 of chain
+  2, and the chains follow ``build/tka_low_power/scan_chains.txt``.
+- Nothing else changes: the masks are all new, since the cells moved, but
+  every rule of *tka interface* and every port budget is revision 1.2's.
+
 Outline
 =======
 

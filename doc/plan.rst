@@ -1547,3 +1547,121 @@ of them new, routed them with no violation or antenna, and needed no repair
 added, removed, resized or moved, setup +37.0 ps at SS and hold +5.7 ps at
 FF, against the derivative's +37.0 ps and +8.7 ps (run sc5s), and the masks
 of M2 to M7 and V1 to V6 changed.
+
+Power recovery
+==============
+
+The low-power layout (level ``tka_low_power``) is revision 1.2 laid out anew
+with less power. Its results, registers, ID (0x544B4103), cycles at the ports
+and latency figures are revision 1.2's, and the reference model is
+unchanged. The outline, pins, pin order, power grid and spare grid are the
+derivative's, so your top level can take its abstract in place of release
+1.5's. Its RTL is revision 1.2's copy (the list of patches in
+``eco/read_limit/read_limit.mk``) with one more patch,
+low_power/low_power.patch, so revision 1.2 becomes RTL for the next base
+layers. The ports see nothing new.
+
+Where the power goes
+--------------------
+
+The goals come from a control, revision 1.2's RTL without the level's patch,
+laid out by the same flow and settings (``make lpc-layout``) and run through
+sign-off's power check at SS with the locked workload (``make lpc-power``,
+run lpc1, ``runs/r26_low_power_control.rst``). ``make lpc-breakdown`` splits
+that power by SRAM, clock gate and unit. Of the control's 37.988 mW, 28.795
+mW are the SRAMs, 16 mW of which is the specification's fixed 2 mW a macro.
+The views charge 1.345 pJ on every clock edge, enabled or not, so each
+candidate bank's clock pin takes 2.690 mW on the free-running clock, and the
+banks are accessed in only 57.8% (banks 0 and 1) and 54.5% (banks 2 and 3)
+of the workload's cycles. Their idle edges cost 4.718 mW. The clock network
+takes 1.588 mW. Its 201 gates spend 0.171 mW in every cycle with their
+enables low, 0.117 mW of that in the tag FIFO's 128 entry gates, each opened
+in 0.3% of cycles, and the 24 clock buffers that feed only entry gates take
+0.377 mW more.
+
+Goals
+-----
+
+Each goal is the control's figure less what the change removes, and went
+into signoff/tka_low_power.toml before the RTL changed:
+
+================  ==========================================  =========
+figure            arithmetic (mW)                             goal (mW)
+================  ==========================================  =========
+macros            28.795 - 4.718 + 0.016                      24.094
+clock network     1.588 - 0.75 x (0.117 + 0.377)              1.217
+total             37.988 - 4.702 - 0.371                      32.916
+leakage           1.03 x 1.861                                1.917
+================  ==========================================  =========
+
+A gated bank keeps exactly its access cycles, and the cycles under the main
+reset, when every gate opens (0.153% of the workload, 0.016 mW). The gates'
+own power falls in the clock figure, and three quarters of the entry gates'
+every-cycle power is left to pay for the group gates and the four bank
+gates. Leakage may grow by 3%, because two layouts of one RTL differ by that
+much. Every other target is the derivative's.
+
+Candidate banks
+---------------
+
+Each bank takes its clock through a clock gate opened by its own access
+(``bank_readback``, ``bank_list_read`` or ``bank_write``), by reset as every
+gate is, and by ``scan_en`` in test. Read data is used only in the cycle
+after a read, so a bank that holds its output in other cycles changes
+nothing. The enable is formed from registered state in the merge engine and
+from the readback request, and its slack was read after the clock tree with
+propagated clocks, since a gate sees the edge ahead of the registers: +142.1
+ps at SS, and +119.0 ps on the final layout (``make lp-gate-slack``). No
+enable needed widening, so no bank is clocked beyond its accesses. The bank
+is the only load of its gate, so the tree builder sizes the gate for the
+macro's clock pin and balances it with the registers.
+
+Tag FIFO
+--------
+
+The 128 entries of 16 bits each keep their own gates, which now take their
+clock from one of eight group gates. A group gate opens on a write into its
+16 entries (``push`` with the write pointer's upper three bits equal to the
+group) and by reset and ``scan_en`` as every gate does. Each gate's enable
+is timed against its own clock pin, so two gates in series need nothing
+special from the constraints, and ``scan_en`` opens both in test. Only the
+group gates' clock pins now see every edge. The group gates' enables had
++376.1 ps at SS after the clock tree.
+
+Threshold voltages after routing
+--------------------------------
+
+The level's layout adds one stage after the ECO stage: the low-leakage
+level's swap (eco/low_leakage/swap.tcl), run with the LVT and SLVT views
+only, returns SLVT cells to their LVT twins wherever every path through them
+keeps 15 ps of setup at SS and hold is not worse. Twins share footprint and
+pins, so no wire moves. Without it the gated layout met the macro and clock
+goals but missed the total by 0.144 mW and the leakage by 0.015 mW (run
+lp1), because its synthesis picked more SLVT logic in the score array and its
+deeper tree needed more hold buffers. A power recovery inside the clock tree
+stage was tried first and made things worse, since the repair after global
+routing bought the slack back with SLVT cells (run lp2). Record r27 gives
+the passes.
+
+Result
+------
+
+At SS with the locked workload (run lp3s), in mW:
+
+================  ========  ==========  ========
+figure            control   low power   goal
+================  ========  ==========  ========
+macros            28.795    24.084      24.094
+clock network     1.588     1.117       1.217
+registers         3.029     2.828
+logic             4.576     4.577
+leakage           1.861     1.788       1.917
+total             37.988    32.607      32.916
+================  ========  ==========  ========
+
+The workload runs 66,490.75 ns in both layouts, because the cycles are the
+same, so energy follows power: 2,168.1 nJ a workload against the control's
+2,525.9 nJ, 14.2% less, and against release 1.5's revision 1.2 (2,522.8 nJ,
+run rel31) as much. The SRAM figures rest on the typical-only views, whose
+clock-pin energy does not depend on the chip enable, so the saving on the
+banks is an estimate of the same kind.

@@ -7,8 +7,9 @@ something. Timing is the worst slack in ps: setup at the slow corner (SS)
 and hold at the fast corner (FF), from the flow's own reports up to
 routing and from the sign-off command after it. Area is the standard-cell
 area without fill, with 5,218.9 um2 of macros on top (7,692.7 um2 in the
-deep key-buffer derivative's and revision 1.2's rows d0 to d3t, sc2 to sc5t,
-rl0a to rl1t, rel18, rel23, rel24, rel29, rel31, rel36 and rel37).
+deep key-buffer derivative's, revision 1.2's and the low-power layout's rows
+d0 to d3t, sc2 to sc5t, rl0a to rl1t, lpc1 to lp3t, rel18, rel23, rel24,
+rel29, rel31, rel36 and rel37).
 Synthesis rows give the worst slack before layout, with high-fanout nets
 unbuffered.
 
@@ -116,6 +117,13 @@ rel34  56616b8   low-leakage --release      46,737          +15.3     0      +7.
 rel35  56616b8   1g2 --release, PASS        47,357          +35.1     0      +6.9       0         0      7,433.5      r25
 rel36  56616b8   deep --release, PASS       56,622          +37.0     0      +8.7       0         0      9,122.4      r25
 rel37  56616b8   1.2 --release, PASS        56,622          +37.0     0      +5.7       0         0      9,122.4      r25
+lpc1   5d82e89+  low-power control, power   56,641          +44.0     0      +7.1       0         0      n/a          r26
+lp1    5d82e89+  low power, gates alone     58,759          +51.5     0      +8.1       0         0      n/a          r27
+lp2    5d82e89+  recovery in tree stage     58,868          +37.8     0      +7.9       0         0      n/a          r27
+lp3    5d82e89+  with SLVT to LVT swap      58,759          +15.0     0      +8.1       0         0      n/a          r27
+lp3o   5d82e89+  low power own checks       58,759          n/a       n/a    n/a        n/a       n/a    n/a          r27
+lp3s   2e0fb3c   low power sign-off, PASS   58,759          +16.0     0      +8.1       0         0      9,277.4      r27
+lp3t   2e0fb3c   low power, power at TT     58,759          n/a       n/a    n/a        n/a       n/a    n/a          r27
 =====  ========  =========================  ==============  ========  =====  =========  ========  =====  ===========  ======
 
 Rows starting with k are of the ECO level tka_result_key (revision 1.1),
@@ -141,6 +149,12 @@ rl1 the level's layout from the flow's reports, rl1o its own checks, rl1l the
 latency testbench at 500 cycles with LIMIT 1 and 2, rl1s its full sign-off and
 rl1t its power at TT. Row rl0a's hold is the shift mode's. Rows rel30 and
 rel31 are make signoff over all six levels and give revision 1.2's figures.
+Rows starting with lp are of the low-power layout of revision 1.2, level
+tka_low_power, and lpc1 is its control, revision 1.2 laid out by the same
+flow without the level's patch. Rows lpc1 to lp3 give the flow's final
+report and were judged by sign-off's power check (record r27 gives the
+power); lp2's change to the flow was taken out again. Row lp3s is the full
+sign-off of lp3's layout, lp3o its own checks and lp3t its power at TT.
 Rows t1 and e1 to e3 give the flow's own final report; t1 still timed the
 router's own extraction, and from e1 on the flow times the extraction that
 sign-off uses. The ECO rows give the figures after the ECO stage.
@@ -176,3 +190,5 @@ Records:
 - r23_spare_cells.rst: the spare cell grid of the deep key-buffer derivative, how sign-off takes the spares, and the spare report and scan rule seen to fail
 - r24_read_limit.rst: revision 1.2 as a metal-only change on the derivative's spare cells, its passes, masks and sign-off, and the derivative's sign-off with spares
 - r25_release_1_5.rst: the release runs of 1.5, with all six levels signed off, after a first candidate that ran the machine out of memory with six sign-off runs side by side
+- r26_low_power_control.rst: revision 1.2 laid out as the control of the low-power level, its power by SRAM, clock gate and unit, and the goals taken from it
+- r27_low_power.rst: the low-power layout's three passes, the bank enables' slack after the clock tree, and its sign-off

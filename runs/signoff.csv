@@ -55,6 +55,20 @@ tka_low_leakage,setup_slack_ns,0.015301
 tka_low_leakage,synth_cells,37751
 tka_low_leakage,timed_endpoints,44556
 tka_low_leakage,wire_length_um,349832
+tka_low_power,bench_head_cycles,21856
+tka_low_power,cell_area_um2,9277.43
+tka_low_power,core_area_um2,37921.3
+tka_low_power,die_area_um2,39272.8
+tka_low_power,excepted_endpoints,126
+tka_low_power,exceptions,11
+tka_low_power,hold_slack_ns,0.008109
+tka_low_power,max_delays_ns,1
+tka_low_power,period_ns,1
+tka_low_power,power_mw,32.6068
+tka_low_power,setup_slack_ns,0.01597
+tka_low_power,synth_cells,43351
+tka_low_power,timed_endpoints,55120
+tka_low_power,wire_length_um,380814
 tka_read_limit,bench_head_cycles,21856
 tka_read_limit,cell_area_um2,9122.36
 tka_read_limit,core_area_um2,37921.3

@@ -9,7 +9,7 @@ index tables are read over a 256-bit AXI4 read port, the query arrives on a
 attention core. It is one flat block on ASAP7 at 1.0 GHz with eight SRAM
 macros, and the die carries 64 of them.
 
-Six layouts are built from this repository. Release 1.0
+Seven layouts are built from this repository. Release 1.0
 returns each token index as {16'b0, token}. Revision 1.1 returns {score,
 token}, so that the attention core gets each token's score with it, and
 reads ID 0x544B4102. It is made as an ECO on the routed layout of 1.0 (level
@@ -32,7 +32,12 @@ the key reads outstanding to 128, 64 or 32 for a fabric that takes fewer on
 one ID, and reads ID 0x544B4103. It is made on the derivative's routed
 layout as a change of metal only: its 36 gates and flops are spare cells,
 every cell keeps its master and place, and only M2 to M7 and V1 to V6
-change.
+change. The low-power layout of release 1.6 (level `tka_low_power`,
+`low_power/`) is revision 1.2 laid out anew in the derivative's L, pins and
+spare grid, with each candidate bank's clock gated by its accesses and the tag
+FIFO's entry gates behind group gates. It has revision 1.2's abstract,
+registers and cycles at the ports, and draws 32.6 mW at SS with the workload
+against revision 1.2's 37.9 mW.
 
 ![Routed layout of tka](doc/tka_layout.png)
 
@@ -49,37 +54,41 @@ low-leakage and 1.2 GHz layouts are those of releases 1.0 to 1.4, cell for
 cell. The deep buffer column describes release 1.5's layout of the
 derivative, with spare cells; release 1.4's layout of it, without spares,
 stays buildable from b15f535, and its figures are in the section Release
-1.4. The revision 1.2 column is the metal-only change on that layout. Power
+1.4. The revision 1.2 column is the metal-only change on that layout. The
+low-power column comes from that level's full sign-off (run `lp3s`) on
+commit 2e0fb3c, its power at TT from run `lp3t` and its latency from its own
+checks (run `lp3o`), on the same layout. Power
 at TT comes from runs `sc5t` and `rl1t` on commit 9400e83, whose layouts
 are the same DEFs. SRAM timing and power rest on the macros' typical-only
 abstract views and are estimates.
 
-| target | limit | 1.0 (`rel31`, 56616b8) | 1.1 (`rel31`, 56616b8) | low-leakage (`rel31`, 56616b8) | 1.2 GHz (`rel31`, 56616b8) | deep buffer, with spares (`rel31`, 56616b8) | revision 1.2 (`rel31`, 56616b8) | source |
-|---|---|---|---|---|---|---|---|---|
-| main clock, SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | 1.0 ns | setup slack +58.5 ps | +58.5 ps | +15.3 ps (goal +10 ps) | 0.833 ns: setup slack +35.1 ps | setup slack +37.0 ps | setup slack +37.0 ps | sign-off slack |
-| hold at FF, 8 ps uncertainty | 0 ps | +8.0 ps (func and shift) | +6.5 ps | +7.9 ps | +6.9 ps (func and shift) | +8.7 ps (func and shift) | +5.7 ps (func and shift) | sign-off slack |
-| APB clock, asynchronous | 10 ns | met | met | met | met | met | met | sign-off slack, crossings |
-| scan shift, eight chains | 10 ns | setup +988 ps (SS); every chain shifts | setup +988 ps; every chain shifts | setup +988 ps; every chain shifts | setup +817.6 ps (the 0.833 ns bound on `rst_n`); every chain shifts | setup +952.5 ps; every chain shifts | setup +952.5 ps; every chain shifts, the 8 new flops on them | sign-off slack, `make signoff` (scan-sim) |
-| port budgets (AXI 550 ps, query 400 ps, result 350 ps, APB 5 ns) | from mean clock arrival | met, port register skew 14 ps | met, also on `res_data[31:16]`; 14 ps | met; port arcs of the models within 0.45 ps of 1.1's | met in picoseconds at 0.833 ns; no AXI or query handshake reaches a clock-gate enable | met; input setup arcs at most 12 ps longer than 1.1's, most shorter | met; input setup arcs within 2.2 ps of the derivative's | sign-off clocks, sdc; `make ll-check-models` |
-| outline fixed at RTL freeze | 29,656 um2 (bounding box) | 243.54 x 121.77 um, 29,655.9 um2 | the same outline | the same outline | 1.0's outline, pins and pin order, kept by sign-off frozen | a new L of 280.26 x 140.13 um, 39,272.8 um2 (its own goal of 39,273), sized from its synthesis | the derivative's outline, pins and pin order, kept by sign-off frozen | sign-off goals, frozen |
-| starting utilization | 46% | 46.06% of the L core; 53.4% routed, without fill and decaps | 46.06%; 53.5% routed | 46.06%; 53.5% routed | 46.35%; 53.64% routed (limit 55%) | 45.99%; 53.50% routed with the spares, 53.17% without | as the derivative: no cell changed | `make signoff` (final-floorplan-check) |
-| keep-outs, pin edges and layers, macro orientation, eight chains, layers M1 to M7 | as specified | met: no cell in a halo or the notch, R0 and MY only, chains of 1,323 and 1,324 flops, nothing above M7 | met, chains of 1,329 and 1,330 flops | met, as 1.1 | met, chains of 1,329 and 1,330 flops | met, key buffers MY and R0, banks R0, chains of 1,651 and 1,652 flops, 152 unused spare flops off the chains | met, chains of 1,652 and 1,653 flops | `make signoff` (final-floorplan-check) |
-| SLVT share | 25% of cells | 5.48% of 46,559 | 5.47% of 46,737 | 2.22% of 46,737 | 19.60% of 47,357 | 2.70% of 56,622 | 2.70% of 56,622 | `make signoff` (slvt-check) |
-| static IR drop on each rail | 3% | 1.23% | 1.23% | 1.51% at SS | 1.68% at SS, 1.36% at TT (`g2t`) | 1.64% at SS, 1.33% at TT (`sc5t`) | 1.64% at SS, 1.33% at TT (`rl1t`) | sign-off ir |
-| leakage at SS 0.63 V 100 C, with the workload | goal for the low-leakage layout: 1.3618 mW | | 1.6926 mW (run `b1`) | 1.3192 mW | 1.977 mW | 1.795 mW | 1.796 mW | sign-off power (SRAMs' 1.031 mW an estimate) |
-| head time at 200 cycles of fabric latency | 45,000 cycles | 31,681 | 31,681; 72,226 at 500 cycles (latency testbench, run `d3t`) | 31,681 | 31,681; 37,084 at 240 cycles and 0.833 ns (latency-check) | 21,856 (goal 27,000); 21,860 at 200 and 26,402 at 500 cycles (latency-check, goals 27,000 and 45,000) | 21,856 (goal 27,000); LIMIT 0: 21,860 at 200 and 26,402 at 500; LIMIT 1: 21,860 and LIMIT 2: 31,685 at 200 (limit 45,000) | bench `FIGURE head_cycles` |
-| sort latency, last key beat to sorted run | 20 cycles | 17 | 17 | 17 | 17 | 17 at 200 and 500 cycles | 17, at every LIMIT | `make signoff` (latency-check) |
-| respawn latency, survivor to its first read | 6 cycles | 5 | 5 | 5 | 5 | 5 at 200 and 500 cycles | 5, at every LIMIT | `make signoff` (latency-check) |
-| score array waiting on `group_grant` | never, at 200 and 500 cycles (deep buffer) | | | | | 0 cycles at 200 and 500 | 0 cycles at 200 and 500 (LIMIT 0) | `make signoff` (latency-check) |
-| size | about 50,000 cells | 37,613 synthesized, 46,559 placed | 37,751 in the netlist of record, 46,737 placed | as 1.1 | 38,153 synthesized, 47,357 placed | 43,747 synthesized, 56,622 placed, 684 of them spare cells | 43,783 in the netlist of record, 56,622 placed | sign-off size |
-| change on a routed layout | none moved | | 0 moved, 189 added, 11 removed (on 1.0) | 0 moved, added, removed or rerouted; 32,730 masters swapped (on 1.1) | laid out anew in 1.0's outline and pins | laid out anew in release 1.4's L, with spare cells | 0 added, removed, resized or moved; 110 nets routed again; masks M2 to M7 and V1 to V6 (on the derivative) | sign-off frozen, goals |
-| DRC and LVS | clean | 0 markers, LVS pass | 0 markers, LVS pass | 0 markers, LVS pass | 0 markers, LVS pass | 0 markers, LVS pass | 0 markers, LVS pass | sign-off drc, lvs |
-| equivalence of the final netlist | proved | with the synthesized netlist: 10,598 of 10,598 registers | with the netlist of record: 10,646 of 10,646 registers | with 1.1's netlist of record: 10,646 of 10,646 | with the synthesized netlist: 10,646 of 10,646 registers | with the synthesized netlist: 13,222 of 13,222 registers | with the netlist of record: 13,230 of 13,230 registers | sign-off equiv |
-| coverage, lines and branches | 90% | 99.7%, 99.7% | 99.7%, 99.7% | 99.7%, 99.7% | 99.7%, 99.7% | 99.7%, 99.7% | 99.7%, 99.7% | sign-off coverage |
-| mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | sign-off mutants |
-| power of the workload at TT | none | 35.1 mW, 28.5 mW of it in the SRAMs | 35.2 mW, 28.5 mW in the SRAMs | 34.9 mW (run `rel9t`), 28.5 mW in the SRAMs; 34.0 mW at SS | 39.3 mW (`g2t`), 30.8 mW in the SRAMs; 39.1 mW at SS | 39.0 mW (`sc5t`), 28.8 mW in the SRAMs; 37.9 mW at SS | 39.0 mW (`rl1t`), 28.8 mW in the SRAMs; 37.9 mW at SS | sign-off power (estimate) |
-| spare cells within 40 um of every row point | 8 flops and 24 gates (deep buffer) | | | | | worst point 12 flops and 36 gates; 684 spares, 103.6 um2, 1.12% of the cells' area | 36 of them used | `make signoff` (db-spare-report) |
-| key reads outstanding with LIMIT 1, 2, 3 | at most 64, 32, 32, and reaching it | | | | | | never above and reaching 64, 32, 32; results equal to the model at every LIMIT | bench (the level's testbench copy) |
+| target | limit | 1.0 (`rel31`, 56616b8) | 1.1 (`rel31`, 56616b8) | low-leakage (`rel31`, 56616b8) | 1.2 GHz (`rel31`, 56616b8) | deep buffer, with spares (`rel31`, 56616b8) | revision 1.2 (`rel31`, 56616b8) | low power (`lp3s`, 2e0fb3c) | source |
+|---|---|---|---|---|---|---|---| --- |---|
+| main clock, SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | 1.0 ns | setup slack +58.5 ps | +58.5 ps | +15.3 ps (goal +10 ps) | 0.833 ns: setup slack +35.1 ps | setup slack +37.0 ps | setup slack +37.0 ps | setup slack +16.0 ps | sign-off slack |
+| hold at FF, 8 ps uncertainty | 0 ps | +8.0 ps (func and shift) | +6.5 ps | +7.9 ps | +6.9 ps (func and shift) | +8.7 ps (func and shift) | +5.7 ps (func and shift) | +8.1 ps (func and shift) | sign-off slack |
+| APB clock, asynchronous | 10 ns | met | met | met | met | met | met | met | sign-off slack, crossings |
+| scan shift, eight chains | 10 ns | setup +988 ps (SS); every chain shifts | setup +988 ps; every chain shifts | setup +988 ps; every chain shifts | setup +817.6 ps (the 0.833 ns bound on `rst_n`); every chain shifts | setup +952.5 ps; every chain shifts | setup +952.5 ps; every chain shifts, the 8 new flops on them | setup +990.3 ps; every chain shifts | sign-off slack, `make signoff` (scan-sim) |
+| port budgets (AXI 550 ps, query 400 ps, result 350 ps, APB 5 ns) | from mean clock arrival | met, port register skew 14 ps | met, also on `res_data[31:16]`; 14 ps | met; port arcs of the models within 0.45 ps of 1.1's | met in picoseconds at 0.833 ns; no AXI or query handshake reaches a clock-gate enable | met; input setup arcs at most 12 ps longer than 1.1's, most shorter | met; input setup arcs within 2.2 ps of the derivative's | met; input setup arcs at most 12.1 ps longer than revision 1.2's (`axi_rid`), most shorter | sign-off clocks, sdc; `make ll-check-models` |
+| outline fixed at RTL freeze | 29,656 um2 (bounding box) | 243.54 x 121.77 um, 29,655.9 um2 | the same outline | the same outline | 1.0's outline, pins and pin order, kept by sign-off frozen | a new L of 280.26 x 140.13 um, 39,272.8 um2 (its own goal of 39,273), sized from its synthesis | the derivative's outline, pins and pin order, kept by sign-off frozen | the derivative's outline, pins and pin order, kept by sign-off frozen | sign-off goals, frozen |
+| starting utilization | 46% | 46.06% of the L core; 53.4% routed, without fill and decaps | 46.06%; 53.5% routed | 46.06%; 53.5% routed | 46.35%; 53.64% routed (limit 55%) | 45.99%; 53.50% routed with the spares, 53.17% without | as the derivative: no cell changed | 45.87%; 53.99% routed with the spares | `make signoff` (final-floorplan-check) |
+| keep-outs, pin edges and layers, macro orientation, eight chains, layers M1 to M7 | as specified | met: no cell in a halo or the notch, R0 and MY only, chains of 1,323 and 1,324 flops, nothing above M7 | met, chains of 1,329 and 1,330 flops | met, as 1.1 | met, chains of 1,329 and 1,330 flops | met, key buffers MY and R0, banks R0, chains of 1,651 and 1,652 flops, 152 unused spare flops off the chains | met, chains of 1,652 and 1,653 flops | met, chains of 1,652 and 1,653 flops, 152 unused spare flops off the chains | `make signoff` (final-floorplan-check) |
+| SLVT share | 25% of cells | 5.48% of 46,559 | 5.47% of 46,737 | 2.22% of 46,737 | 19.60% of 47,357 | 2.70% of 56,622 | 2.70% of 56,622 | 1.58% of 58,759 | `make signoff` (slvt-check) |
+| static IR drop on each rail | 3% | 1.23% | 1.23% | 1.51% at SS | 1.68% at SS, 1.36% at TT (`g2t`) | 1.64% at SS, 1.33% at TT (`sc5t`) | 1.64% at SS, 1.33% at TT (`rl1t`) | 1.26% at SS, 1.03% at TT (`lp3t`) | sign-off ir |
+| leakage at SS 0.63 V 100 C, with the workload | goal for the low-leakage layout: 1.3618 mW | | 1.6926 mW (run `b1`) | 1.3192 mW | 1.977 mW | 1.795 mW | 1.796 mW | 1.788 mW (goal 1.917 mW) | sign-off power (SRAMs' 1.031 mW an estimate) |
+| head time at 200 cycles of fabric latency | 45,000 cycles | 31,681 | 31,681; 72,226 at 500 cycles (latency testbench, run `d3t`) | 31,681 | 31,681; 37,084 at 240 cycles and 0.833 ns (latency-check) | 21,856 (goal 27,000); 21,860 at 200 and 26,402 at 500 cycles (latency-check, goals 27,000 and 45,000) | 21,856 (goal 27,000); LIMIT 0: 21,860 at 200 and 26,402 at 500; LIMIT 1: 21,860 and LIMIT 2: 31,685 at 200 (limit 45,000) | 21,856 (goal 27,000); LIMIT 0: 21,860 at 200 and 26,402 at 500; LIMIT 1: 21,860 and LIMIT 2: 31,685 at 200 (run `lp3o`) | bench `FIGURE head_cycles` |
+| sort latency, last key beat to sorted run | 20 cycles | 17 | 17 | 17 | 17 | 17 at 200 and 500 cycles | 17, at every LIMIT | 17, at every LIMIT | `make signoff` (latency-check) |
+| respawn latency, survivor to its first read | 6 cycles | 5 | 5 | 5 | 5 | 5 at 200 and 500 cycles | 5, at every LIMIT | 5, at every LIMIT | `make signoff` (latency-check) |
+| score array waiting on `group_grant` | never, at 200 and 500 cycles (deep buffer) | | | | | 0 cycles at 200 and 500 | 0 cycles at 200 and 500 (LIMIT 0) | 0 cycles at 200 and 500 (LIMIT 0) | `make signoff` (latency-check) |
+| size | about 50,000 cells | 37,613 synthesized, 46,559 placed | 37,751 in the netlist of record, 46,737 placed | as 1.1 | 38,153 synthesized, 47,357 placed | 43,747 synthesized, 56,622 placed, 684 of them spare cells | 43,783 in the netlist of record, 56,622 placed | 43,351 synthesized, 58,759 placed, 684 of them spare cells | sign-off size |
+| change on a routed layout | none moved | | 0 moved, 189 added, 11 removed (on 1.0) | 0 moved, added, removed or rerouted; 32,730 masters swapped (on 1.1) | laid out anew in 1.0's outline and pins | laid out anew in release 1.4's L, with spare cells | 0 added, removed, resized or moved; 110 nets routed again; masks M2 to M7 and V1 to V6 (on the derivative) | laid out anew in the derivative's L, pins and spare grid | sign-off frozen, goals |
+| DRC and LVS | clean | 0 markers, LVS pass | 0 markers, LVS pass | 0 markers, LVS pass | 0 markers, LVS pass | 0 markers, LVS pass | 0 markers, LVS pass | 0 markers, LVS pass | sign-off drc, lvs |
+| equivalence of the final netlist | proved | with the synthesized netlist: 10,598 of 10,598 registers | with the netlist of record: 10,646 of 10,646 registers | with 1.1's netlist of record: 10,646 of 10,646 | with the synthesized netlist: 10,646 of 10,646 registers | with the synthesized netlist: 13,222 of 13,222 registers | with the netlist of record: 13,230 of 13,230 registers | with the synthesized netlist: 13,234 of 13,234 registers | sign-off equiv |
+| coverage, lines and branches | 90% | 99.7%, 99.7% | 99.7%, 99.7% | 99.7%, 99.7% | 99.7%, 99.7% | 99.7%, 99.7% | 99.7%, 99.7% | 99.7%, 99.7% | sign-off coverage |
+| mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | sign-off mutants |
+| power of the workload at TT | none | 35.1 mW, 28.5 mW of it in the SRAMs | 35.2 mW, 28.5 mW in the SRAMs | 34.9 mW (run `rel9t`), 28.5 mW in the SRAMs; 34.0 mW at SS | 39.3 mW (`g2t`), 30.8 mW in the SRAMs; 39.1 mW at SS | 39.0 mW (`sc5t`), 28.8 mW in the SRAMs; 37.9 mW at SS | 39.0 mW (`rl1t`), 28.8 mW in the SRAMs; 37.9 mW at SS | 33.5 mW (`lp3t`), 24.1 mW in the SRAMs; 32.6 mW at SS | sign-off power (estimate) |
+| power of the workload at SS, low-power layout | goals from its control (run `lpc1`): macros 24.094, clock network 1.217, total 32.916, leakage 1.917 mW | | | | | | | macros 24.084, clock network 1.117, total 32.607, leakage 1.788 mW | sign-off goals |
+| spare cells within 40 um of every row point | 8 flops and 24 gates (deep buffer) | | | | | worst point 12 flops and 36 gates; 684 spares, 103.6 um2, 1.12% of the cells' area | 36 of them used | worst point 12 flops and 36 gates; 684 spares | `make signoff` (db-spare-report) |
+| key reads outstanding with LIMIT 1, 2, 3 | at most 64, 32, 32, and reaching it | | | | | | never above and reaching 64, 32, 32; results equal to the model at every LIMIT | as revision 1.2, with the same testbench copy | bench (the level's testbench copy) |
 
 ### Power and threshold voltage
 
@@ -97,28 +106,29 @@ SS from its sign-off (runs `sc5s` and `rel31`) and TT from `make db-power-typica
 `sc5t`); its workload finishes in 66.5 us. Release 1.4's layout of it gave
 38.132 mW at SS and 39.046 mW at TT (runs `d1s` and `d1t`). Revision 1.2's
 come from its sign-off (runs `rl1s` and `rel31`) and `make rl-power-typical` (run `rl1t`),
-with the workload at LIMIT 0. The SRAMs' parts come from
+with the workload at LIMIT 0, and the low-power layout's from its sign-off
+(run `lp3s`) and `make lp-power-typical` (run `lp3t`). The SRAMs' parts come from
 their typical-only views at every corner and are estimates. Cells are
 counted by threshold voltage on each final DEF by `make signoff`
 (slvt-check), without fill, decaps, taps and the SRAMs. Swaps come from the
 swap's change list (`build/tka_low_leakage/reports/swaps.tsv`).
 
-| figure | 1.1 | low-leakage | 1.2 GHz | deep buffer, with spares | revision 1.2 |
-|---|---|---|---|---|---|
-| leakage, SS | 1.6926 mW (cells 0.6614, SRAMs 1.0312) | 1.3192 mW (cells 0.2880, SRAMs 1.0312) | 1.977 mW (cells 0.945, SRAMs 1.031) | 1.795 mW (cells 0.764, SRAMs 1.031) | 1.796 mW (cells 0.765, SRAMs 1.031) |
-| total power, SS | 34.665 mW | 33.993 mW | 39.110 mW | 37.939 mW | 37.943 mW |
-| clock network, SS | 1.010 mW | 1.007 mW | 1.229 mW | 1.602 mW | 1.603 mW |
-| leakage, TT | 1.1058 mW (cells 0.0746) | 1.0615 mW (cells 0.0303) | 1.156 mW (cells 0.125) | 1.113 mW (cells 0.082) | 1.113 mW (cells 0.082) |
-| total power, TT | 35.160 mW | 34.932 mW | 39.307 mW | 38.966 mW | 38.969 mW |
-| clock network, TT | 1.234 mW | 1.231 mW | 1.510 mW | 1.958 mW | 1.959 mW |
-| IR drop, SS and TT | 1.515%, 1.228% | 1.515%, 1.227% | 1.684%, 1.364% | 1.640%, 1.328% | 1.640%, 1.328% |
-| RVT cells | 0 | 32,376 (69.27%) | 0 | 0 | 0 |
-| LVT cells | 44,182 (94.53%) | 13,325 (28.51%) | 38,075 (80.40%) | 55,094 (97.30%) | 55,094 (97.30%) |
-| SLVT cells | 2,555 (5.47%) | 1,036 (2.22%) | 9,282 (19.60%) | 1,528 (2.70%) | 1,528 (2.70%) |
-| worst setup at SS, func and shift | +58.5 ps, +988.5 ps | +15.3 ps, +988.4 ps | +35.1 ps, +817.6 ps (at 0.833 ns) | +37.0 ps, +952.5 ps | +37.0 ps, +952.5 ps |
-| worst hold at FF, func and shift | +6.5 ps, +6.5 ps | +7.9 ps, +7.9 ps | +6.9 ps, +6.9 ps | +8.7 ps, +8.7 ps | +5.7 ps, +5.7 ps |
-| worst hold at SS, func and shift | +16.7 ps, +16.7 ps | +15.6 ps, +15.6 ps | +6.2 ps, +6.2 ps | +21.5 ps, +21.5 ps | +21.5 ps, +21.5 ps |
-| swaps | | 32,730: 31,211 LVT to RVT (7,961 of them flops), 1,165 SLVT to RVT, 354 SLVT to LVT | | | |
+| figure | 1.1 | low-leakage | 1.2 GHz | deep buffer, with spares | revision 1.2 | low power |
+|---|---|---|---|---|---| --- |
+| leakage, SS | 1.6926 mW (cells 0.6614, SRAMs 1.0312) | 1.3192 mW (cells 0.2880, SRAMs 1.0312) | 1.977 mW (cells 0.945, SRAMs 1.031) | 1.795 mW (cells 0.764, SRAMs 1.031) | 1.796 mW (cells 0.765, SRAMs 1.031) | 1.788 mW (cells 0.757, SRAMs 1.031) |
+| total power, SS | 34.665 mW | 33.993 mW | 39.110 mW | 37.939 mW | 37.943 mW | 32.607 mW |
+| clock network, SS | 1.010 mW | 1.007 mW | 1.229 mW | 1.602 mW | 1.603 mW | 1.117 mW |
+| leakage, TT | 1.1058 mW (cells 0.0746) | 1.0615 mW (cells 0.0303) | 1.156 mW (cells 0.125) | 1.113 mW (cells 0.082) | 1.113 mW (cells 0.082) | 1.111 mW (cells 0.080) |
+| total power, TT | 35.160 mW | 34.932 mW | 39.307 mW | 38.966 mW | 38.969 mW | 33.466 mW |
+| clock network, TT | 1.234 mW | 1.231 mW | 1.510 mW | 1.958 mW | 1.959 mW | 1.362 mW |
+| IR drop, SS and TT | 1.515%, 1.228% | 1.515%, 1.227% | 1.684%, 1.364% | 1.640%, 1.328% | 1.640%, 1.328% | 1.261%, 1.028% |
+| RVT cells | 0 | 32,376 (69.27%) | 0 | 0 | 0 | 0 |
+| LVT cells | 44,182 (94.53%) | 13,325 (28.51%) | 38,075 (80.40%) | 55,094 (97.30%) | 55,094 (97.30%) | 57,828 (98.42%) |
+| SLVT cells | 2,555 (5.47%) | 1,036 (2.22%) | 9,282 (19.60%) | 1,528 (2.70%) | 1,528 (2.70%) | 931 (1.58%) |
+| worst setup at SS, func and shift | +58.5 ps, +988.5 ps | +15.3 ps, +988.4 ps | +35.1 ps, +817.6 ps (at 0.833 ns) | +37.0 ps, +952.5 ps | +37.0 ps, +952.5 ps | +16.0 ps, +990.3 ps |
+| worst hold at FF, func and shift | +6.5 ps, +6.5 ps | +7.9 ps, +7.9 ps | +6.9 ps, +6.9 ps | +8.7 ps, +8.7 ps | +5.7 ps, +5.7 ps | +8.1 ps, +8.1 ps |
+| worst hold at SS, func and shift | +16.7 ps, +16.7 ps | +15.6 ps, +15.6 ps | +6.2 ps, +6.2 ps | +21.5 ps, +21.5 ps | +21.5 ps, +21.5 ps | +18.0 ps, +18.0 ps |
+| swaps | | 32,730: 31,211 LVT to RVT (7,961 of them flops), 1,165 SLVT to RVT, 354 SLVT to LVT | | | | 3,890 SLVT to LVT |
 
 ## State
 
@@ -138,6 +148,26 @@ their first line. No item is pending. The block is
 flat, so the sign-off command's own timing is its flat timing. The
 constraints set no slew limit on clock paths, so no own clock-slew script is
 needed.
+
+The low-power layout is revision 1.2's RTL with one more patch
+(`low_power/low_power.patch`): each candidate bank takes its clock through a
+gate opened by its own access, and the tag FIFO's 128 entry gates sit behind
+eight group gates (`doc/plan.rst`, section Power recovery). Its goals come
+from a control, revision 1.2 laid out by the same flow without the patch
+(`make lpc-layout lpc-power lpc-breakdown`, run `lpc1`), whose power was
+split by SRAM, clock gate and unit: the banks' idle clock edges cost 4.718 mW
+and the entry gates with the buffers that feed only them 0.494 mW. The gated
+layout met the macro and clock goals at once, but its synthesis picked more
+SLVT logic and its deeper tree more hold buffers, and it missed the total by
+0.144 mW and the leakage by 0.015 mW (run `lp1`). A power recovery in the
+clock tree stage made both worse (`lp2`). The low-leakage level's swap, run
+after the ECO stage with LVT and SLVT views only, took 3,890 cells from SLVT
+to LVT and met every goal (`lp3`, `runs/r27_low_power.rst`). The bank
+enables kept +142.1 ps at SS after the clock tree, so none was widened. The
+level gave SIGNOFF PASS in a full sign-off of commit 2e0fb3c (run `lp3s`),
+and every own check passed on it (run `lp3o`).
+
+![Routed layout of the low-power layout of revision 1.2](doc/tka_low_power_layout.png)
 
 Revision 1.2 is made in metal on the derivative's spare cells
 (`doc/plan.rst`, sections Spare cells and Metal-only change of revision 1.2).
@@ -480,7 +510,10 @@ pins and pin order as release 1.4's derivative, the KEYREADS register and ID
                      # deep key-buffer derivative; lock, design, bench,
                      # coverage, mutants, unit tests and early sign-off (on
                      # the netlist of record, after the derivative's
-                     # layout) of revision 1.2
+                     # layout) of revision 1.2; lock, design, bench,
+                     # coverage, mutants and early sign-off of the
+                     # low-power layout. The derivative's levels run
+                     # beside the others (logs in build/test_logs)
     make layout      # the whole layout of 1.0 to GDS in build/tka
     make eco-layout  # revision 1.1 on 1.0's routed layout, in build/tka_result_key
     make ll-layout   # the low-leakage layout on 1.1's routed layout, in
@@ -491,8 +524,16 @@ pins and pin order as release 1.4's derivative, the KEYREADS register and ID
     make rl-layout   # revision 1.2 in metal on the derivative's spares, in
                      # build/tka_read_limit, with the layers that it changes
                      # (reports/masks.txt)
+    make lp-layout   # the low-power layout of revision 1.2 to GDS, with its
+                     # SLVT to LVT swap, in build/tka_low_power
+    make lpc-layout lpc-power lpc-breakdown  # its control: revision 1.2 by the
+                     # same flow, its power at SS and the power by SRAM,
+                     # clock gate and unit (build/tka_low_power_control)
+    make lp-breakdown     # the same split of the level's sign-off power
+    make lp-gate-slack    # slack at the new gates' enables, after the clock
+                          # tree and on the final layout
     make db-spare-report  # spare flops and gates within 40 um of every row point
-    make signoff     # the six layouts, the sign-off command on each level,
+    make signoff     # the seven layouts, the sign-off command on each level,
                      # three at a time (SIGNOFF_PARALLEL; logs in
                      # build/signoff_logs), and the own
                      # checks on each: scan shift, four-state, latency, SLVT
@@ -500,8 +541,9 @@ pins and pin order as release 1.4's derivative, the KEYREADS register and ID
                      # make eco-check-cones and make ll-check-models; the
                      # speed grade's latency check runs at 240 cycles of
                      # fabric latency and 0.833 ns, the derivative's at 200
-                     # and 500 cycles, revision 1.2's also at LIMIT 1 and 2,
-                     # and the derivative's spare report
+                     # and 500 cycles, revision 1.2's and the low-power
+                     # layout's also at LIMIT 1 and 2, and the spare report
+                     # of the derivative and the low-power layout
     make handoff     # GDS, LEF, Liberty (functional at SS, FF and TT, shift
                      # at SS and FF), netlist, SPEF, SDC and power intent of
                      # each level, in build/*/handoff
@@ -511,12 +553,13 @@ pins and pin order as release 1.4's derivative, the KEYREADS register and ID
     make sg-power-typical  # power and IR drop of the speed grade at TT
     make db-power-typical  # power and IR drop of the derivative at TT
     make rl-power-typical  # power and IR drop of revision 1.2 at TT
+    make lp-power-typical  # power and IR drop of the low-power layout at TT
     make check-handoff-sdc # hand-off SDC against the project's, within 1 ps
     make clock-report      # clock insertion and skew at SS and FF
     make views       # the committed LEF and Liberty views in views/,
                      # views/tka_result_key/, views/tka_low_leakage/,
-                     # views/tka_1g2/, views/tka_deep_buffer/ and
-                     # views/tka_read_limit/
+                     # views/tka_1g2/, views/tka_deep_buffer/,
+                     # views/tka_read_limit/ and views/tka_low_power/
 
 The project needs the `signoff` command, which is the project's sign-off,
 and the tools named in `tools/README.rst`. `build/` may be a link to a
@@ -534,3 +577,4 @@ cache folder.
 - `eco/read_limit/`: revision 1.2's RTL and testbench patches, its change list on the derivative's spare cells and the scripts that make it in metal
 - `speed_grade/`: the patch, constraints and layout settings of the 1.2 GHz speed grade
 - `deep_buffer/`: the patch, constraints and layout settings of the deep key-buffer derivative
+- `low_power/`: the low-power layout's patch and make rules, the power breakdown of a sign-off run and the slack read at its new gates
