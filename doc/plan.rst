@@ -1661,7 +1661,7 @@ total             37.988    32.607      32.916
 
 The workload runs 66,490.75 ns in both layouts, because the cycles are the
 same, so energy follows power: 2,168.1 nJ a workload against the control's
-2,525.9 nJ, 14.2% less, and against release 1.5's revision 1.2 (2,522.8 nJ,
-run rel31) as much. The SRAM figures rest on the typical-only views, whose
+2,525.9 nJ, 14.2% less, and 14.1% less than release 1.5's revision 1.2
+(2,522.8 nJ, run rel31). The SRAM figures rest on the typical-only views, whose
 clock-pin energy does not depend on the chip enable, so the saving on the
 banks is an estimate of the same kind.

@@ -9,7 +9,7 @@ routing and from the sign-off command after it. Area is the standard-cell
 area without fill, with 5,218.9 um2 of macros on top (7,692.7 um2 in the
 deep key-buffer derivative's, revision 1.2's and the low-power layout's rows
 d0 to d3t, sc2 to sc5t, rl0a to rl1t, lpc1 to lp3t, rel18, rel23, rel24,
-rel29, rel31, rel36 and rel37).
+rel29, rel31, rel36, rel37, rel39 and rel45 to rel47).
 Synthesis rows give the worst slack before layout, with high-fanout nets
 unbuffered.
 
@@ -124,6 +124,17 @@ lp3    5d82e89+  with SLVT to LVT swap      58,759          +15.0     0      +8.
 lp3o   5d82e89+  low power own checks       58,759          n/a       n/a    n/a        n/a       n/a    n/a          r27
 lp3s   2e0fb3c   low power sign-off, PASS   58,759          +16.0     0      +8.1       0         0      9,277.4      r27
 lp3t   2e0fb3c   low power, power at TT     58,759          n/a       n/a    n/a        n/a       n/a    n/a          r27
+ci16   5504386   CI, make test, PASS        n/a             n/a       n/a    n/a        n/a       n/a    n/a          r28
+rel38  4ecf181   make signoff, stopped      n/a             n/a       n/a    n/a        n/a       n/a    n/a          r28
+rel39  a74b4c7   make signoff, seven, PASS  58,759          +16.0     0      +8.1       0         0      9,277.4      r28
+rel40  a74b4c7   1.0 --release, PASS        46,559          +58.5     0      +8.0       0         0      7,367.3      r28
+rel41  a74b4c7   1.1 --release, PASS        46,737          +58.5     0      +6.5       0         0      7,395.9      r28
+rel42  a74b4c7   low-leakage --release      46,737          +15.3     0      +7.9       0         0      7,395.9      r28
+rel43  a74b4c7   1g2 --release, frozen FAIL 47,357          +35.1     0      +6.9       0         0      7,433.5      r28
+rel44  a74b4c7   1g2 --release, PASS        47,357          +35.1     0      +6.9       0         0      7,433.5      r28
+rel45  a74b4c7   deep --release, PASS       56,622          +37.0     0      +8.7       0         0      9,122.4      r28
+rel46  a74b4c7   1.2 --release, PASS        56,622          +37.0     0      +5.7       0         0      9,122.4      r28
+rel47  a74b4c7   low power --release, PASS  58,759          +16.0     0      +8.1       0         0      9,277.4      r28
 =====  ========  =========================  ==============  ========  =====  =========  ========  =====  ===========  ======
 
 Rows starting with k are of the ECO level tka_result_key (revision 1.1),
@@ -155,6 +166,9 @@ flow without the level's patch. Rows lpc1 to lp3 give the flow's final
 report and were judged by sign-off's power check (record r27 gives the
 power); lp2's change to the flow was taken out again. Row lp3s is the full
 sign-off of lp3's layout, lp3o its own checks and lp3t its power at TT.
+Row rel39 is make signoff over all seven levels and gives the low-power
+layout's figures; rel40 to rel47 are the release runs of 1.6, of which rel43
+started before its frozen table's start DEF was built.
 Rows t1 and e1 to e3 give the flow's own final report; t1 still timed the
 router's own extraction, and from e1 on the flow times the extraction that
 sign-off uses. The ECO rows give the figures after the ECO stage.
@@ -192,3 +206,4 @@ Records:
 - r25_release_1_5.rst: the release runs of 1.5, with all six levels signed off, after a first candidate that ran the machine out of memory with six sign-off runs side by side
 - r26_low_power_control.rst: revision 1.2 laid out as the control of the low-power level, its power by SRAM, clock gate and unit, and the goals taken from it
 - r27_low_power.rst: the low-power layout's three passes, the bank enables' slack after the clock tree, and its sign-off
+- r28_release_1_6.rst: the release runs of 1.6, with all seven levels signed off, after a first candidate whose views named an older commit

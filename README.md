@@ -47,22 +47,24 @@ the upper arm and the representative-index buffers at the bottom left.
 
 ## Targets and results
 
-Every column comes from `make signoff` run `rel31` on a clean checkout of
-commit 56616b8 (release 1.5), which gave SIGNOFF PASS at all six levels;
-the release runs `rel32` to `rel37` repeat its figures. The 1.0, 1.1,
-low-leakage and 1.2 GHz layouts are those of releases 1.0 to 1.4, cell for
-cell. The deep buffer column describes release 1.5's layout of the
+Every column comes from `make signoff` run `rel39` on a clean checkout of
+commit a74b4c7 (release 1.6), which gave SIGNOFF PASS at all seven levels;
+the release runs `rel40` to `rel47` repeat its figures, and so do the
+earlier runs named in each column (`rel31` on 56616b8 for the six older
+levels). The 1.0, 1.1, low-leakage and 1.2 GHz layouts are those of
+releases 1.0 to 1.4, cell for cell, and the deep buffer and revision 1.2
+layouts those of release 1.5. The deep buffer column describes release 1.5's layout of the
 derivative, with spare cells; release 1.4's layout of it, without spares,
 stays buildable from b15f535, and its figures are in the section Release
 1.4. The revision 1.2 column is the metal-only change on that layout. The
-low-power column comes from that level's full sign-off (run `lp3s`) on
-commit 2e0fb3c, its power at TT from run `lp3t` and its latency from its own
-checks (run `lp3o`), on the same layout. Power
+low-power column is the new level of release 1.6; its power at TT comes from
+run `lp3t` and its latency from its own checks (runs `lp3o` and `rel39`),
+on the same layout as `lp3s`. Power
 at TT comes from runs `sc5t` and `rl1t` on commit 9400e83, whose layouts
 are the same DEFs. SRAM timing and power rest on the macros' typical-only
 abstract views and are estimates.
 
-| target | limit | 1.0 (`rel31`, 56616b8) | 1.1 (`rel31`, 56616b8) | low-leakage (`rel31`, 56616b8) | 1.2 GHz (`rel31`, 56616b8) | deep buffer, with spares (`rel31`, 56616b8) | revision 1.2 (`rel31`, 56616b8) | low power (`lp3s`, 2e0fb3c) | source |
+| target | limit | 1.0 (`rel39`, a74b4c7) | 1.1 (`rel39`, a74b4c7) | low-leakage (`rel39`, a74b4c7) | 1.2 GHz (`rel39`, a74b4c7) | deep buffer, with spares (`rel39`, a74b4c7) | revision 1.2 (`rel39`, a74b4c7) | low power (`rel39`, a74b4c7; `lp3s`) | source |
 |---|---|---|---|---|---|---|---| --- |---|
 | main clock, SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | 1.0 ns | setup slack +58.5 ps | +58.5 ps | +15.3 ps (goal +10 ps) | 0.833 ns: setup slack +35.1 ps | setup slack +37.0 ps | setup slack +37.0 ps | setup slack +16.0 ps | sign-off slack |
 | hold at FF, 8 ps uncertainty | 0 ps | +8.0 ps (func and shift) | +6.5 ps | +7.9 ps | +6.9 ps (func and shift) | +8.7 ps (func and shift) | +5.7 ps (func and shift) | +8.1 ps (func and shift) | sign-off slack |
@@ -132,12 +134,13 @@ swap's change list (`build/tka_low_leakage/reports/swaps.tsv`).
 
 ## State
 
-The six levels of release 1.5 are signed off: on a clean checkout of commit
-56616b8, `make signoff` (run `rel31`, 122 minutes) gave SIGNOFF PASS at
-every level, with the record check and every own check passing, and
-`signoff run --release` gave SIGNOFF PASS on each of the six
-configurations (runs `rel32` to `rel37`, section Release 1.5). Before
-that, the derivative laid out again with spare cells and revision 1.2 on it
+The seven levels of release 1.6 are signed off: on a clean checkout of
+commit a74b4c7, `make signoff` (run `rel39`) gave SIGNOFF PASS at every
+level, with the record check and every own check passing, and `signoff run
+--release` gave SIGNOFF PASS on each of the seven configurations (runs
+`rel40` to `rel47`, section Release 1.6). Releases 1.0 to 1.5 rebuild to
+the same DEFs and GDS files. In release 1.5, the derivative laid out again
+with spare cells and revision 1.2 on it
 each gave SIGNOFF PASS in a full sign-off of commit 9400e83 (runs `sc5s` and
 `rl1s`), and every own check passed on both: scan shift, four-state reset,
 latency at 200 and 500 cycles (and at LIMIT 1 and 2 on revision 1.2), SLVT
@@ -495,6 +498,54 @@ signoff`. Every power figure rests on the SRAMs'
 typical-only views and is an estimate. The top level sees the same outline,
 pins and pin order as release 1.4's derivative, the KEYREADS register and ID
 0x544B4103 (`doc/integration.rst`, section Revision 1.2).
+
+## Release 1.6
+
+Release 1.6 is commit a74b4c7. It holds releases 1.0 to 1.5 unchanged and
+adds the low-power layout of revision 1.2 as level `tka_low_power`. On a
+clean checkout of it beside the project's folder, with an empty build folder
+(`runs/r28_release_1_6.rst`):
+
+- `make signoff` (run `rel39`, three sign-off runs at a time) gave SIGNOFF
+  PASS at all seven levels ("SIGNOFF PASS tka_low_power: 31 passed"), the
+  record check passed 16 of 16 items on each, and every own check passed,
+  with the low-power layout's latency checks at LIMIT 0, 1 and 2 and its
+  spare report.
+- `make handoff` wrote sixteen views of each level.
+- `signoff run --release` gave SIGNOFF PASS on each of the seven
+  configurations (runs `rel40` to `rel47`), with nothing open. The speed
+  grade's first release run (`rel43`) was started before release 1.0's
+  final DEF, the start of its frozen table, was built, and failed that
+  check alone; `rel44` passed on the finished build.
+
+The final DEFs of releases 1.0 to 1.5 are byte for byte those of release
+1.5, and `strmcmp` finds the GDS files of five older levels and the
+low-power layout equal to those of the development builds. A first
+candidate, 4ecf181 (run `rel38`), was stopped before sign-off because its
+committed views named an older commit in their first line than the views
+that make builds.
+
+The low-power layout against revision 1.2's two layouts, at SS with the
+locked workload (mW; SRAM parts are estimates):
+
+| figure | revision 1.2, release 1.5 (`rel31`) | control, revision 1.2 by the level's flow (`lpc1`) | low power (`rel39`) | goal |
+|---|---|---|---|---|
+| SRAMs | 28.796 | 28.795 | 24.084 | 24.094 |
+| clock network | 1.603 | 1.588 | 1.117 | 1.217 |
+| registers | 3.006 | 3.029 | 2.828 | |
+| logic | 4.537 | 4.576 | 4.577 | |
+| leakage | 1.796 | 1.861 | 1.788 | 1.917 |
+| total | 37.943 | 37.988 | 32.607 | 32.916 |
+| energy of the workload | 2,522.8 nJ | 2,525.9 nJ | 2,168.1 nJ | |
+| total at TT | 38.969 (`rl1t`) | | 33.466 (`lp3t`) | |
+| IR drop, SS and TT | 1.64%, 1.33% | | 1.26%, 1.03% | 3% |
+| worst setup at SS, hold at FF | +37.0 ps, +5.7 ps | +44.0 ps, +7.1 ps (flow) | +16.0 ps, +8.1 ps | 0 ps |
+| SLVT share | 2.70% | 5.09% | 1.58% | 25% |
+
+The control is not a released level; `make lpc-layout lpc-power
+lpc-breakdown` rebuilds it. The top level sees the same abstract, registers
+and ID 0x544B4103 as release 1.5's revision 1.2 (`doc/integration.rst`,
+section Low-power layout).
 
 ## Use
 
