@@ -34,6 +34,10 @@ LP_CONFIG  := signoff/tka_low_power.toml
 LPC_BUILD  := build/tka_low_power_control
 LPC_CONFIG := signoff/tka_low_power_control.toml
 
+# Speed grade tka_low_power_1g2, the low-power layout's RTL at a 0.833 ns main clock
+LP12_BUILD  := build/tka_low_power_1g2
+LP12_CONFIG := signoff/tka_low_power_1g2.toml
+
 .DELETE_ON_ERROR:
 .PHONY: test signoff model lock-design-bench flow-place equiv check-floorplan signoff-early \
         synth check-sdc check-sdc-placed unit clean
@@ -97,15 +101,16 @@ PLACED_DEF     ?= $(BUILD)/3_place.def
 # Its rules stay out of the runs that make starts on its build, where the
 # layout stages' rules name the same files.
 ifeq ($(filter $(abspath $(ECO_BUILD)) $(abspath $(LL_BUILD)) $(abspath $(SG_BUILD)) $(abspath $(DB_BUILD)) \
-  $(abspath $(RL_BUILD)) $(abspath $(LP_BUILD)) $(abspath $(LPC_BUILD)),$(abspath $(BUILD))),)
+  $(abspath $(RL_BUILD)) $(abspath $(LP_BUILD)) $(abspath $(LPC_BUILD)) $(abspath $(LP12_BUILD)),$(abspath $(BUILD))),)
 include eco/result_key/result_key.mk
 include eco/low_leakage/low_leakage.mk
 include speed_grade/speed_grade.mk
 include deep_buffer/deep_buffer.mk
 include eco/read_limit/read_limit.mk
 include low_power/low_power.mk
-handoff: eco-handoff ll-handoff sg-handoff db-handoff rl-handoff lp-handoff
-views: eco-views ll-views sg-views db-views rl-views lp-views
+include low_power_1g2/low_power_1g2.mk
+handoff: eco-handoff ll-handoff sg-handoff db-handoff rl-handoff lp-handoff lp12-handoff
+views: eco-views ll-views sg-views db-views rl-views lp-views lp12-views
 endif
 
 # Whole sign-off from a clean checkout: the seven levels' layouts to GDS, the

@@ -1665,3 +1665,131 @@ same, so energy follows power: 2,168.1 nJ a workload against the control's
 (2,522.8 nJ, run rel31). The SRAM figures rest on the typical-only views, whose
 clock-pin energy does not depend on the chip enable, so the saving on the
 banks is an estimate of the same kind.
+
+1.2 GHz speed grade of the low-power layout
+===========================================
+
+The faster bin of the die clocks its engines at 1.2 GHz, one 256-bit beat a
+cycle from an HBM3E pseudo-channel at 9.6 Gb/s a pin. The level
+``tka_low_power_1g2`` gives that bin the low-power layout's function in the
+derivative's slot: revision 1.2 with gated candidate banks, implemented again
+for a main clock of 0.833 ns. Results, register map and ID (0x544B4103) are
+revision 1.2's, and so are the cycles at the ports. The outline, pins, pin
+order, power grid and 684 spare cells are the derivative's, so your top level
+can take this abstract in place of the derivative's or the low-power
+layout's. The two bins are told apart by their hand-off views, not by
+software.
+
+The level's RTL is the low-power level's copy with one more patch,
+low_power_1g2/low_power_1g2.patch. Its constraints, settings and make rules
+are in low_power_1g2/, its configuration in signoff/tka_low_power_1g2.toml and
+its build in build/tka_low_power_1g2/. Its settings are read after the flow's
+and the derivative's, so no released layout changes.
+
+Budgets
+-------
+
+The budgets below were worked before the level's RTL changed, by timing the
+low-power layout's routed database and extraction with the level's
+constraints at 0.833 ns, propagated clocks and the tree's own arrival at every
+gate (``make lp12-budgets-low-power``, run b0, low_power_1g2/budgets.tcl).
+The port budgets stay in picoseconds, because the fabric router and the
+attention core are as far away at either bin, so every port path loses the
+full 167 ps of the period. Port delays count from the registers' mean clock
+arrival (279.1 ps at SS, 167.2 ps at FF), and the 616 port registers of
+``clk`` lie within 10.6 ps of it at SS and 9.0 ps at FF.
+
+==============  ==========  ===========  ========  ============================================
+group           budget      setup at SS  hold at   worst path at 0.833 ns
+                (ps)        (ps)         FF (ps)
+==============  ==========  ===========  ========  ============================================
+AR inputs       833 - 550   -115.5       +28.8     ``axi_arready`` to ``survivor_count``
+AR outputs      833 - 550   -20.6        +28.2     main port reset to ``axi_arvalid``
+R inputs        833 - 550   -26.5        +19.6     ``axi_rvalid`` to the R gate
+R data          833 - 550   +11.4        +19.6     ``axi_rdata`` to ``r_data_q``
+R output        833 - 550   +37.0        +49.3     main port reset to ``axi_rready``
+query inputs    833 - 400   +53.8        +11.3     ``q_valid`` to the query-beat gate
+query output    833 - 400   +138.8       +70.7     ``q_ready``
+result input    833 - 350   +33.9        +25.7     ``res_ready`` to the heads gate
+result outputs  833 - 350   +100.0       +31.1     main port reset to ``res_valid``
+APB             10,000      +4,763.0     +11.3     unchanged at ``pclk``
+==============  ==========  ===========  ========  ============================================
+
+Eleven clock-gate enables are reached from a port. Each opens on a
+registered condition in the level's patch, and the handshake input then
+reaches only the D inputs it selects.
+
+=========================  ===========  ==============  =============================================
+gate                       port         setup at SS     opens in the level on
+                                        (ps)
+=========================  ===========  ==============  =============================================
+gather, readback           ARREADY      -102.9          a waiting index request, a readback, a chunk
+                                                        pop, the level's end or the head's start
+gather, survivor control   ARREADY      -31.3           a push or a held survivor
+gather, index request      ARREADY      -25.8           a valid source that is not a level 7 token
+gather, request source     ARREADY      -24.2           a valid source or the head's start
+gather, AR                 ARREADY      -9.1            a waiting index or key request
+gather, R                  RVALID       -26.5           RREADY (``rready_q``)
+round, query beat          QVALID       +53.8           QREADY
+round, SHIFT and LIMIT     QVALID       +117.8          QREADY with no beat of the head taken
+round, heads count         RREADY       +33.9           the head's last result at the port
+round, skid                RREADY       +99.5           a result leaving the merge engine
+round, result              RREADY       +198.3          a result in the skid or leaving the merge
+=========================  ===========  ==============  =============================================
+
+The data inputs keep their margin only if their port registers stay near
+the mean arrival and the hold repair adds no more delay than the FF check
+needs. SLVT does not shorten a hold buffer, so it is not a lever there.
+``make lp12-budgets`` reads the same table after the clock tree and on the
+final layout, and fails if any port reaches a gate enable, or, on the final
+layout, if any port group or bank enable misses.
+
+The candidate banks' gate enables come from registered state (``r_id_q`` is
+the start of the worst), and miss by 13.5 to 48.0 ps at 0.833 ns, while the
+tag FIFO's group gates keep +245.8 ps or more. A bank enable cannot be formed
+exactly a cycle early, because a bank write follows ``survivor_ready_q``,
+whose next state follows ARREADY, and a readback follows ``r_valid_q``, whose
+next state follows RVALID. Sizing, SLVT and placement of the enable logic
+come first. An enable that still fails may only be widened by earlier,
+registered terms, never put back on the free-running clock. Each bank's clock
+pin takes 2 x 1.345 pJ x 1.2 GHz = 3.23 mW when clocked in every cycle, so
+every percent of the workload's cycles added to the four banks' clocked
+cycles costs about 0.13 mW. The widening budget is at most 7% of bank
+cycles, and the extra cycles are counted in the workload.
+
+Power is bounded by the derivative's 37.943 mW per engine at 1.0 GHz (release
+1.5, run rel31), for which the die's supply was planned. Sign-off charges 16
+mW of fixed macro power whatever the clock, and the rest scales with it by
+group. The estimate starts from the low-power layout (run rel39) and takes
+release 1.3's growth of the cells over revision 1.1 (switching +12.4% a
+cycle, leakage +43%, for its buffering and 19.6% SLVT):
+
+===================================  ===============================  ==========
+part                                 arithmetic (mW)                  estimate
+===================================  ===============================  ==========
+SRAMs, fixed and leakage             16 + 1.031                       17.03
+SRAMs, switching                     7.05 x 1.2                       8.46
+cells, switching                     7.77 x 1.2 x 1.124               10.48
+cells, leakage                       0.757 x 1.43                     1.08
+total                                                                 37.05
+widened bank cycles, at the budget   7 x 0.13                         0.91
+===================================  ===============================  ==========
+
+By sign-off's groups that is about 25.49 mW of macros and 11.56 mW of clock,
+registers and logic, 0.9 mW under the bound before any widening. The SLVT
+cells bought for setup are the main risk to it, so SLVT off the critical
+paths goes back to LVT on the routed layout, as in the low-power level, and
+power is judged on routed layouts only. Every SRAM figure is an estimate on
+the typical-only views.
+
+The derivative's L core is 31,725.6 um2 and its macros take 7,692.7 um2.
+The starting utilization of 46%, within the floorplan check's 0.5 points,
+allows at most 7,060 um2 of synthesized cells, against the low-power
+layout's 6,858.1 um2, and the final 55% allows 9,756 um2. An RTL stage of
+512 bits takes about 150 um2, so a stage is narrower or comes with area
+recovered elsewhere. The worst internal paths miss by 152 ps at 0.833 ns on
+the low-power layout (the score array's partial sums and the sorter's
+stages), so the levers are taken in order: SLVT on the worst paths up to the
+25% share, synthesis for the real period within the area cap, the floorplan
+inside the fixed outline, and only then an RTL stage inside the latency
+bounds (the sort latency has three spare cycles, the respawn latency one).

@@ -193,8 +193,10 @@ set decap_cells {DECAPx*_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 set filler_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 
 # Level settings
-# A level with settings of its own names their file in FLOW_LEVEL_SETTINGS,
-# and they are read over these.
-if {[info exists ::env(FLOW_LEVEL_SETTINGS)] && $::env(FLOW_LEVEL_SETTINGS) ne ""} {
-  source $::env(FLOW_LEVEL_SETTINGS)
+# A level with settings of its own names their files in FLOW_LEVEL_SETTINGS,
+# and they are read over these in that order.
+if {[info exists ::env(FLOW_LEVEL_SETTINGS)]} {
+  foreach level_settings $::env(FLOW_LEVEL_SETTINGS) {
+    source $level_settings
+  }
 }
