@@ -113,10 +113,10 @@ handoff: eco-handoff ll-handoff sg-handoff db-handoff rl-handoff lp-handoff lp12
 views: eco-views ll-views sg-views db-views rl-views lp-views lp12-views
 endif
 
-# Whole sign-off from a clean checkout: the seven levels' layouts to GDS, the
+# Whole sign-off from a clean checkout: the eight levels' layouts to GDS, the
 # sign-off command on each, then the project's own checks on each: scan shift,
 # four-state, latency, SLVT share and the floorplan targets on the final DEF
-# The seven sign-off runs go at most SIGNOFF_PARALLEL side by side, each with
+# The eight sign-off runs go at most SIGNOFF_PARALLEL side by side, each with
 # its own log, while the own checks run. Each run holds about 5 GB of its own
 # besides its tools, and six at once ran the 48 GB machine out of memory, so
 # three go at a time. A failing run does not stop the others or the own
@@ -126,12 +126,12 @@ SIGNOFF_PARALLEL ?= 3
 SIGNOFF_LOGS     := build/signoff_logs
 SIGNOFF_RUNS     := tka:$(CONFIG) tka_result_key:$(ECO_CONFIG) tka_low_leakage:$(LL_CONFIG) \
                     tka_1g2:$(SG_CONFIG) tka_deep_buffer:$(DB_CONFIG) tka_read_limit:$(RL_CONFIG) \
-                    tka_low_power:$(LP_CONFIG)
+                    tka_low_power:$(LP_CONFIG) tka_low_power_1g2:$(LP12_CONFIG)
 
 signoff: layout eco-layout eco-views-built ll-layout ll-views-built sg-layout sg-views-built db-layout db-views-built \
-         rl-layout rl-views-built lp-layout lp-views-built
+         rl-layout rl-views-built lp-layout lp-views-built lp12-layout lp12-views-built
 	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS)
-	@echo "signoff: $(CONFIG), $(ECO_CONFIG), $(LL_CONFIG), $(SG_CONFIG), $(DB_CONFIG), $(RL_CONFIG) and $(LP_CONFIG), $(SIGNOFF_PARALLEL) at a time, logs in $(SIGNOFF_LOGS)"
+	@echo "signoff: $(CONFIG), $(ECO_CONFIG), $(LL_CONFIG), $(SG_CONFIG), $(DB_CONFIG), $(RL_CONFIG), $(LP_CONFIG) and $(LP12_CONFIG), $(SIGNOFF_PARALLEL) at a time, logs in $(SIGNOFF_LOGS)"
 	@(printf '%s\n' $(SIGNOFF_RUNS) | xargs -P $(SIGNOFF_PARALLEL) -I RUN sh -c \
 	  'level=$${1%%:*}; config=$${1#*:}; $(SIGNOFF) run $$config -j $(SIGNOFF_JOBS) > $(SIGNOFF_LOGS)/$$level.log 2>&1; \
 	   echo $$? > $(SIGNOFF_LOGS)/$$level.status' sh RUN) & \
@@ -152,8 +152,11 @@ signoff: layout eco-layout eco-views-built ll-layout ll-views-built sg-layout sg
 	$(MAKE) rl-own-checks || status=1; \
 	echo "signoff: own checks on $(LP_BUILD)"; \
 	$(MAKE) lp-own-checks || status=1; \
+	echo "signoff: own checks on $(LP12_BUILD)"; \
+	$(MAKE) lp12-own-checks || status=1; \
 	wait; \
-	for level in tka tka_result_key tka_low_leakage tka_1g2 tka_deep_buffer tka_read_limit tka_low_power; do \
+	for level in tka tka_result_key tka_low_leakage tka_1g2 tka_deep_buffer tka_read_limit tka_low_power \
+	  tka_low_power_1g2; do \
 	  echo "signoff: $$level"; \
 	  cat $(SIGNOFF_LOGS)/$$level.log; \
 	  test "$$(cat $(SIGNOFF_LOGS)/$$level.status 2>/dev/null)" = 0 || status=1; \
@@ -169,7 +172,8 @@ signoff: layout eco-layout eco-views-built ll-layout ll-views-built sg-layout sg
 TEST_MAIN    := lock-design-bench model unit flow-place equiv check-floorplan signoff-early \
                 eco-lock-design-bench eco-signoff-early ll-signoff-early sg-lock-design-bench sg-signoff-early
 TEST_DERIVED := db-lock-design-bench db-unit db-flow-place db-check-floorplan db-signoff-early \
-                rl-lock-design-bench rl-unit rl-signoff-early lp-lock-design-bench lp-signoff-early
+                rl-lock-design-bench rl-unit rl-signoff-early lp-lock-design-bench lp-signoff-early \
+                lp12-lock-design-bench lp12-signoff-early
 TEST_LOGS    := build/test_logs
 
 .PHONY: test-main test-derived

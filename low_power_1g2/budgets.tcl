@@ -14,8 +14,15 @@ source flow/require_liberty.tcl
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 source $::env(FLOW_RC)
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(FLOW_SPEF)
+
+# Take the extraction where there is one, else estimate from placement
+if {[info exists ::env(FLOW_SPEF)] && $::env(FLOW_SPEF) ne ""} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(FLOW_SPEF)
+  }
+} else {
+  set_wire_rc -clock -layer $clock_wire_layer
+  estimate_parasitics -placement
 }
 foreach clock [all_clocks] {
   set_propagated_clock $clock
