@@ -328,32 +328,33 @@ foreach group $order {
     undo_change $kind $target $undo
   }
 
-  # Keep the best choice and record the others as refused
+  # Keep the best choice and record every choice in the order planned
+  if {$best ne ""} {
+    lassign $best kind target cell
+    set undo [make_change $kind $target $cell]
+    if {$kind eq "size"} {
+      set inst [$block findInst $target]
+      set output [mark_cell $inst]
+      if {[string match *_SL $cell] && ![string match *_SL $undo]} {
+        incr slvt_cells
+      }
+      set kept_instance $target
+    } else {
+      set net [drive_net $target]
+      dict set touched [$net getName] $net
+      set output [mark_cell [$block findInst $undo]]
+      set kept_instance $undo
+    }
+    incr kept
+  }
   foreach result $results {
     lassign $result change verdict after
-    if {$change ne $best} {
+    if {$change eq $best} {
+      record kept $best $kept_instance $output [format %.2f $before] [format %.2f $best_after]
+    } else {
       record [expr {$verdict eq "slvt" ? "refused_slvt" : "refused"}] $change - - [format %.2f $before] $after
     }
   }
-  if {$best eq ""} {
-    continue
-  }
-  lassign $best kind target cell
-  set undo [make_change $kind $target $cell]
-  if {$kind eq "size"} {
-    set inst [$block findInst $target]
-    set output [mark_cell $inst]
-    if {[string match *_SL $cell] && ![string match *_SL $undo]} {
-      incr slvt_cells
-    }
-    record kept $best $target $output [format %.2f $before] [format %.2f $best_after]
-  } else {
-    set net [drive_net $target]
-    dict set touched [$net getName] $net
-    set output [mark_cell [$block findInst $undo]]
-    record kept $best $undo $output [format %.2f $before] [format %.2f $best_after]
-  }
-  incr kept
 }
 close $applied
 puts [format "eco: %d of %d changes kept on %d cells and %d nets, worst slack now %s ps (setup and hold, slow and fast)" \

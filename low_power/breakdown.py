@@ -9,7 +9,6 @@ import pathlib
 import re
 import sys
 
-CLOCK_HZ = 1.0e9
 INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|[\w\[\]\.\$]+)\s*\((.*?)\);", re.M | re.S)
 CONNECTION = re.compile(r"\.(\w+)\s*\(\s*(\{[^}]*\}|\\\S+\s|[^()\s]*)\s*\)")
 ACTIVITY = re.compile(r'^set "::so::activity\((.*)\)" \{(\S+) (\S+)\}$')
@@ -127,9 +126,10 @@ def main():
         fail(f"{report} is missing")
     figures = json.load(open(report)).get("figures", {})
     for key in ("power_mw", "clock_power_mw", "sequential_power_mw", "combinational_power_mw",
-                "macro_power_mw", "leakage_power_mw", "workload_ns", "workload_energy_nj"):
+                "macro_power_mw", "leakage_power_mw", "workload_ns", "workload_energy_nj", "period_ns"):
         if key not in figures:
             fail(f"{report} has no {key}")
+    clock_hz = 1.0e9 / float(figures["period_ns"])
     energy = {}
     for lib in args.lib:
         energy[lib.name.split(".")[0]] = clock_pin_energy(lib)
@@ -159,10 +159,10 @@ def main():
         if clock_rate is None or enable is None:
             fail(f"no activity for the clock or chip enable of {name}")
         clock_w = energy[master] * clock_rate
-        clocked = clock_rate / (2 * CLOCK_HZ)
+        clocked = clock_rate / (2 * clock_hz)
         macro_fixed[name] = 2.0e-3
         if BANK.match(name):
-            bank_idle_w += energy[master] * 2 * CLOCK_HZ * max(0.0, clocked - enable)
+            bank_idle_w += energy[master] * 2 * clock_hz * max(0.0, clocked - enable)
         sram_rows.append((name, master, total(name) + macro_fixed[name], total(name), clock_w, enable, clocked))
     if len([row for row in sram_rows if BANK.match(row[0])]) != 4:
         fail("the run does not hold four candidate banks")
@@ -209,7 +209,7 @@ def main():
         gate_rows.append({
             "gate": gate,
             "enable": enable,
-            "clocked": gclk / (2 * CLOCK_HZ),
+            "clocked": gclk / (2 * clock_hz),
             "gate_w": total(gate),
             "every_cycle_w": float(pins[gate]["clock_only_w"]),
             "buffers": len(tree["buffers"]),
@@ -343,7 +343,7 @@ def main():
         if len(reset) != 1:
             fail(f"{len(reset)} outputs of the main reset synchronizer in the activity, not 1")
         bank_energy = sum(energy[row[1]] for row in sram_rows if BANK.match(row[0]))
-        reset_mw = milliwatts(bank_energy * 2 * CLOCK_HZ * reset[0])
+        reset_mw = milliwatts(bank_energy * 2 * clock_hz * reset[0])
         result["reset_share"] = reset[0]
         result["bank_reset_clock_mw"] = reset_mw
         out.append(f"main reset held in {100 * reset[0]:.4f}% of the workload, "
