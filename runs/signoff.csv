@@ -69,6 +69,20 @@ tka_low_power,setup_slack_ns,0.01597
 tka_low_power,synth_cells,43351
 tka_low_power,timed_endpoints,55120
 tka_low_power,wire_length_um,380814
+tka_low_power_1g2,bench_head_cycles,21856
+tka_low_power_1g2,cell_area_um2,9421.73
+tka_low_power_1g2,core_area_um2,37921.3
+tka_low_power_1g2,die_area_um2,39272.8
+tka_low_power_1g2,excepted_endpoints,126
+tka_low_power_1g2,exceptions,11
+tka_low_power_1g2,hold_slack_ns,0.00863
+tka_low_power_1g2,max_delays_ns,0.833
+tka_low_power_1g2,period_ns,0.833
+tka_low_power_1g2,power_mw,36.603
+tka_low_power_1g2,setup_slack_ns,0.007606
+tka_low_power_1g2,synth_cells,44023
+tka_low_power_1g2,timed_endpoints,55120
+tka_low_power_1g2,wire_length_um,386352
 tka_read_limit,bench_head_cycles,21856
 tka_read_limit,cell_area_um2,9122.36
 tka_read_limit,core_area_um2,37921.3
