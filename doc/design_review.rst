@@ -22,7 +22,11 @@ to M5; its head times are estimates from revision 1.1's measured ones. A
 reading of the plan of the low-power layout, which gates the candidate banks'
 clocks and puts the tag FIFO's entry gates behind group gates, gave P1 to P7;
 its reviewer worked the power figures from the RTL, the SRAM views and
-sign-off's description of its power figures, without running a flow. Every
+sign-off's description of its power figures, without running a flow. A
+reading of the plan of the low-power layout's 1.2 GHz speed grade, which
+implements that RTL again for a 0.833 ns main clock in the derivative's slot,
+gave H1 to H5; its reviewer estimated the slacks at 0.833 ns from the
+committed slow models, within about 10 ps, without running a flow. Every
 fix is part of *tka specification* and *tka interface*.
 
 The last column names the tests and runs that cover each case. Their results
@@ -518,3 +522,64 @@ are kept with the runs, and a case counts as closed only when they pass.
      - Every pass is judged by sign-off's power on a routed layout, and the
        idle-input step is dropped.
      - runs lp1, lp2 and lp3 (r27)
+   * - H1
+     - A power estimate that scales release 1.3's 3.8% growth over the whole
+       switching power is too kind, because that growth was in the cells
+       alone, and the low-power layout's cells are about half its switching.
+       By group the level takes about 37.05 mW against the 37.943 mW bound.
+       A failing bank enable can only be widened, since an exact one a cycle
+       early would need ARREADY or RVALID, and each percent of extra bank
+       cycles costs about 0.13 mW.
+     - serious
+     - The estimate is worked by group, and a widening budget of at most 7%
+       of bank cycles stands beside the bound in the plan, written before
+       the RTL changed. Sizing, SLVT and placement of the enable logic come
+       first.
+     - power at SS by group on each routed layout against the bound (36.601
+       mW in run lg1s, 36.603 mW in run lg2s); the bank enables at +60.7 ps
+       or more on the final layout, so no widening, and the banks clocked in
+       57.7% and 54.5% of the workload's cycles against enables of 57.6% and
+       54.4% (``make lp12-breakdown``, run lg2s)
+   * - H2
+     - The data inputs have no margin at 0.833 ns and the plan gave them no
+       lever: about -9 ps on ``axi_rdata`` from the low-power layout's slow
+       model, lost to hold buffers after the clock tree, and release 1.3's
+       patch leaves ``res_ready`` at the round controller's result and skid
+       gates.
+     - serious
+     - Every port group is budgeted at 0.833 ns before the RTL changes and
+       read again after the clock tree and on the final layout with the gate
+       enables; the level's patch takes every handshake input off every gate
+       enable, the round controller's included.
+     - the budget table in *tka specification* (run b0: eleven gate enables
+       reached from a port); ``make lp12-budgets`` after the tree and on the
+       final layout, which fails if a port reaches a gate enable and was seen
+       to fail on the low-power layout (run b0); sign-off slack, where the
+       first layout missed by up to 2.0 ps at five AXI inputs (run lg1s) and
+       the second passed (run lg2s)
+   * - H3
+     - An RTL stage of 512 bits (about 150 um2) does not fit the area cap
+       once synthesis at 0.833 ns has grown the cells.
+     - minor
+     - A stage is narrower or comes with area recovered elsewhere, and is
+       taken only after SLVT, synthesis and the floorplan.
+     - the floorplan check on the level's start (46.13%, 6,941.6 um2 of
+       cells against the cap of 7,060 um2, run lg2); no stage was needed
+   * - H4
+     - The derivative's spare clusters stand at points tied to its macro
+       places, while the plan lets the macros move.
+     - minor
+     - The rule of 8 flops and 24 gates within 40 um is kept with the
+       cluster points following the level's macros, and the spare report
+       runs at placement too.
+     - ``make lp12-spare-report`` on the placed and the final DEF (run
+       lg2o); the macros stayed in the derivative's places
+   * - H5
+     - Adding the level changes the Makefile, which every level's committed
+       views name in their first line, so the rebuilt check fails on seven
+       levels.
+     - minor
+     - After the last change to the views' sources, every level's views are
+       committed in a commit of their own before the release runs.
+     - the rebuilt check of ``make signoff`` and of the release runs on all
+       eight levels

@@ -316,6 +316,63 @@ What changes for your level:
 - Nothing else changes: the masks are all new, since the cells moved, but
   every rule of *tka interface* and every port budget is revision 1.2's.
 
+1.2 GHz speed grade of the low-power layout
+===========================================
+
+The level ``tka_low_power_1g2`` is the low-power layout's RTL implemented
+again for the faster bin's 0.833 ns main clock. Its abstract has the low-power
+layout's outline, pins, pin order, M7 straps, feed points and 684 spare
+cells, and its registers, ID (0x544B4103), results and cycles at the ports are
+revision 1.2's, so your level takes it in the same slot. Its views come from
+``make lp12-handoff`` in ``build/tka_low_power_1g2/handoff/`` and are
+committed in ``views/tka_low_power_1g2/``. The figures below come from
+sign-off run ``lg2s``, ``make lp12-power-typical`` (run ``lg2t``) and the
+latency checks (run ``lg2o``) on the same layout.
+
+What changes for your level:
+
+- ``clk`` runs at 0.833 ns. The port budgets are the same in picoseconds
+  (AXI 550 ps, query 400 ps, result 350 ps) and count from the registers'
+  mean clock arrival, which is 329.3 ps at SS and 197.3 ps at FF, against
+  279.1 ps and 167.2 ps in the low-power layout, because the tree is deeper.
+  The minimum period of ``clk`` in the slow model is 818.0 ps and that of
+  ``pclk`` 551.0 ps. The crossings and reset inputs are bounded to 0.833 ns.
+- In the slow model, at the first point of each table, the input setup arcs
+  are shorter than the low-power layout's at 525 of 526 inputs, by up to
+  182.1 ps at ``axi_arready``, since no handshake reaches a clock gate; the
+  longest is 3.1 ps (``res_ready``). The input hold arcs are 10.4 to 93.3 ps
+  longer, up to 258.5 ps at ``axi_arready``, and the clock-to-output arcs up to
+  96.1 ps longer (``res_data[16]``), both from the deeper tree. Take the arcs
+  from the models rather than from the low-power layout's.
+- Power and energy per engine with the locked workload at LIMIT 0 (SRAM parts
+  are estimates):
+
+  ========================  ==========  ==========  =========  ===========
+  corner                    power       SRAMs       clock      energy
+  ========================  ==========  ==========  =========  ===========
+  SS, speed grade           36.60 mW    25.46 mW    1.72 mW    2,035.2 nJ
+  SS, low-power layout      32.61 mW    24.08 mW    1.12 mW    2,168.1 nJ
+  TT, speed grade           37.77 mW    25.46 mW    2.09 mW    2,099.9 nJ
+  TT, low-power layout      33.47 mW    24.08 mW    1.36 mW    2,225.2 nJ
+  ========================  ==========  ==========  =========  ===========
+
+  For 64 engines that is 2,343 mW at SS and 2,417 mW at TT, against 2,428 mW
+  at SS for 64 engines of revision 1.2 on the derivative's layout at 1.0 GHz
+  (37.943 mW each, run rel31), for which the supply was planned. A head takes
+  fewer nanoseconds, so each workload costs less energy than at 1.0 GHz.
+  Leakage is 1.90 mW at SS and 1.13 mW at TT per engine.
+- The static drop is 1.38% at SS and 1.22% at TT (estimates, from the same
+  feed points).
+- Worst setup inside the block is +7.6 ps at SS and worst hold +8.6 ps at FF.
+- The netlist is new: 59,242 cells with 4.91% SLVT, 684 of them spare cells
+  in the derivative's grid, with the low-power layout's bank and group clock
+  gates. The scan chains hold 1,652 and 1,653 flops; the lockup latch is
+  ``scan_lockup_2`` on chain 2, and the chains follow
+  ``build/tka_low_power_1g2/scan_chains.txt``.
+- A head at 240 cycles of fabric latency (the fabric's 200 ns) takes 22,460
+  cycles, 18.7 us at 0.833 ns, against 21,860 cycles, 21.9 us, in the
+  low-power layout at 200 cycles and 1.0 ns.
+
 Outline
 =======
 

@@ -1757,8 +1757,9 @@ every percent of the workload's cycles added to the four banks' clocked
 cycles costs about 0.13 mW. The widening budget is at most 7% of bank
 cycles, and the extra cycles are counted in the workload.
 
-Power is bounded by the derivative's 37.943 mW per engine at 1.0 GHz (release
-1.5, run rel31), for which the die's supply was planned. Sign-off charges 16
+Power is bounded by the 37.943 mW per engine of revision 1.2 on the
+derivative's layout at 1.0 GHz (release 1.5, run rel31), for which the die's
+supply was planned. Sign-off charges 16
 mW of fixed macro power whatever the clock, and the rest scales with it by
 group. The estimate starts from the low-power layout (run rel39) and takes
 release 1.3's growth of the cells over revision 1.1 (switching +12.4% a
@@ -1793,3 +1794,122 @@ stages), so the levers are taken in order: SLVT on the worst paths up to the
 25% share, synthesis for the real period within the area cap, the floorplan
 inside the fixed outline, and only then an RTL stage inside the latency
 bounds (the sort latency has three spare cycles, the respawn latency one).
+
+Clock gates and ports
+---------------------
+
+The level's patch opens each of the eleven gates on a registered condition
+that covers its old enable, and the handshake input selects only the D
+inputs of the registers behind it. The gather engine takes release 1.3's
+changes, which fit the derivative's gather engine unchanged, and the round
+controller takes the rest:
+
+* The SHIFT and LIMIT gate opens while QREADY is high with no beat of the
+  head taken, and the descriptor's transfer selects the load.
+* The result gate opens on a result in the skid register or one leaving the
+  merge engine, and RREADY, through the port's load, selects whether the
+  registers take it.
+* The skid registers take every result that leaves the merge engine. None
+  leaves while the skid holds one, so only a result that the port did not
+  take stays there, as before.
+* The heads gate opens on the head's last result at the port, and its
+  transfer selects the count.
+
+The R gate now opens in every cycle of RREADY, which is high from reset on,
+so its 258 flops are clocked in every cycle rather than in the 82% that carry
+a beat. That costs about 0.07 mW at 1.2 GHz (run lg2), against about 25
+um2 for a hold select on every word, which the area cap does not have. Every reader of the R and query words is qualified by
+the registered valid of the beat (``r_valid_q``, ``beat_pending``), so the
+words need no select. Every register that holds state keeps revision 1.2's
+value in every cycle, and the ports see the same cycles: the level's bench
+gives the same ``head_cycles`` (21,856) as revision 1.2's.
+
+After the clock tree no port reaches a gate enable (``make lp12-budgets``,
+run lg2). The candidate banks' enables had +65.5 ps or more after the tree and
++60.7 ps or more on the final layout, so sizing and placement closed them and
+no enable was widened. The banks stay clocked in exactly their access cycles
+(57.6% and 54.4% of the workload) and in the reset cycles, as in the
+low-power layout.
+
+Floorplan and layout
+--------------------
+
+The floorplan, macro places, pins, power grid and spare grid are the
+derivative's. Synthesis at 0.833 ns with the LVT and SLVT views gave 44,023
+cells of 6,941.6 um2 (9.0% SLVT), so the starting utilization is 46.13%,
+inside the cap. Placed timing with ideal clocks met the period, so detailed
+routing went ahead, and the repairs after the tree and after global routing
+took SLVT twins up to 18.75% of the cells. No elbow path was left among the
+worst: after routing the worst internal paths are the score array's sums of
+products, and none of them needed an RTL stage, so the sort and respawn
+latencies stay 17 and 5 cycles.
+
+The level's settings (low_power_1g2/settings.tcl) change two things. Detailed
+routing starts only within 5% of the period (-42 ps), and the ECO stage mends
+setup to 15 ps instead of 5 ps. Sign-off picks the register nearest the mean
+clock arrival across its three corners and the flow across two, so on the
+first layout sign-off read the AXI input paths 7 to 8 ps worse than the flow,
+and five of them missed by up to 2.0 ps (run lg1). The input ``axi_rdata[222]``
+had six hold buffers and +38.4 ps of hold at FF, more than the FF check
+needs. With the wider margin the ECO stage sizes one such hold buffer up, and
+the AXI inputs keep +15.6 ps on the final layout.
+
+After the ECO stage the low-power level's swap returns SLVT cells to their
+LVT twins wherever every path through them keeps 15 ps of setup at SS: 8,202
+of 10,518 candidates, which brings the share from 18.75% to 4.91%.
+
+Result
+------
+
+The layout signed off at its targets (run lg2s, with ``--record``, on
+commit 6851999). Setup is +7.6 ps at SS at 0.833 ns and +824.2 ps in shift,
+hold +8.6 ps at FF and +19.1 ps at SS, and the port registers lie within
+16.8 ps of the mean arrival. The final layout has 59,242 cells (684 spares)
+with 4.91% SLVT and 54.45% utilization, and equivalence proved 13,234 of
+13,234 registers against the synthesized netlist.
+
+At SS with the locked workload, in mW (the SRAM parts are estimates):
+
+===================  ==================  =================  ==========  =======
+figure               revision 1.2 at     low power at       level       bound
+                     1.0 GHz (rel31)     1.0 GHz (rel39)    (lg2s)
+===================  ==================  =================  ==========  =======
+macros               28.80               24.084             25.458
+clock network        1.60                1.117              1.721
+registers                                2.828              3.671
+logic                                    4.577              5.753
+leakage              1.796               1.788              1.898
+total                37.943              32.607             36.603      37.943
+energy (nJ)          2,522.8             2,168.1            2,035.2
+===================  ==================  =================  ==========  =======
+
+The workload runs 66,750 cycles, 55,602.6 ns at 0.833 ns. The estimate of
+37.05 mW was 0.45 mW high, because the swap took SLVT back to 4.91% where the
+estimate allowed for release 1.3's 19.6%. The banks are clocked in 57.7% and
+54.5% of the workload's cycles, against their accesses in 57.6% and 54.4%
+(``make lp12-breakdown``), so no cycle was added and the widening budget is
+untouched. At TT the level draws 37.766 mW (run lg2t). The static drop is
+1.38% at SS and 1.22% at TT.
+
+The latency testbench at 0.833 ns gives, with LIMIT 0, 22,460 cycles a head
+at 240 cycles of fabric latency and 30,142 at 600, and with LIMIT 1 and 2 at
+240 cycles 22,460 and 37,084 (run lg2o). The sort latency is 17 cycles and
+the respawn latency 5 at every one, and no group's first beat waited on
+``group_grant``. The bench's locked workload gives ``head_cycles`` 21,856.
+
+Sign-off
+--------
+
+signoff/tka_low_power_1g2.toml includes the level's locked limits (the
+derivative's at 0.833 ns) and the derivative's power sources, names the
+level's constraints per mode, and adds goals on die area (39,273 um2),
+``bench_head_cycles`` (27,000) and ``power_mw`` (37.943). Its frozen table
+starts from the derivative's final DEF and keeps ports, pins, pin order and
+outline, which proves the drop-in. The bench runs every case at
+``+period_ns=0.833``, so the 12 to 1 ratio of ``clk`` to ``pclk`` is
+simulated in the crossing and reset cases. ``make signoff`` also runs
+``make lp12-own-checks`` on the level: scan shift, the four-state reset, the
+SLVT share, the floorplan targets on the final DEF, the spare report on the
+placed and the final DEF, the latency testbench at 240 and 600 cycles and at
+LIMIT 1 and 2, and ``make lp12-budgets``. CI runs the level's bench and its
+early sign-off on the synthesized netlist.

@@ -1,6 +1,6 @@
-=============================================================
+==============================================================
 r29: budgets of the low-power layout's speed grade at 0.833 ns
-=============================================================
+==============================================================
 
 Before the level's RTL changed, the low-power layout's routed database and
 its final extraction (build/tka_low_power, release 1.6) were timed with the

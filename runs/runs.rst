@@ -9,7 +9,7 @@ routing and from the sign-off command after it. Area is the standard-cell
 area without fill, with 5,218.9 um2 of macros on top (7,692.7 um2 in the
 deep key-buffer derivative's, revision 1.2's and the low-power layout's rows
 d0 to d3t, sc2 to sc5t, rl0a to rl1t, lpc1 to lp3t, rel18, rel23, rel24,
-rel29, rel31, rel36, rel37, rel39 and rel45 to rel47).
+rel29, rel31, rel36, rel37, rel39, rel45 to rel47, b0 and lg1 to lg2o).
 Synthesis rows give the worst slack before layout, with high-fanout nets
 unbuffered.
 
@@ -130,11 +130,19 @@ rel39  a74b4c7   make signoff, seven, PASS  58,759          +16.0     0      +8.
 rel40  a74b4c7   1.0 --release, PASS        46,559          +58.5     0      +8.0       0         0      7,367.3      r28
 rel41  a74b4c7   1.1 --release, PASS        46,737          +58.5     0      +6.5       0         0      7,395.9      r28
 rel42  a74b4c7   low-leakage --release      46,737          +15.3     0      +7.9       0         0      7,395.9      r28
-rel43  a74b4c7   1g2 --release, frozen FAIL 47,357          +35.1     0      +6.9       0         0      7,433.5      r28
+rel43  a74b4c7   1g2 release, frozen miss   47,357          +35.1     0      +6.9       0         0      7,433.5      r28
 rel44  a74b4c7   1g2 --release, PASS        47,357          +35.1     0      +6.9       0         0      7,433.5      r28
 rel45  a74b4c7   deep --release, PASS       56,622          +37.0     0      +8.7       0         0      9,122.4      r28
 rel46  a74b4c7   1.2 --release, PASS        56,622          +37.0     0      +5.7       0         0      9,122.4      r28
 rel47  a74b4c7   low power --release, PASS  58,759          +16.0     0      +8.1       0         0      9,277.4      r28
+b0     634b5e9   budgets at 0.833 ns        n/a             -152.0    n/a    +11.3      n/a       n/a    n/a          r29
+lg1    634b5e9+  1.2 GHz low power, layout  59,242          +5.7      0      +8.6       0         0      n/a          r30
+lg1s   634b5e9+  its sign-off, slack FAIL   59,242          -2.0      -7.5   +8.6       0         0      9,421.6      r30
+lg2    a49ebca   ECO setup margin 15 ps     59,242          +15.0     0      +8.6       0         0      n/a          r30
+lg2s   6851999   its sign-off, PASS         59,242          +7.6      0      +8.6       0         0      9,421.7      r30
+lg2t   6851999   power at TT                59,242          n/a       n/a    n/a        n/a       n/a    n/a          r30
+lg2o   6851999   own checks, PASS           59,242          n/a       n/a    n/a        n/a       n/a    n/a          r30
+ci17   6851999   CI, make test, PASS        n/a             n/a       n/a    n/a        n/a       n/a    n/a          r30
 =====  ========  =========================  ==============  ========  =====  =========  ========  =====  ===========  ======
 
 Rows starting with k are of the ECO level tka_result_key (revision 1.1),
@@ -169,6 +177,13 @@ sign-off of lp3's layout, lp3o its own checks and lp3t its power at TT.
 Row rel39 is make signoff over all seven levels and gives the low-power
 layout's figures; rel40 to rel47 are the release runs of 1.6, of which rel43
 started before its frozen table's start DEF was built.
+Rows b0 and lg1 to lg2o are of the 1.2 GHz speed grade of the low-power
+layout, level tka_low_power_1g2, timed against its 0.833 ns clock. Row b0
+times the low-power layout's routed database with the level's constraints,
+before the level's RTL existed; its setup is the worst internal path and its
+hold the worst port group's. Rows lg1 and lg2 give the flow's final report,
+lg1s and lg2s the full sign-off of each, lg2o its own checks and lg2t its
+power at TT.
 Rows t1 and e1 to e3 give the flow's own final report; t1 still timed the
 router's own extraction, and from e1 on the flow times the extraction that
 sign-off uses. The ECO rows give the figures after the ECO stage.
