@@ -358,8 +358,10 @@ What changes for your level:
 
   For 64 engines that is 2,343 mW at SS and 2,417 mW at TT, against 2,428 mW
   at SS for 64 engines of revision 1.2 on the derivative's layout at 1.0 GHz
-  (37.943 mW each, run rel31), for which the supply was planned. A head takes
-  fewer nanoseconds, so each workload costs less energy than at 1.0 GHz.
+  (37.943 mW each, run rel31), for which the supply was planned. The locked
+  workload costs 130.3 uJ at SS and 134.4 uJ at TT over 64 engines. A head
+  takes fewer nanoseconds, so each workload costs less energy than at 1.0
+  GHz.
   Leakage is 1.90 mW at SS and 1.13 mW at TT per engine.
 - The static drop is 1.38% at SS and 1.22% at TT (estimates, from the same
   feed points).

@@ -6,7 +6,12 @@ The level's RTL is the low-power level's copy with
 low_power_1g2/low_power_1g2.patch, which takes ARREADY, RVALID, QVALID and
 RREADY off the eleven gate enables that the budgets of r29 list. Its bench
 passed at 0.833 ns with ``head_cycles`` 21,856, as revision 1.2's, and the
-unit benches and the latency check at 240 cycles passed on the copy. Two
+unit benches and the latency check at 240 cycles passed on the copy (``make
+lp12-unit``). The gather engine's late selects run in ``tka_gather_tb``, the
+merge engine's bank enables in ``tka_select_tb``, and the round controller's
+result and query paths in ``tka_top_tb``, which stalls RREADY in one cycle
+of five and leaves gaps between QVALID beats; the project has no bench of
+the round controller alone. Two
 layouts were made with ``make lp12-layout`` at a fixed thread count; each
 takes about six minutes from synthesis to the final DEF.
 
