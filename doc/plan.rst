@@ -1712,7 +1712,7 @@ query inputs    833 - 400   +53.8        +11.3     ``q_valid`` to the query-beat
 query output    833 - 400   +138.8       +70.7     ``q_ready``
 result input    833 - 350   +33.9        +25.7     ``res_ready`` to the heads gate
 result outputs  833 - 350   +100.0       +31.1     main port reset to ``res_valid``
-APB             10,000      +4,763.0     +11.3     unchanged at ``pclk``
+APB             10k - 5k    +4,763.0     +11.3     unchanged at ``pclk``
 ==============  ==========  ===========  ========  ============================================
 
 Eleven clock-gate enables are reached from a port. Each opens on a
@@ -1745,8 +1745,9 @@ final layout, and fails if any port reaches a gate enable, or, on the final
 layout, if any port group or bank enable misses.
 
 The candidate banks' gate enables come from registered state (``r_id_q`` is
-the start of the worst), and miss by 13.5 to 48.0 ps at 0.833 ns, while the
-tag FIFO's group gates keep +245.8 ps or more. A bank enable cannot be formed
+the start of the worst). Three of them miss by 13.5 to 48.0 ps at 0.833 ns
+and one keeps +9.8 ps, while the tag FIFO's group gates keep +245.8 ps or
+more. A bank enable cannot be formed
 exactly a cycle early, because a bank write follows ``survivor_ready_q``,
 whose next state follows ARREADY, and a readback follows ``r_valid_q``, whose
 next state follows RVALID. Sizing, SLVT and placement of the enable logic

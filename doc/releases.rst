@@ -7,6 +7,56 @@ its commit, the runs that signed it off, the level that it added with that
 level's figures and notes, and what it changed for the top level. The targets
 table in the README holds every level's figures at the current release.
 
+Release 1.7
+===========
+
+Release 1.7 is commit d716022. It holds releases 1.0 to 1.6 unchanged and
+adds the low-power layout's 1.2 GHz speed grade as level
+``tka_low_power_1g2`` (``low_power_1g2/``). The level is the low-power
+layout's RTL implemented again for the faster bin's 0.833 ns main clock, in
+the derivative's L, pins, pin order, power grid and spare grid, with no
+handshake input at a clock-gate enable. It has revision 1.2's registers, ID
+and cycles at the ports, and it draws 36.6 mW at SS with the workload against
+the bound of 37.943 mW, revision 1.2's on the derivative's layout at 1.0 GHz.
+
+Release 1.7 was signed off on a clean checkout beside the project's folder,
+with an empty build folder (``runs/r31_release_1_7.rst``):
+
+- ``make signoff`` (run ``rel48``, four sign-off runs at a time) gave SIGNOFF
+  PASS at all eight levels ("SIGNOFF PASS tka_low_power_1g2: 31 passed").
+  The record check passed 16 of 16 items on each level, and every own check
+  passed, with the new level's latency checks at 240 and 600 cycles and at
+  LIMIT 1 and 2, its spare reports and its budgets.
+- ``make handoff`` wrote sixteen views of each level.
+- ``signoff run --release`` gave SIGNOFF PASS on each of the eight
+  configurations (runs ``rel49`` to ``rel56``), with nothing open.
+
+The final DEFs of releases 1.0 to 1.6 are byte for byte those of release 1.6,
+and ``strmcmp`` finds the GDS files of all eight levels equal to those of the
+development builds. Before the release, the speed grade's own full sign-off
+with ``--record`` (run ``lg2s``) wrote its row into runs/signoff.csv, and CI
+passed on 6851999 in 15 minutes 11 seconds (run ``ci17``).
+
+Notes on the low-power layout's speed grade
+-------------------------------------------
+
+The level's patch opens the gather engine's AR, index request, request
+source, survivor control, readback and R gates and the round controller's
+query-beat, SHIFT and LIMIT, result, skid and heads gates on registered
+conditions, so ARREADY, RVALID, QVALID and RREADY select only D inputs.
+Synthesis at 0.833 ns kept the start at 46.13%, no RTL stage was needed, and
+the SLVT cells that the repairs took went back to LVT after routing, to 4.91%.
+The ECO stage mends setup to 15 ps in this level, because sign-off read the
+AXI inputs 7 to 8 ps worse than the flow on the first layout. The banks'
+enables closed by sizing and placement (+60.7 ps or more), so no bank cycle
+was added. The sections of *tka specification*, *tka integration notes* and
+records r29 and r30 give the budgets, the layout and the power by group.
+
+.. figure:: tka_low_power_1g2_layout.png
+   :alt: Routed layout of the low-power layout's 1.2 GHz speed grade
+
+   Routed layout of the low-power layout's 1.2 GHz speed grade
+
 Release 1.6
 ===========
 

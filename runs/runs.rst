@@ -9,7 +9,8 @@ routing and from the sign-off command after it. Area is the standard-cell
 area without fill, with 5,218.9 um2 of macros on top (7,692.7 um2 in the
 deep key-buffer derivative's, revision 1.2's and the low-power layout's rows
 d0 to d3t, sc2 to sc5t, rl0a to rl1t, lpc1 to lp3t, rel18, rel23, rel24,
-rel29, rel31, rel36, rel37, rel39, rel45 to rel47, b0 and lg1 to lg2o).
+rel29, rel31, rel36, rel37, rel39, rel45 to rel48, rel53 to rel56, b0 and lg1 to
+lg2o).
 Synthesis rows give the worst slack before layout, with high-fanout nets
 unbuffered.
 
@@ -143,6 +144,15 @@ lg2s   6851999   its sign-off, PASS         59,242          +7.6      0      +8.
 lg2t   6851999   power at TT                59,242          n/a       n/a    n/a        n/a       n/a    n/a          r30
 lg2o   6851999   own checks, PASS           59,242          n/a       n/a    n/a        n/a       n/a    n/a          r30
 ci17   6851999   CI, make test, PASS        n/a             n/a       n/a    n/a        n/a       n/a    n/a          r30
+rel48  d716022   make signoff, eight, PASS  59,242          +7.6      0      +8.6       0         0      9,421.7      r31
+rel49  d716022   1.0 --release, PASS        46,559          +58.5     0      +8.0       0         0      7,367.3      r31
+rel50  d716022   1.1 --release, PASS        46,737          +58.5     0      +6.5       0         0      7,395.9      r31
+rel51  d716022   low-leakage --release      46,737          +15.3     0      +7.9       0         0      7,395.9      r31
+rel52  d716022   1g2 --release, PASS        47,357          +35.1     0      +6.9       0         0      7,433.5      r31
+rel53  d716022   deep --release, PASS       56,622          +37.0     0      +8.7       0         0      9,122.4      r31
+rel54  d716022   1.2 --release, PASS        56,622          +37.0     0      +5.7       0         0      9,122.4      r31
+rel55  d716022   low power --release, PASS  58,759          +16.0     0      +8.1       0         0      9,277.4      r31
+rel56  d716022   lp 1.2 GHz --release       59,242          +7.6      0      +8.6       0         0      9,421.7      r31
 =====  ========  =========================  ==============  ========  =====  =========  ========  =====  ===========  ======
 
 Rows starting with k are of the ECO level tka_result_key (revision 1.1),
@@ -184,6 +194,8 @@ before the level's RTL existed; its setup is the worst internal path and its
 hold the worst port group's. Rows lg1 and lg2 give the flow's final report,
 lg1s and lg2s the full sign-off of each, lg2o its own checks and lg2t its
 power at TT.
+Row rel48 is make signoff over all eight levels and gives the speed grade's
+figures; rel49 to rel56 are the release runs of 1.7.
 Rows t1 and e1 to e3 give the flow's own final report; t1 still timed the
 router's own extraction, and from e1 on the flow times the extraction that
 sign-off uses. The ECO rows give the figures after the ECO stage.
@@ -222,3 +234,6 @@ Records:
 - r26_low_power_control.rst: revision 1.2 laid out as the control of the low-power level, its power by SRAM, clock gate and unit, and the goals taken from it
 - r27_low_power.rst: the low-power layout's three passes, the bank enables' slack after the clock tree, and its sign-off
 - r28_release_1_6.rst: the release runs of 1.6, with all seven levels signed off, after a first candidate whose views named an older commit
+- r29_low_power_1g2_budgets.rst: the port and gate-enable budgets of the low-power layout's speed grade at 0.833 ns, read on the low-power layout
+- r30_low_power_1g2.rst: the speed grade's two layouts, the AXI inputs that sign-off read worse than the flow, and its sign-off and power by group
+- r31_release_1_7.rst: the release runs of 1.7, with all eight levels signed off

@@ -20,14 +20,12 @@ its 1.2 GHz speed grade (`tka_low_power_1g2`).
 
 ## Targets and results
 
-The first seven columns come from `make signoff` run `rel39` on commit
-a74b4c7 (release 1.6), with SIGNOFF PASS at all seven levels; the release
-runs `rel40` to `rel47` repeat them. The last column comes from the level's
-full sign-off `lg2s` on commit 6851999 (SIGNOFF PASS), its power at TT
-`lg2t` and its own checks `lg2o`. A figure from any other run names it. SRAM
-timing and power rest on typical-only views and are estimates. The 1.2 GHz
-columns are timed at 0.833 ns. `doc/releases.rst` has the full table of each
-release.
+Every column comes from `make signoff` run `rel48` on commit d716022
+(release 1.7), with SIGNOFF PASS at all eight levels; the release runs
+`rel49` to `rel56` repeat its figures. A figure from any other run names it.
+SRAM timing and power rest on typical-only views and are estimates. The 1.2
+GHz columns are timed at 0.833 ns. `doc/releases.rst` has the full table of
+each release.
 
 | target | limit | 1.0 | 1.1 | low-leakage | 1.2 GHz | deep buffer | revision 1.2 | low power | low power 1.2 GHz |
 |---|---|---|---|---|---|---|---|---|---|
@@ -38,7 +36,7 @@ release.
 | utilization, start and final (%) | 46, at most 55 | 46.06, 53.4 | 46.06, 53.5 | 46.06, 53.5 | 46.35, 53.64 | 45.99, 53.50 | as deep | 45.87, 53.99 | 46.13, 54.45 |
 | outline | frozen | 243.54 x 121.77 um | 1.0's | 1.0's | 1.0's | 280.26 x 140.13 um | deep's | deep's | deep's |
 | SLVT share of cells (%) | 25 | 5.48 | 5.47 | 2.22 | 19.60 | 2.70 | 2.70 | 1.58 | 4.91 |
-| static IR drop, SS and TT (%) | 3 | 1.23 | 1.23 | 1.51 | 1.68, 1.36 | 1.64, 1.33 | 1.64, 1.33 | 1.26, 1.03 | 1.38, 1.22 |
+| static IR drop, SS and TT (%) | 3 | 1.23 | 1.23 | 1.51 | 1.68, 1.36 (`g2t`) | 1.64, 1.33 (`sc5t`) | 1.64, 1.33 (`rl1t`) | 1.26, 1.03 (`lp3t`) | 1.38, 1.22 (`lg2t`) |
 | workload power at SS (mW) | 37.943 for low power 1.2 GHz | | | 34.0 | 39.1 | 37.9 | 37.9 | 32.6 | 36.6 |
 | leakage at SS (mW) | | | 1.693 (`b1`) | 1.319 | 1.977 | 1.795 | 1.796 | 1.788 | 1.898 |
 | head time at 200 cycles of fabric latency (bench) | 45,000 (27,000 goal from deep on) | 31,681 | 31,681 | 31,681 | 31,681 | 21,856 | 21,856 | 21,856 | 21,856 |
@@ -52,13 +50,13 @@ release.
 
 ## State
 
-Every level up to the low-power layout is signed off by release 1.6
-(a74b4c7, run `rel39` and release runs `rel40` to `rel47`). The low-power
-layout's 1.2 GHz speed grade is signed off by its own full sign-off `lg2s`,
-with every own check passing (`lg2o`). Release 1.7 is commit d716022: its
-`make signoff` from a clean checkout, `make handoff` and the release runs of
-all eight configurations are recorded in `doc/releases.rst` as they finish.
-No sign-off item is pending. These stay open:
+Every level is signed off. Release 1.7 (d716022) signs off all eight, with
+SIGNOFF PASS from `make signoff` (run `rel48`) and from `signoff run
+--release` on each configuration (runs `rel49` to `rel56`), and releases 1.0
+to 1.6 rebuild to the same DEFs and GDS files. Each level was first signed off
+by the release that added it, except revision 1.1, which release 1.1 handed
+off with SIGNOFF FAIL on equivalence and release 1.1.1 signed off. No
+sign-off item is pending. These stay open:
 
 - Every path into or out of an SRAM, the SRAMs' share of power and the IR
   drop rest on the macros' typical-only views and are estimates.
