@@ -395,7 +395,7 @@ module tka_regs (
   logic status_capture;
   logic clk_snapshot;
 
-  assign status_capture = status_request_m && !status_ack;
+  assign status_capture = status_request_m && !status_ack && main_reset_n;
 
   always_ff @(posedge clk) begin
     if (!main_reset_n) begin
@@ -413,8 +413,9 @@ module tka_regs (
     end
   end
 
-  // The snapshot has no reset, so that it stays stable under an
-  // acknowledge that the APB domain may still see after a main reset.
+  // The snapshot has no reset and never loads during the main reset, so
+  // that it stays stable under an acknowledge that the APB domain may still
+  // see after a main reset.
   tka_clock_gate u_cg_snapshot (
     .clk         (clk),
     .enable      (status_capture),

@@ -137,16 +137,16 @@ reason = "four-phase request and acknowledge between the APB and main domains, e
 scheme = "qualified"
 from = ["u_regs.config_word"]
 to = ["u_regs.config_main"]
-reason = "{LIMIT, ENABLE, SHIFT} is held in the APB domain until acknowledged and loaded in the main domain by the synchronized request"
+reason = "{LIMIT, ENABLE, SHIFT} changes only on the APB edge that raises the request, or during the APB reset a pclk cycle or more after the request has dropped, and the main domain loads it only while its synchronized request is high and its acknowledge low, which at the rated clocks ends within three clk cycles of the request dropping"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.status_clear"]
 to = ["u_regs.clear_index_error", "u_regs.clear_read_error"]
-reason = "the write-one-to-clear bits are held in the APB domain until acknowledged and taken in the main domain by the synchronized request"
+reason = "the write-one-to-clear bits change only on the APB edge that starts a STATUS access, before its request rises, or during the APB reset, which drops the request on its first edge, and the main domain takes them only in the clk cycle in which its synchronized request first finds the acknowledge low, which at the rated clocks comes within three clk cycles of the request rising"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.snapshot"]
 to = ["u_regs.apb_prdata"]
-reason = "the STATUS or HEADS snapshot is held in the main domain until the request drops and loaded into PRDATA by the synchronized acknowledge"
+reason = "the STATUS or HEADS snapshot loads only when the synchronized request finds the acknowledge low outside the main reset, so it is held until the request drops, and PRDATA takes it only while the request and the synchronized acknowledge are both high"
