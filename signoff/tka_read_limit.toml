@@ -8,10 +8,8 @@ design = "build/tka_read_limit/src/design.json"
 [vars]
 power_corner = "SS"
 
-# The netlist of record is the derivative's synthesized netlist with the same
-# spare-cell edit as the layout.
 [files]
-synth = "build/tka_read_limit/record.v"
+synth = "build/tka_read_limit/synth.v"
 def = "build/tka_read_limit/final.def"
 gds = "build/tka_read_limit/final.gds"
 
@@ -20,24 +18,8 @@ corner = "$power_corner"
 
 [frozen]
 start = "build/tka_deep_buffer/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "base_layers"]
-reason = "revision 1.2 is a metal-only change on the derivative's routed layout, made on its spare cells"
-
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "revision 1.2 is laid out by the derivative's flow in the derivative's outline, pins and pin order, so that the top level can take its abstract in place of the derivative's"
 
 # the derivative's outline: the L of 280.26 x 140.13 um, counted as its bounding box
 [[goal]]
@@ -54,10 +36,10 @@ max = 27000
 name = "func"
 sdc = ["deep_buffer/tka_deep_buffer_func.sdc"]
 
-# scan shift, the derivative's constraints with the new bits of the main word among the crossing ends
+# scan shift
 [[mode]]
 name = "shift"
-sdc = ["eco/read_limit/tka_read_limit_shift.sdc"]
+sdc = ["deep_buffer/tka_deep_buffer_shift.sdc"]
 
 # key buffers
 [[macro]]
@@ -155,8 +137,8 @@ reason = "four-phase request and acknowledge between the APB and main domains, e
 # words held while their request crosses
 [[crossing]]
 scheme = "qualified"
-from = ["u_regs.config_word", "read_limit_word5", "read_limit_word6"]
-to = ["u_regs.config_main", "read_limit_main5", "read_limit_main6"]
+from = ["u_regs.config_word"]
+to = ["u_regs.config_main"]
 reason = "{LIMIT, ENABLE, SHIFT} changes only on the APB edge that raises the request, or during the APB reset a pclk cycle or more after the request has dropped, and the main domain loads it only while its synchronized request is high and its acknowledge low, which at the rated clocks ends within three clk cycles of the request dropping"
 
 [[crossing]]
