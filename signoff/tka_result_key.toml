@@ -14,7 +14,7 @@ gds = "build/tka_result_key/final.gds"
 [frozen]
 start = "build/tka/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["_42306_", "_42305_", "_42289_", "_42287_", "_42283_", "_42280_", "_42316_", "_42315_", "_42314_", "_66435__4607", "_66427__4608"]
+except = ["_42714_", "_42713_", "_42706_", "_42704_", "_42700_", "_42696_", "_42720_", "_42719_", "_42718_", "_66343__4575", "_66335__4576"]
 reason = "revision 1.1 is an ECO on the routed layout of release 1.0, which keeps its ports, pins, outline and the place of every cell and removes only the cells that the change replaces"
 
 # size of the ECO
