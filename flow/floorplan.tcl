@@ -93,6 +93,21 @@ foreach slot $macro_slots {
     set band_ux [expr {$band_lx + $band}]
   }
   create_blockage -region [list $band_lx $ly $band_ux $uy] -max_density $hold_band_density
+
+  # Keep room below the pin edge's lower corner
+  if {$pin_corner_depth > 0 && $role in $pin_corner_roles} {
+    if {$pin_side eq "left"} {
+      set corner_lx $band_lx
+      set corner_ux [expr {$lx + $band}]
+    } else {
+      set corner_lx [expr {$ux - $band}]
+      set corner_ux $band_ux
+    }
+    set corner_ly [expr {$ly - $macro_halo_y - $pin_corner_depth}]
+    create_blockage -region [list $corner_lx $corner_ly $corner_ux $ly] -max_density $hold_band_density
+    puts [format "floorplan: corner band of %s %d from (%.3f %.3f) to (%.3f %.3f)" $role $index \
+      $corner_lx $corner_ly $corner_ux $ly]
+  }
 }
 foreach role [dict keys $found] {
   set slots [llength [lsearch -all -index 0 $macro_slots $role]]

@@ -32,6 +32,13 @@ set hold_buffer_area 0.0729
 set hold_band_fill 0.5
 set hold_band_density 5
 
+# Pin-edge corners
+# Below the lower end of the pin edge of each macro whose role is listed, a
+# region this deep keeps the hold band's density, so that the wires from the
+# lowest pins can turn under the macro. A depth of 0 leaves the rows open.
+set pin_corner_depth 0
+set pin_corner_roles {}
+
 # Key buffers
 # Both stand in the bottom leg under the notch, pin edges facing the inside
 # corner, with the score array in the channel between them and left of them.
