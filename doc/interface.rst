@@ -53,9 +53,12 @@ all others             ignored
 In query beat b (0 to 3), bits 8i+7:8i hold query element 32b + i as a signed
 byte.
 
-``q_ready`` is high for a descriptor beat only when ENABLE, as held in the main
-domain, is 1 and no head is loaded. The next four transfers after a descriptor
-are its query beats. They are taken whatever ENABLE does, and ``q_ready`` stays
+``q_ready`` is high for a descriptor beat in exactly those cycles whose
+starting ``clk`` edge finds ENABLE, as held in the main domain, at 1 and no
+head loaded, so a descriptor can be taken in the cycle after a head's last
+result. Once ``q_valid`` is high, ``q_valid`` and ``q_data`` stay stable until
+``q_ready`` is high. The next four transfers after a descriptor are its query
+beats. They are taken whatever ENABLE does, and ``q_ready`` stays
 high for them except during ``rst_n``. The head uses the SHIFT value that the
 main domain holds when the descriptor is accepted. In revision 1.2 it takes
 LIMIT from the main domain at the same moment.
@@ -110,7 +113,8 @@ The rules below hold at the port:
   Revision 1.2 (level ``tka_read_limit``, made on the derivative) bounds them
   by the LIMIT that the head took with its descriptor: at most 128, 64 or 32
   key reads are outstanding for LIMIT 0, 1 or 2, and LIMIT 3 acts as 2. The
-  fabric must accept as many on one ID as that LIMIT allows.
+  fabric must accept as many on one ID as that LIMIT allows. A head reaches
+  its bound at a fabric latency of 500 cycles or more.
 * At most 256 index reads are outstanding. They are not limited by credits.
 * ``axi_rready`` is high in every cycle in which the main domain is out of
   reset, so the engine never stalls R.
@@ -206,8 +210,9 @@ Wait states
 -----------
 
 Because the APB inputs and outputs are registered, every access has wait
-states, and their number is not fixed. An access waits for the main domain as
-follows.
+states, and their number is not fixed. At the rated clocks an access that
+needs no answer from the main domain has at most 4 wait states, and any other
+at most 16. An access waits for the main domain as follows.
 
 .. list-table::
    :header-rows: 1
@@ -222,14 +227,17 @@ follows.
      - once the main domain holds the new word, or at once while the main
        domain is in reset as seen from the APB domain
    * - read of STATUS or HEADS
-     - once the snapshot arrives from the main domain (a few ``pclk``
-       cycles), or at once with 0 while the main domain is in reset
+     - once the snapshot arrives from the main domain, or at once with 0
+       while the main domain is in reset as seen from the APB domain
    * - write to STATUS
      - once the main domain has acknowledged the clear, or at once while the
        main domain is in reset
 
 A STATUS or HEADS read returns the value of one main-clock cycle between the
-request and the answer.
+``pclk`` edge that samples its setup phase and the one at which ``apb_pready``
+is high. STATUS and HEADS change within three ``clk`` cycles of the port
+transfer that changes them: a descriptor, a beat with an error response or a
+malformed index entry, or a head's last result.
 
 Resets
 ======
@@ -248,28 +256,31 @@ behind it is in reset.
    * - ``rst_n``
      - ``axi_arvalid``, ``axi_rready``, ``q_ready`` and ``res_valid`` are low
        in every cycle, from the moment ``rst_n`` falls. A head in progress is
-       dropped. APB reads of STATUS and HEADS return 0, and APB writes complete
-       at once.
+       dropped. Once the APB domain sees the reset, APB reads of STATUS and
+       HEADS return 0, and APB writes complete at once.
      - ``axi_rready`` rises once the main domain is out of reset. When
        ``rst_n`` rises between two edges of ``clk``, it rises at the fourth
        rising edge of ``clk`` after the release in simulation. In silicon the
        reset synchronizer may resolve a release close to an edge one edge
        earlier or later. Descriptors are refused until the APB domain has
-       resent {ENABLE, SHIFT}, after which ``q_ready`` follows ENABLE. STATUS
+       resent {ENABLE, SHIFT}, within six ``pclk`` cycles of the release,
+       after which ``q_ready`` follows ENABLE. STATUS
        and HEADS start again from 0. In revision 1.2 KEYREADS keeps its value
        and is resent with the word, so the first head after the reset takes
        the LIMIT last written.
    * - ``presetn``
      - ``apb_pready`` is low in every ``pclk`` cycle, from the moment
        ``presetn`` falls. A running head goes on, and the query beats of an
-       accepted descriptor are still taken. In revision 1.2 the running head
-       keeps the LIMIT that it took with its descriptor.
+       accepted descriptor are still taken. Within five ``clk`` cycles of the
+       fall the main domain holds ENABLE at 0 and refuses descriptors. In
+       revision 1.2 the running head keeps the LIMIT that it took with its
+       descriptor.
      - An access that starts in the first cycles after the release waits
        until the APB domain is out of reset. When ``presetn`` rises between
-       two edges of ``pclk``, ``apb_pready`` stays low through the fourth
-       rising edge of ``pclk`` after the release in simulation, and an access
-       set up in the cycle of the release that needs no answer from the main
-       domain sees it high from the fifth. In silicon this may move by one
+       two edges of ``pclk``, ``apb_pready`` rises at the fifth rising edge of
+       ``pclk`` after the release in simulation, so an access set up in the
+       cycle of the release that needs no answer from the main domain
+       completes at the sixth. In silicon this may move by one
        edge, as for ``rst_n``. CTRL and SHIFT read 0, and the
        main domain holds ENABLE at 0, so descriptors are refused until ENABLE
        is written to 1. STATUS and HEADS keep their values, and no read
@@ -340,8 +351,11 @@ resource. Where the order is free, a testbench must not depend on it.
      - The access is abandoned, and KEYREADS returns to 0. The running head
        keeps its limit.
    * - STATUS or HEADS read and ``rst_n``
-     - The read completes at once with 0, also when it was already waiting as
-       the reset began.
+     - The read completes at once. It returns 0, or the value from before the
+       reset where the main domain had already answered it.
+   * - STATUS write and ``presetn``
+     - The access is abandoned. The clear may still take effect, because the
+       main domain can take the request before the APB reset reaches it.
    * - any read and ``presetn``
      - The access is abandoned. A read after the reset returns 0 from CTRL and
        SHIFT, and reads STATUS and HEADS afresh from the main domain.

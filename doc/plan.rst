@@ -335,7 +335,9 @@ reset, which is why the clear is synchronous.
        sent the reset word again.
 
 Both clocks must run during either reset, and both resets are asserted together
-at power-up. The lengths let each reset pass the other domain's two-flop
+at power-up. Outside the resets, and once the word that the APB domain sends
+after either reset has arrived, ``pclk`` may stop between APB accesses, and the
+engine runs on. The lengths let each reset pass the other domain's two-flop
 synchronizer and let a handshake that was in flight between the domains settle:
 64 ``clk`` cycles are 6.4 ``pclk`` periods, and 8 ``pclk`` cycles are 80 ``clk``
 cycles. The AXI fabric, the attention scheduler and the attention core are
@@ -1153,8 +1155,7 @@ LIMIT  a key read is walked while            count
 
 A walk is blocked while an earlier walk or key request is pending, so the
 earlier read's tag has been pushed and the count is exact whenever a read is
-considered. The bound thus holds exactly, and a head at a long fabric latency
-reaches it. LIMIT 0 keeps ``tag_full`` as its only term, so that the
+considered. The bound thus holds exactly. LIMIT 0 keeps ``tag_full`` as its only term, so that the
 derivative's timing stays as it was.
 
 Limits offered
