@@ -153,6 +153,40 @@ foreach place $pin_places {
 }
 puts "floorplan: [llength $pin_places] pins placed"
 
+# Guard the notch edge between the result pins
+# Sign-off reads the notch as obstructed up to its edge on every layer, so a
+# wire on the side pin layer that ends short of the edge beside a pin's track
+# breaks the spacing to it, though the router sees the gap. With the guard
+# on, the gap stays open only for notch_clearance above and below each pin.
+if {$notch_edge_guard} {
+  set window [expr {round($notch_clearance * $dbu)}]
+  set open {}
+  foreach place $pin_places {
+    lassign $place port layer x y edge
+    if {$edge eq "notch" && $layer eq $pin_layer_side} {
+      set pin_y [expr {round($y * $dbu)}]
+      set half [expr {round(0.012 * $dbu)}]
+      lappend open [list [expr {$pin_y - $half - $window}] [expr {$pin_y + $half + $window}]]
+    }
+  }
+  set guard_layer [$tech findLayer $pin_layer_side]
+  set from_y $notch_ly
+  set pieces 0
+  foreach gap [lsort -integer -index 0 $open] {
+    lassign $gap gap_ly gap_uy
+    if {$gap_ly > $from_y} {
+      odb::dbObstruction_create $block $guard_layer $notch_lx $from_y $clear_x $gap_ly
+      incr pieces
+    }
+    set from_y [expr {max($from_y, $gap_uy)}]
+  }
+  if {$from_y < $notch_uy} {
+    odb::dbObstruction_create $block $guard_layer $notch_lx $from_y $clear_x $notch_uy
+    incr pieces
+  }
+  puts "floorplan: notch edge guarded on $pin_layer_side in $pieces pieces, open at [llength $open] pins"
+}
+
 # Check the pins' clearance to the obstructions on their layer
 set clearance [expr {round($notch_clearance * $dbu)}]
 set crowded {}

@@ -76,6 +76,9 @@ set pin_span_result {0.06 0.94}
 # obstruction is, so the result pins end clear of it and no wire fits
 # between the edge and it.
 set notch_clearance 0.072
+# With the guard on, that strip is obstructed too, except for
+# notch_clearance above and below each result pin.
+set notch_edge_guard 0
 
 # Routing layers
 set min_routing_layer M2

@@ -18,3 +18,9 @@ set route_layer_adjustments {M2 0.3 M3 0.15 M4 0.1 M5 0.1 M6 0 M7 0.1}
 # corner keeps the hold band's density 4.32 um below the macro's halo.
 set pin_corner_depth 4.32
 set pin_corner_roles {keybuf}
+
+# Notch edge
+# A wire from res_data[29]'s pin ran on M4 one track above it to 43 nm short
+# of the notch edge, which sign-off's flush obstruction of the notch counts as
+# a spacing fault. The strip beside the edge is obstructed between the pins.
+set notch_edge_guard 1
