@@ -11,13 +11,13 @@ Positions are in um from the block's lower-left corner, with the block placed
 in R0.
 
 Every measured figure comes from the layout that ``make layout`` builds from
-commit ceeffdf. Its routed parasitics are the OpenROAD extraction that sign-off
-makes, and its post-route ECO stage added one hold buffer, after which sign-off
-run ``f4`` counts 46,559 cells besides the eight SRAMs. Each table names the
-run that measured it: the sign-off run ``f4``, which passed, the hand-off views
-(``make handoff``) and their constraint check (``make check-handoff-sdc``), the
-clock report (``make clock-report``) or the scan shift simulation
-(``make scan-sim``), all on that layout.
+commit 035b9b3. Its routed parasitics are the OpenROAD extraction that sign-off
+makes. Its post-route ECO stage found every path end within its margin and
+left the routed layout unchanged, and sign-off run ``n1t`` counts 46,245 cells
+besides the eight SRAMs. Each table names the run that measured it: the
+sign-off run ``n1t``, which passed, the hand-off views (``make handoff``), the
+clock report (``make clock-report``, run ``n1c``) or the scan shift simulation
+(``make scan-sim``, run ``n1o``), all on that layout.
 
 Revision 1.1
 ============
@@ -29,8 +29,8 @@ place of every cell of release 1.0 stay as they are, and the rest of these
 notes holds for both revisions except where this section says otherwise. Its
 views come from ``make handoff`` in ``build/tka_result_key/handoff/``, and its
 abstract and timing models are committed in ``views/tka_result_key/``. The
-figures below come from sign-off run ``k1`` and ``make handoff``,
-``make check-handoff-sdc`` and ``make clock-report`` on the same layout.
+figures below come from sign-off run ``n1k``, the own checks (run ``n1o``) and
+``make handoff`` on the same layout.
 
 What changes for your level:
 
@@ -43,20 +43,18 @@ What changes for your level:
   of flops at the heads of the main-clock sections moved between neighbouring
   chains, so take the order from this revision's ``scan_chains.txt``. Chain 1
   still starts with the 80 APB flops and the lockup latch.
-- Hold at FF is +6.5 ps in both modes (release 1.0: +8.0 ps), at a scan input
-  fed by the neighbouring flop of its chain. Setup at SS stays +58.5 ps, and
-  the hand-off constraints agree with the project's within 0.001 ps at every
-  one of 22,880 ports and path ends.
+- Hold at FF is +6.6 ps in both modes (release 1.0: +7.7 ps), at a scan input
+  fed by the neighbouring flop of its chain. Setup at SS stays +50.0 ps.
 - In the sessions that write the timing models, with no driver on the inputs
-  and no input delay, the worst hold at SS is -9.2 ps at ``q_data[168]``
-  (release 1.0: -4.6 ps), and at FF +3.3 ps. With the ``BUFx4_ASAP7_75t_L``
-  driver that the constraints assume, sign-off run ``k4`` measures +16.7 ps at
-  SS (``q_data[55]``). Check hold at ``q_data`` with your own drivers, as
+  and no input delay, the worst hold at SS is -10.3 ps at ``q_data[253]``
+  (release 1.0: -10.4 ps), and at FF -2.8 ps. With the ``BUFx4_ASAP7_75t_L``
+  driver that the constraints assume, sign-off run ``n1k`` measures +19.6 ps
+  at SS (``q_data[253]``). Check hold at ``q_data`` with your own drivers, as
   for release 1.0.
-- The netlist holds 46,745 instances with the eight SRAMs (46,737 cells, 178
-  more than release 1.0), and the SPEF 49,311 nets. Clock insertion, skew,
-  the minimum period of ``clk`` (942.5 ps), power and IR drop are those of
-  release 1.0 within 0.3 ps, 0.3 ps, 0.1 ps, 0.02 mW and 0.001 mV.
+- The netlist holds 46,422 instances with the eight SRAMs (46,414 cells, 169
+  more than release 1.0), and the SPEF 48,989 nets. The mean clock arrival,
+  the skew, the minimum period of ``clk`` (950.8 ps), power and IR drop are
+  those of release 1.0 within 0.3 ps, 0.8 ps, 0.1 ps, 0.02 mW and 0.001 mV.
 
 Low-leakage layout
 ==================
@@ -68,7 +66,9 @@ placement, wiring and clock tree are those of revision 1.1, and the rest of
 these notes holds for it as for revision 1.1. Its views come from
 ``make handoff`` in ``build/tka_low_leakage/handoff/``, and its abstract and
 timing models are committed in ``views/tka_low_leakage/``. The figures below
-come from sign-off run ``rel9`` (the ``make signoff`` of release 1.2) and ``make handoff`` on the same layout.
+come from sign-off run ``n1l``, ``make handoff`` and the own checks (run
+``n1o``) on the same layout, and from the flow's final power reports (run
+``n1``).
 
 What changes for your level:
 
@@ -78,21 +78,21 @@ What changes for your level:
   ``_ASAP7_75t_SL``), so read it with the kit's RVT, LVT and SLVT views. The
   SPEF holds the same parasitics, since no wire changed.
 - Every port arc of the five timing models is that of revision 1.1 within
-  1 ps (largest difference 0.45 ps, the clock to ``scan_out[7]`` at SS), because the cells of the port paths,
-  the cells driving their gates, the flops on the port registers' clock nets
-  and the clock trees keep their cells. ``make ll-check-models`` compares
-  them. Hold at the ports is therefore that of revision 1.1, and so are the
-  pin loads.
+  1 ps (largest difference 0.87 ps, the clock to ``scan_out[2]`` at SS),
+  because the cells of the port paths, the cells driving their gates, the
+  flops on the port registers' clock nets and the clock trees keep their
+  cells. ``make ll-check-models`` compares them. Hold at the ports is
+  therefore that of revision 1.1, and so are the pin loads.
 - The clock pins' own limits in the models follow the registers inside and
-  have moved. The minimum period of ``clk`` at SS is 985.4 ps (revision
-  1.1: 942.5 ps) and that of ``pclk`` 656.2 ps (519.1 ps), both far inside
-  the clocks' periods, since worst setup inside the block is now +15.3 ps at
+  have moved. The minimum period of ``clk`` at SS is 985.2 ps (revision
+  1.1: 950.8 ps) and that of ``pclk`` 642.5 ps (510.3 ps), both far inside
+  the clocks' periods, since worst setup inside the block is now +15.1 ps at
   SS.
-- Leakage at SS 0.63 V 100 C is 1.319 mW per engine (revision 1.1: 1.693 mW),
-  or 84.4 mW (revision 1.1: 108.3 mW) for 64 engines, with 1.031 mW per engine in the SRAMs
-  (estimate). At TT the total power is 34.93 mW (revision 1.1: 35.16 mW, run ``rel9t``). Static IR drop is
-  1.51% at SS and 1.23% at TT, within the 3% limit and the block's share
-  given below.
+- Leakage at SS 0.63 V 100 C is 1.317 mW per engine, or 84.3 mW for 64
+  engines, with 1.031 mW per engine in the SRAMs (estimate, run ``n1l``). In
+  the flow's final power reports at SS (run ``n1``), the layout leaks
+  1.289 mW against revision 1.1's 1.654 mW. Static IR drop is 1.51% at SS,
+  within the 3% limit.
 
 1.2 GHz speed grade
 ===================
@@ -105,8 +105,8 @@ those of release 1.0, which sign-off's frozen check proves against release
 1.0's final DEF. You swap its abstract for the other one and change nothing
 around it. Its views come from ``make sg-handoff`` in
 ``build/tka_1g2/handoff/``, and its abstract and timing models are committed
-in ``views/tka_1g2/``. The figures below come from sign-off run ``g2s``,
-``make sg-power-typical`` (run ``g2t``) and ``make sg-handoff`` on the same
+in ``views/tka_1g2/``. The figures below come from sign-off run ``n1g``,
+``make sg-power-typical`` (run ``n1gt``) and ``make sg-handoff`` on the same
 layout.
 
 What changes for your level:
@@ -118,19 +118,19 @@ What changes for your level:
   are 0.833 ns in the level's constraints.
 - The input setup arcs of the handshakes are shorter, because none of them
   reaches a clock-gate enable any longer. In the slow model at the smallest
-  slews ``axi_arready`` needs -4.9 ps (revision 1.1: 126.3 ps), ``axi_rvalid``
-  -34.6 ps (50.0 ps) and ``q_valid`` 72.5 ps (181.6 ps), while ``q_data``
-  needs 41.5 ps (10.8 ps). Record r19 lists every AXI and query input.
-- The minimum period of ``clk`` in the slow model is 801.2 ps (revision 1.1:
-  942.5 ps), that of ``pclk`` 478.0 ps. Worst setup inside the block is
-  +35.1 ps at SS and worst hold +6.2 ps at SS and +6.9 ps at FF.
-- The netlist is new: 47,357 cells with 19.60% SLVT, and scan chains of 1,329
+  slews ``axi_arready`` needs -20.6 ps (revision 1.1: 109.0 ps),
+  ``axi_rvalid`` -68.6 ps (70.6 ps) and ``q_valid`` 58.5 ps (159.7 ps), while
+  ``q_data`` needs 45.2 ps (34.0 ps).
+- The minimum period of ``clk`` in the slow model is 792.4 ps (revision 1.1:
+  950.8 ps), that of ``pclk`` 478.9 ps. Worst setup inside the block is
+  +41.0 ps at SS and worst hold +14.7 ps at SS and +7.1 ps at FF.
+- The netlist is new: 47,156 cells with 17.36% SLVT, and scan chains of 1,329
   and 1,330 flops in a new order (``scan_chains.txt``). Release 1.0's
   chain lengths in the tables below do not hold for it.
-- Power with the workload is 39.31 mW per engine at TT (revision 1.1:
-  35.16 mW), 2,516 mW for 64 engines, of which 30.76 mW per engine are the
-  SRAMs (estimate). Clock power at TT is 1.510 mW and leakage 1.156 mW.
-  At SS the total is 39.11 mW, the leakage 1.977 mW per engine (126.5 mW for
+- Power with the workload is 39.50 mW per engine at TT (revision 1.1:
+  35.26 mW), 2,528 mW for 64 engines, of which 30.77 mW per engine are the
+  SRAMs (estimate). Clock power at TT is 1.607 mW and leakage 1.147 mW.
+  At SS the total is 39.20 mW, the leakage 1.927 mW per engine (123.4 mW for
   64). Static IR drop is 1.36% at TT and 1.68% at SS, within the 3% limit.
 
 Deep key-buffer derivative
@@ -143,12 +143,12 @@ stream are revision 1.1's, and its clocks, port budgets, modes, pin edges,
 layers and result pin order are release 1.0's. It needs a larger slot in the
 die. Its views come from ``make db-handoff`` in
 ``build/tka_deep_buffer/handoff/``, and its abstract and timing models are
-committed in ``views/tka_deep_buffer/``. The figures below are those of
-release 1.5's layout, with 684 spare cells, from sign-off run ``sc5s``,
-``make db-power-typical`` (run ``sc5t``), the latency check (run ``sc2o``)
+committed in ``views/tka_deep_buffer/``. The figures below are those of the
+layout with 684 spare cells, from sign-off run ``n1d``,
+``make db-power-typical`` (run ``n1dt``), the latency check (run ``n1o``)
 and ``make db-handoff`` on the same layout. Release 1.4's layout, without
-spares, gave the same abstract, pins and straps; its figures are in the
-README's section Release 1.4.
+spares, gave the same abstract, pins and straps, and *tka release
+history*, section Release 1.4, gives its figures.
 
 What changes for your level:
 
@@ -182,36 +182,37 @@ What changes for your level:
 - Up to 128 key reads are outstanding, all on ID 1, and the fabric must accept
   that many. The other rules of *tka interface* hold unchanged.
 - A head takes 21,860 cycles at 200 cycles of fabric latency and 26,402 at
-  500 (latency testbench, run ``sc2o``, revision 1.1: 31,685 and 72,226), and
-  the locked workload 21,856 cycles. Up to about 500 cycles of latency the read
-  port, not the latency, sets the head time.
-- Power with the workload is 38.97 mW per engine at TT and 2,494 mW for 64
-  engines, of which 28.80 mW per engine are the SRAMs (estimate). Clock power
-  is 1.96 mW and leakage 1.11 mW at TT. At SS the total is 37.94 mW and the
-  leakage 1.80 mW per engine (115 mW for 64). A head takes less energy than in
-  revision 1.1, because it ends sooner. The spare cells leak 0.009 mW at SS
+  500 (latency testbench, run ``n1o``), against 31,685 and 72,226 in revision
+  1.1 (the second from run ``sc2o``), and the locked workload 21,856 cycles.
+  Up to about 500 cycles of latency the read port, not the latency, sets the
+  head time.
+- Power with the workload is 39.18 mW per engine at TT and 2,507 mW for 64
+  engines, of which 28.79 mW per engine are the SRAMs (estimate). Clock power
+  is 1.96 mW and leakage 1.12 mW at TT. At SS the total is 38.26 mW and the
+  leakage 1.85 mW per engine (119 mW for 64). A head takes less energy than in
+  revision 1.1, because it ends sooner. The spare cells leak 0.008 mW at SS
   and take no other power, since no net of the design reaches them.
-- The minimum period of ``clk`` in the slow model is 964.0 ps (revision 1.1:
-  942.5 ps; release 1.4's layout: 947.7 ps), and that of ``pclk`` 550.9 ps.
-  Worst setup inside the block is +37.0 ps at SS and worst hold +8.7 ps at FF.
-  The input setup arcs in the slow model, the largest over each bus at the
-  smallest slews and over the whole table, are at most 12 ps longer than
-  revision 1.1's, and most are shorter:
+- The minimum period of ``clk`` in the slow model is 935.0 ps (revision 1.1:
+  950.8 ps), and that of ``pclk`` 517.6 ps. Worst setup inside the block is
+  +57.9 ps at SS and worst hold +7.1 ps at FF. The input setup arcs in the
+  slow model, the largest over each bus at the smallest slews and over the
+  whole table, are at most 18.2 ps longer than revision 1.1's
+  (``axi_arready``), and most are shorter:
 
   ================  =====  ===========  =======  ===========  =======
   input             bits   derivative   max      1.1 first    1.1 max
                            first
   ================  =====  ===========  =======  ===========  =======
-  ``axi_arready``   1      81.3         121.1    126.3        170.6
-  ``axi_rdata``     256    -47.1        10.8     -16.1        34.2
-  ``axi_rid``       1      -78.6        -36.2    -31.0        31.6
-  ``axi_rresp``     1      -52.6        -3.2     -63.8        -14.9
-  ``axi_rvalid``    1      -10.6        37.3     50.0         75.7
-  ``q_data``        256    -47.3        1.8      10.8         58.1
-  ``q_valid``       1      62.1         112.1    181.6        205.4
+  ``axi_arready``   1      104.7        165.5    109.0        147.3
+  ``axi_rdata``     256    -16.1        46.5     -25.7        37.3
+  ``axi_rid``       1      -30.5        14.2     -31.0        31.8
+  ``axi_rresp``     1      -54.5        -3.5     -51.1        -18.5
+  ``axi_rvalid``    1      41.8         60.5     70.6         89.7
+  ``q_data``        256    -16.4        39.1     34.0         70.6
+  ``q_valid``       1      67.2         123.1    159.7        195.2
   ================  =====  ===========  =======  ===========  =======
 
-- The netlist is new: 56,622 cells with 2.70% SLVT, 684 of them spare cells
+- The netlist is new: 56,759 cells with 4.84% SLVT, 684 of them spare cells
   named ``spare_*`` whose inputs are tied and outputs open, and scan chains
   of 1,651 and 1,652 flops. The 152 spare flops are on no chain. The lockup
   latch is ``scan_lockup_2`` at position 80 of chain 2, which holds the APB
@@ -221,14 +222,18 @@ Revision 1.2
 ============
 
 Revision 1.2 (level ``tka_read_limit``, release 1.5) is the derivative with
-the KEYREADS register, made in metal on the derivative's spare cells. Its
-abstract is the derivative's, line for line: the same outline, pins, pin
-order, straps and feed points, so your level swaps only the timing models,
-the netlist and the GDS. Its views come from ``make rl-handoff`` in
+the KEYREADS register. Its RTL is laid out by the derivative's flow, with the
+same settings, outline, pins, pin order, power grid and grid of spare cells.
+Its abstract is therefore the derivative's, line for line, with the same
+straps and feed points, and your level swaps only the timing models, the
+netlist and the GDS. The netlist and every mask are new. Releases 1.5 to 1.7
+made revision 1.2 as a metal-only change of the derivative's layout, and that
+change stays in ``eco/read_limit/`` and runs only at commit d716022 (release
+1.7). Its views come from ``make rl-handoff`` in
 ``build/tka_read_limit/handoff/`` and are committed in
-``views/tka_read_limit/``. The figures below come from sign-off run ``rl1s``,
-``make rl-power-typical`` (run ``rl1t``), the latency checks (runs ``rl1o``
-and ``rl1l``) and ``make rl-handoff`` on the same layout.
+``views/tka_read_limit/``. The figures below come from sign-off run ``n1r``,
+``make rl-power-typical`` (run ``n1rt``) and ``make rl-handoff`` on the same
+layout, and from the latency testbench (runs ``n1o`` and ``rl1l``).
 
 What changes for your level:
 
@@ -239,7 +244,9 @@ What changes for your level:
   2 (3 acts as 2). A fabric or a shared reorder buffer that takes fewer than
   128 reads on one ID needs LIMIT set before the first head. Results do not
   depend on LIMIT.
-- What a lower limit costs, from the latency testbench (cycles a head):
+- What a lower limit costs, from the latency testbench (cycles a head, run
+  ``n1o``, and for LIMIT 1 and 2 at 500 cycles run ``rl1l`` on release 1.5's
+  RTL):
 
   =====  =====================  =====================
   LIMIT  200 cycles of latency  500 cycles of latency
@@ -252,20 +259,20 @@ What changes for your level:
   The specification's bound of 45,000 cycles holds at 200 cycles for every
   LIMIT, and at 500 cycles for LIMIT 0 and 1 only (run ``rl1l``, which judges
   no bound).
-- The masks: only M2 to M7 and V1 to V6 differ from the derivative's GDS of
-  release 1.5 (``build/tka_read_limit/reports/masks.txt``). The base layers,
-  M1 and every library cell are the derivative's. A die that has the
-  derivative's base masks takes revision 1.2 with those twelve masks.
-- Worst setup inside the block is +37.0 ps at SS and worst hold +5.7 ps at FF
-  (the derivative's: +37.0 ps and +8.7 ps). The minimum period of ``clk`` in
-  the slow model is 964.0 ps, and that of ``pclk`` 664.6 ps, the new register's
-  readback. The input setup arcs are within 2.2 ps of the derivative's.
-- Power with the workload at LIMIT 0 is 37.94 mW at SS, as the derivative's.
-  The derivative without spares (release 1.4) drew 38.13 mW at SS; the spares
-  themselves leak 0.009 mW.
-- The netlist adds eight flops on spare cells and 28 spare gates; its cells
-  keep the derivative's names, the spares theirs (``spare_*``), and the scan
-  chains, of 1,652 and 1,653 flops, follow ``build/tka_read_limit/scan_chains.txt``.
+- Worst setup inside the block is +39.7 ps at SS and worst hold +7.0 ps at FF
+  (the derivative's: +57.9 ps and +7.1 ps). The minimum period of ``clk`` in
+  the slow model is 961.0 ps, and that of ``pclk`` 530.2 ps. The input setup
+  arcs in the slow model, the largest over each bus at the smallest slews and
+  over the whole table, are at most 4.5 ps longer than the derivative's
+  (``apb_penable``), and most are shorter.
+- Power with the workload at LIMIT 0 is 37.93 mW at SS (the derivative's:
+  38.26 mW), of which the spare cells leak 0.008 mW.
+- The netlist is new: 56,601 cells with 2.70% SLVT, 684 of them the
+  derivative's spare cells (``spare_*``), all unused, with their inputs tied
+  and outputs open. The scan chains hold 1,652 and 1,653 flops, and the 152
+  spare flops are on no chain. The lockup latch is ``scan_lockup_2`` at
+  position 84 of chain 2, and the chains follow
+  ``build/tka_read_limit/scan_chains.txt``.
 
 Low-power layout
 ================
@@ -278,8 +285,8 @@ registers, ID (0x544B4103), results, cycles at the ports and latency figures
 are revision 1.2's, so your level and its software take either layout. Its
 views come from ``make lp-handoff`` in ``build/tka_low_power/handoff/`` and
 are committed in ``views/tka_low_power/``. The figures below come from
-sign-off run ``lp3s``, ``make lp-power-typical`` (run ``lp3t``) and the
-latency checks (run ``lp3o``) on the same layout.
+sign-off run ``n1p``, ``make lp-power-typical`` (run ``n1pt``) and the
+latency checks (run ``n1o``) on the same layout.
 
 What changes for your level:
 
@@ -289,25 +296,26 @@ What changes for your level:
   ======================  ==========  ==========  =========  ===========
   corner                  power       SRAMs       clock      energy
   ======================  ==========  ==========  =========  ===========
-  SS, low-power layout    32.61 mW    24.08 mW    1.12 mW    2,168.1 nJ
-  SS, revision 1.2        37.94 mW    28.80 mW    1.60 mW    2,522.8 nJ
-  TT, low-power layout    33.47 mW    24.08 mW    1.36 mW    2,225.2 nJ
-  TT, revision 1.2        38.97 mW    28.80 mW    1.96 mW    2,591.1 nJ
+  SS, low-power layout    32.63 mW    24.08 mW    1.18 mW    2,169.8 nJ
+  SS, revision 1.2        37.93 mW    28.80 mW    1.60 mW    2,521.9 nJ
+  TT, low-power layout    33.49 mW    24.08 mW    1.44 mW    2,226.6 nJ
+  TT, revision 1.2        38.96 mW    28.80 mW    1.96 mW    2,590.2 nJ
   ======================  ==========  ==========  =========  ===========
 
-  For 64 engines that is 2,142 mW at TT against 2,494 mW. Leakage is 1.79
+  For 64 engines that is 2,143 mW at TT against 2,493 mW. Leakage is 1.79
   mW at SS and 1.11 mW at TT per engine. The SRAM views charge each clock
   edge whether or not the chip enable is asserted, so the saving on the
   candidate banks rests on the same estimate as their power.
-- The static drop is 1.26% at SS and 1.03% at TT, against revision 1.2's
-  1.64% and 1.33% (estimates, from the same feed points).
-- Worst setup inside the block is +16.0 ps at SS and worst hold +8.1 ps at
+- The static drop is 1.26% at SS and 1.02% at TT, against revision 1.2's
+  1.65% and 1.33% (estimates, from the same feed points).
+- Worst setup inside the block is +15.4 ps at SS and worst hold +6.4 ps at
   FF, because cells off the critical paths went back from SLVT to LVT until
   15 ps were left in the flow's timing. The minimum period of ``clk``
-  in the slow model is 985.0 ps (revision 1.2: 964.0 ps), and that of
-  ``pclk`` 582.0 ps. The input setup arcs in the slow model are at most
-  12.1 ps longer than revision 1.2's (``axi_rid``), and most are shorter.
-- The netlist is new: 58,759 cells with 1.58% SLVT, 684 of them spare cells
+  in the slow model is 985.0 ps (revision 1.2: 961.0 ps), and that of
+  ``pclk`` 558.3 ps. The input setup arcs in the slow model are shorter than
+  revision 1.2's at every AXI and query input, and at most 38.5 ps longer
+  elsewhere (``apb_pwdata``).
+- The netlist is new: 57,554 cells with 1.89% SLVT, 684 of them spare cells
   as in the derivative, four bank clock gates
   (``u_select.u_merge.g_bank[*].u_cg_bank``) and eight group gates
   (``u_gather.u_tags.g_group[*].u_cg_group``). The scan chains hold 1,652 and
@@ -326,23 +334,26 @@ cells, and its registers, ID (0x544B4103), results and cycles at the ports are
 revision 1.2's, so your level takes it in the same slot. Its views come from
 ``make lp12-handoff`` in ``build/tka_low_power_1g2/handoff/`` and are
 committed in ``views/tka_low_power_1g2/``. The figures below come from
-sign-off run ``lg2s``, ``make lp12-power-typical`` (run ``lg2t``) and the
-latency checks (run ``lg2o``) on the same layout.
+sign-off run ``n1q``, ``make lp12-power-typical`` (run ``n1qt``) and the
+latency checks (run ``n1o``) on the same layout.
 
 What changes for your level:
 
 - ``clk`` runs at 0.833 ns. The port budgets are the same in picoseconds
   (AXI 550 ps, query 400 ps, result 350 ps) and count from the registers'
-  mean clock arrival, which is 329.3 ps at SS and 197.3 ps at FF, against
-  279.1 ps and 167.2 ps in the low-power layout, because the tree is deeper.
+  mean clock arrival, which is 296.1 ps at SS and 176.4 ps at FF, against
+  269.9 ps and 160.8 ps in the low-power layout, because the tree is deeper.
   The minimum period of ``clk`` in the slow model is 818.0 ps and that of
-  ``pclk`` 551.0 ps. The crossings and reset inputs are bounded to 0.833 ns.
+  ``pclk`` 559.2 ps. The crossings and reset inputs are bounded to 0.833 ns.
 - In the slow model, at the first point of each table, the input setup arcs
-  are shorter than the low-power layout's at 525 of 526 inputs, by up to
-  182.1 ps at ``axi_arready``, since no handshake reaches a clock gate; the
-  longest is 3.1 ps (``res_ready``). The input hold arcs are 10.4 to 93.3 ps
-  longer, up to 258.5 ps at ``axi_arready``, and the clock-to-output arcs up to
-  96.1 ps longer (``res_data[16]``), both from the deeper tree. Take the arcs
+  are shorter than the low-power layout's at 517 of 526 inputs, by up to
+  155.5 ps at ``axi_arready``, since no handshake reaches a clock gate. The
+  longest is 17.1 ps (``res_ready``). The nine that are longer, eight
+  ``q_data`` bits and ``scan_in[5]``, are so by at most 23.5 ps
+  (``q_data[75]``). The input hold arcs are up to 66.1 ps longer, the largest
+  being 232.7 ps at ``axi_arready``, and 6 of 525 are up to 19.9 ps shorter.
+  The clock-to-output arcs are up to 106.3 ps longer (``res_last``) and at 27
+  of 119 outputs up to 69.8 ps shorter (``axi_araddr[23]``). Take the arcs
   from the models rather than from the low-power layout's.
 - Power and energy per engine with the locked workload at LIMIT 0 (SRAM parts
   are estimates):
@@ -350,23 +361,22 @@ What changes for your level:
   ========================  ==========  ==========  =========  ===========
   corner                    power       SRAMs       clock      energy
   ========================  ==========  ==========  =========  ===========
-  SS, speed grade           36.60 mW    25.46 mW    1.72 mW    2,035.2 nJ
-  SS, low-power layout      32.61 mW    24.08 mW    1.12 mW    2,168.1 nJ
-  TT, speed grade           37.77 mW    25.46 mW    2.09 mW    2,099.9 nJ
-  TT, low-power layout      33.47 mW    24.08 mW    1.36 mW    2,225.2 nJ
+  SS, speed grade           36.49 mW    25.46 mW    1.69 mW    2,029.1 nJ
+  SS, low-power layout      32.63 mW    24.08 mW    1.18 mW    2,169.8 nJ
+  TT, speed grade           37.55 mW    25.46 mW    2.05 mW    2,087.8 nJ
+  TT, low-power layout      33.49 mW    24.08 mW    1.44 mW    2,226.6 nJ
   ========================  ==========  ==========  =========  ===========
 
-  For 64 engines that is 2,343 mW at SS and 2,417 mW at TT, against 2,428 mW
-  at SS for 64 engines of revision 1.2 on the derivative's layout at 1.0 GHz
-  (37.943 mW each, run rel31), for which the supply was planned. The locked
-  workload costs 130.3 uJ at SS and 134.4 uJ at TT over 64 engines. A head
-  takes fewer nanoseconds, so each workload costs less energy than at 1.0
-  GHz.
-  Leakage is 1.90 mW at SS and 1.13 mW at TT per engine.
-- The static drop is 1.38% at SS and 1.22% at TT (estimates, from the same
+  For 64 engines that is 2,335 mW at SS and 2,403 mW at TT, against 2,428 mW
+  at SS for 64 engines of release 1.5's revision 1.2 at 1.0 GHz (37.943 mW
+  each, run rel31), for which the supply was planned. The locked workload
+  costs 129.9 uJ at SS and 133.6 uJ at TT over 64 engines. A head takes fewer
+  nanoseconds, so each workload costs less energy than at 1.0 GHz.
+  Leakage is 1.91 mW at SS and 1.13 mW at TT per engine.
+- The static drop is 1.36% at SS and 1.14% at TT (estimates, from the same
   feed points).
-- Worst setup inside the block is +7.6 ps at SS and worst hold +8.6 ps at FF.
-- The netlist is new: 59,242 cells with 4.91% SLVT, 684 of them spare cells
+- Worst setup inside the block is +15.3 ps at SS and worst hold +2.5 ps at FF.
+- The netlist is new: 59,106 cells with 5.39% SLVT, 684 of them spare cells
   in the derivative's grid, with the low-power layout's bank and group clock
   gates. The scan chains hold 1,652 and 1,653 flops; the lockup latch is
   ``scan_lockup_2`` on chain 2, and the chains follow
@@ -460,7 +470,7 @@ track of its layer. An M4 pin is 0.024 um wide and reaches 0.084 um into the
 block, and an M5 pin is 0.024 um wide and 0.084 um deep.
 
 The table gives the centre of each pin along its edge, y on the left and notch
-edges and x on the bottom edge, in the layout of ceeffdf and its abstract. A bus
+edges and x on the bottom edge, in the layout of 035b9b3 and its abstract. A bus
 runs in index order from its first to its last bit. Its step alternates between
 the two values shown, which are whole numbers of the layer's 0.048 um track
 pitch. The abstract gives every pin exactly.
@@ -738,11 +748,12 @@ another feed than yours.
 
 The limit on static IR drop is 3% of the supply on each rail, shared between the
 block and your grid, because their drops add. The block's share is its drop in
-sign-off run ``f4`` at the typical corner (0.7 V). The drop rests on the SRAMs'
-power, so it is an estimate. The VDD row holds the figures of ``f4``'s report
+sign-off run ``n1t`` at the typical corner (0.7 V). The drop rests on the SRAMs'
+power, so it is an estimate. The VDD row holds the figures of ``n1t``'s report
 (``ir_drop_mv`` and ``ir_drop_pct``). Those figures cover VDD only, so the VSS
 row comes from the VSS analysis of the same run (``ir/VSS.log`` and
-``ir/VSS.voltage.csv`` in ``build/signoff/f4/``), which its IR check quotes too.
+``ir/VSS.voltage.csv`` in ``build/signoff_rec/tka/``), which its IR check
+quotes too.
 
 =====  ===========================  ===========  ======================
 rail   block's drop (estimate)      share of 3%  left to your grid
@@ -768,14 +779,15 @@ The block has its own clock trees, so every register sees its clock later than
 the clock pin. You should balance your trees to the insertion delays below, or
 read them from the views, which carry them as clock-tree arcs.
 
-The clock report (``make clock-report`` on the layout of ceeffdf) times each
-corner in a session of its own, on the sign-off extraction that is handed off
-as the SPEF, under the functional constraints. Those drive each clock port with
-a ``BUFx4_ASAP7_75t_L`` and derate cells and nets by 5%, which the early and late
-figures include. The delay runs from the clock port to every register clock pin
-(10,511 on ``clk``, 83 on ``pclk`` with the lockup latch), and the skew is the
-maximum less the minimum at the registers. The reports are
-``clock_report_slow.txt`` and ``clock_report_fast.txt`` in the hand-off folder.
+The clock report (``make clock-report`` on the layout of 035b9b3, run ``n1c``)
+times each corner in a session of its own, on the sign-off extraction that is
+handed off as the SPEF, under the functional constraints. Those drive each
+clock port with a ``BUFx4_ASAP7_75t_L`` and derate cells and nets by 5%, which
+the early and late figures include. The delay runs from the clock port to
+every register clock pin (10,511 on ``clk``, 83 on ``pclk`` with the lockup
+latch), and the skew is the maximum less the minimum at the registers. The
+reports are ``clock_report_slow.txt`` and ``clock_report_fast.txt`` in the
+hand-off folder.
 
 .. list-table:: Insertion delay at the registers, in ps (min / mean / max)
    :header-rows: 1
@@ -788,29 +800,29 @@ maximum less the minimum at the registers. The reports are
      - skew, early and late
    * - ``clk``
      - SS
-     - 187.3 / 202.5 / 215.1
-     - 225.1 / 238.3 / 252.6
-     - 27.8, 27.5
+     - 200.7 / 210.0 / 233.2
+     - 231.0 / 246.5 / 270.7
+     - 32.5, 39.7
    * - ``clk``
      - FF
-     - 108.5 / 117.2 / 128.0
-     - 127.4 / 136.9 / 151.1
-     - 19.6, 23.7
+     - 114.2 / 121.8 / 134.5
+     - 130.4 / 141.8 / 155.1
+     - 20.3, 24.7
    * - ``pclk``
      - SS
-     - 116.0 / 119.7 / 122.2
-     - 134.2 / 138.6 / 140.2
-     - 6.2, 6.0
+     - 74.3 / 77.0 / 79.0
+     - 88.5 / 91.2 / 94.3
+     - 4.8, 5.8
    * - ``pclk``
      - FF
-     - 68.0 / 70.7 / 72.3
-     - 78.0 / 81.1 / 83.2
-     - 4.3, 5.3
+     - 43.3 / 45.4 / 47.1
+     - 51.0 / 53.1 / 55.4
+     - 3.7, 4.4
 
-The earliest ``pclk`` sink is the lockup latch ``scan_lockup_1``. The SRAMs are
-clocked from ``clk`` only and are listed apart. The candidate banks see the
-clock 25 to 31 ps after the registers' late mean, and the key buffers up to
-13 ps before it.
+The earliest ``pclk`` sink is the register ``u_regs.paddr_reg[0]``. The SRAMs
+are clocked from ``clk`` only and are listed apart. The candidate banks see the
+clock 18 to 35 ps after the registers' late mean, and the key buffers 8 to
+10 ps after it.
 
 .. list-table:: Insertion delay at the SRAM clock pins, in ps
    :header-rows: 1
@@ -822,66 +834,66 @@ clock 25 to 31 ps after the registers' late mean, and the key buffers up to
      - FF early
      - FF late
    * - ``u_gather.u_rep_even.u_ram``
-     - 205.5
-     - 241.7
-     - 119.7
-     - 141.9
+     - 221.4
+     - 257.4
+     - 127.9
+     - 148.3
    * - ``u_gather.u_rep_odd.u_ram``
-     - 207.0
-     - 242.7
-     - 119.6
-     - 141.3
+     - 220.2
+     - 256.0
+     - 126.9
+     - 147.2
    * - ``u_keybuf.g_macro[0].u_ram.u_ram``
-     - 191.8
-     - 225.5
-     - 110.5
-     - 130.3
+     - 222.7
+     - 255.9
+     - 132.3
+     - 152.2
    * - ``u_keybuf.g_macro[1].u_ram.u_ram``
-     - 197.0
-     - 232.5
-     - 114.6
-     - 136.0
+     - 221.4
+     - 255.0
+     - 130.3
+     - 150.2
    * - ``u_select.u_merge.g_bank[0].u_bank.u_ram``
-     - 229.0
-     - 269.1
-     - 139.1
-     - 163.5
+     - 244.4
+     - 281.0
+     - 143.0
+     - 164.1
    * - ``u_select.u_merge.g_bank[1].u_bank.u_ram``
-     - 228.6
-     - 268.6
-     - 138.6
-     - 163.0
+     - 238.7
+     - 276.6
+     - 139.7
+     - 160.8
    * - ``u_select.u_merge.g_bank[2].u_bank.u_ram``
-     - 227.5
-     - 267.3
-     - 137.6
-     - 161.7
+     - 238.2
+     - 275.9
+     - 139.2
+     - 160.2
    * - ``u_select.u_merge.g_bank[3].u_bank.u_ram``
-     - 227.9
-     - 267.8
-     - 138.1
-     - 162.3
+     - 236.7
+     - 277.2
+     - 139.8
+     - 162.7
 
 The port budgets below count from the mean clock arrival at the port registers,
-midway between early and late, which sign-off run ``f4`` measured as follows.
+midway between early and late, which sign-off run ``n1t`` measured as follows.
 
 ==========  ========  ========  ========
 clock       SS        TT        FF
 ==========  ========  ========  ========
-``clk``     220.5 ps  160.8 ps  127.0 ps
-``pclk``    129.3 ps  95.3 ps   75.9 ps
+``clk``     228.4 ps  166.7 ps  131.8 ps
+``pclk``    84.2 ps   61.9 ps   49.2 ps
 ==========  ========  ========  ========
 
-Sign-off run ``f4`` also measured a skew of 26.4 ps over the registers of
-``clk`` at SS (206.9 to 233.4 ps) and a port skew of 13.6 ps, which is the
+Sign-off run ``n1t`` also measured a skew of 35.7 ps over the registers of
+``clk`` at SS (216.3 to 252.0 ps) and a port skew of 21.3 ps, which is the
 distance from the mean above to the furthest port register of ``clk``
-(``u_gather.ar_address_q[21]`` at 206.9 ps).
+(``u_round.beat_pending`` at 249.6 ps).
 
 The timing models carry the trees as clock-tree arcs, which depend on the slew
-at the clock pin. At a slew of 0 the hand-off views give 174.9 to 233.7 ps for
-``clk`` and 113.7 to 124.5 ps for ``pclk`` at SS, and 105.3 to 146.7 ps and
-67.7 to 75.1 ps at FF (rising edge). These are the views written from the
-layout of ceeffdf.
+at the clock pin. At a slew of 0 the hand-off views give 188.4 to 244.4 ps for
+``clk`` and 71.0 to 82.0 ps for ``pclk`` at SS, and 111.0 to 146.9 ps and
+42.2 to 49.1 ps at FF (rising edge). These are the views written from the
+layout of 035b9b3.
 
 Port budgets
 ============
@@ -930,22 +942,22 @@ reset.
 Sign-off timing
 ===============
 
-Sign-off run ``f4`` timed both modes at SS, TT and FF on its own extraction of
+Sign-off run ``n1t`` timed both modes at SS, TT and FF on its own extraction of
 the layout, which is the SPEF in the hand-off folder, with the
 ``BUFx4_ASAP7_75t_L`` drivers that the constraints assume on the inputs.
 
 =======================  ========  ========  ========
 worst slack (ps)         SS        TT        FF
 =======================  ========  ========  ========
-setup, functional        +58.5     +171.6    +224.1
-hold, functional         +15.1     +12.3     +8.0
-setup, shift             +988.5    +993.2    +993.7
-hold, shift              +15.1     +12.3     +8.0
+setup, functional        +50.0     +172.7    +226.1
+hold, functional         +18.4     +13.0     +7.7
+setup, shift             +989.9    +994.2    +994.5
+hold, shift              +18.4     +13.0     +7.7
 =======================  ========  ========  ========
 
 The worst setup path at SS runs inside the scoring unit, from
-``u_score.key_operand[113]`` to ``u_score.part_reg[3][16]``. The worst hold at
-SS and TT is at the input ``q_data[55]``, and at FF it is a scan input (SI) fed
+``u_score.key_operand[145]`` to ``u_score.part_reg[4][16]``. The worst hold at
+SS and TT is at the input ``q_data[253]``, and at FF it is a scan input (SI) fed
 by the neighbouring flop of its chain. In shift mode the worst setup figure is
 the bound of one ``clk`` period on ``rst_n``, since every shift path has more
 than 4.5 ns. None of these paths touches an SRAM. Paths that do are timed on the
@@ -962,8 +974,8 @@ data inverted. ``scan_chains.txt`` in the hand-off folder gives the order of
 every chain, one line per element (chain, position, kind, instance), with
 position 0 next to ``scan_in``. The four reset synchronizer flops are left off
 the chains. The lengths below come from ``scan_chains.txt`` of the layout of
-ceeffdf, and ``make scan-sim`` on that layout shifted a flush and a random
-pattern through every chain at 10 ns.
+035b9b3, and ``make scan-sim`` on that layout (run ``n1o``) shifted a flush
+and a random pattern through every chain at 10 ns.
 
 =======  ======  ==========================================  ===============
 chain    flops   contents                                    at ``scan_out``
@@ -1004,13 +1016,13 @@ block flat:
 
 The step through the lockup latch stays timed, and so does the skew between an
 instance's ``clk`` and ``pclk`` pins, which your tree adds to the block's own.
-Inside the block, with both pins clocked in phase, sign-off run ``f4`` met hold
+Inside the block, with both pins clocked in phase, sign-off run ``n1t`` met hold
 in shift mode at every corner (see Sign-off timing).
 
 Power
 =====
 
-Sign-off run ``f4`` measured the power at the typical corner (0.7 V) with the
+Sign-off run ``n1t`` measured the power at the typical corner (0.7 V) with the
 activity of the testbench's workload run (``test=workload``, fabric latency 200
 cycles, 95,961 ns), simulated without cell delays, so glitch power is left out.
 Sign-off charges each of the eight SRAMs its Liberty power plus 2 mW. Both
@@ -1020,13 +1032,13 @@ estimates.
 ===============================  ================  ==================
 part                             one engine (mW)   64 engines (mW)
 ===============================  ================  ==================
-clock tree                       1.23              79
-registers                        2.20              141
-other standard cells             3.22              206
-standard cells in all            6.66              426
+clock tree                       1.33              85
+registers                        2.13              136
+other standard cells             3.30              211
+standard cells in all            6.76              433
 SRAMs, Liberty power (estimate)  12.49             799
 SRAMs, 2 mW each (estimate)      16.00             1,024
-engine in all (estimate)         35.15             2,249
+engine in all (estimate)         35.25             2,256
 ===============================  ================  ==================
 
 The four candidate banks take 11.31 mW of the SRAMs' Liberty power. At 0.7 V
@@ -1041,7 +1053,7 @@ expected content, if a timing model holds another library than its file's
 name, if the abstract fails its check against the layout, or if the router
 finds the power intent at odds with the layout. ``make clock-report`` adds the
 two clock reports. The counts below are those of the views written from the
-layout of ceeffdf.
+layout of 035b9b3.
 
 A view is written again only when the content of one of its inputs or
 settings changes, so a second ``make handoff`` on the same layout rewrites
@@ -1054,15 +1066,15 @@ file                        contents
 ``tka_top.gds``             final layout (the SRAMs are drawn by their LEF pins only)
 ``tka_top.lef``             abstract: 708 signal pins, VDD and VSS on M7, obstructions
                             on M1 to M7 and the base layers over the L
-``tka_top.v``               final netlist, 46,567 instances with the eight SRAMs,
+``tka_top.v``               final netlist, 46,253 instances with the eight SRAMs,
                             without fill, decap and tap cells
 ``tka_top_slow.lib``        timing model of the functional mode at SS, 0.63 V, 100 C
 ``tka_top_fast.lib``        timing model of the functional mode at FF, 0.77 V, 0 C
 ``tka_top_typical.lib``     timing model of the functional mode at TT, 0.70 V, 25 C
 ``tka_top_shift_slow.lib``  timing model of the shift mode at SS, 0.63 V, 100 C
 ``tka_top_shift_fast.lib``  timing model of the shift mode at FF, 0.77 V, 0 C
-``tka_top_slow.spef``       parasitics of 49,134 nets, for the slow corner
-``tka_top_fast.spef``       parasitics of 49,134 nets, for the fast corner
+``tka_top_slow.spef``       parasitics of 48,820 nets, for the slow corner
+``tka_top_fast.spef``       parasitics of 48,820 nets, for the fast corner
 ``tka_func_slow.sdc``       functional constraints at SS
 ``tka_func_fast.sdc``       functional constraints at FF
 ``tka_shift_slow.sdc``      scan shift constraints at SS
@@ -1099,16 +1111,16 @@ are the bounds between ``clk`` and ``pclk``, which lie wholly inside the block.
 A model holds neither the port delays nor the clock period of its mode, and
 the router's timer keeps the D and SI checks of every scan flop whatever the
 value of ``scan_en``. Each shift model therefore has the same arcs as the
-functional model of its corner, within 0.001 ps, and you time shifting by
+functional model of its corner, within 0.06 ps, and you time shifting by
 giving it your shift clock and the 5 ns scan budgets. The minimum periods
 below are those of the models that ``make handoff`` wrote.
 
 =======================  ============  =============
 model                    ``clk`` (ps)  ``pclk`` (ps)
 =======================  ============  =============
-``tka_top_slow.lib``     942.6         522.1
-``tka_top_typical.lib``  680.4         374.9
-``tka_top_fast.lib``     547.2         291.5
+``tka_top_slow.lib``     950.7         516.6
+``tka_top_typical.lib``  690.5         370.8
+``tka_top_fast.lib``     554.6         288.9
 =======================  ============  =============
 
 Hold at the inputs depends on your drivers. The sessions that wrote the views
@@ -1118,24 +1130,24 @@ delay of 0, and found these worst slacks.
 ==============================  ========  ========
 worst slack (ps)                SS        FF
 ==============================  ========  ========
-setup                           +57.4     +226.8
-hold, at ``q_data[168]``        -4.6      +3.2
-hold, at ``apb_penable``        +32.4     +8.5
+setup                           +49.5     +235.1
+hold, at ``q_data[253]``        -10.4     -2.9
+hold, at ``apb_paddr``          +30.8     +6.5
 ==============================  ========  ========
 
 The sessions that wrote the typical and shift models (``make handoff``, in
-the same setting) found their worst hold at ``q_data[168]`` too.
+the same setting) found their worst hold at ``q_data[253]`` too.
 
 ==============================  ========  ========
 worst slack (ps)                setup     hold
 ==============================  ========  ========
-functional, TT                  +178.3    +1.4
-shift, SS                       +993.9    -4.6
-shift, FF                       +996.2    +3.2
+functional, TT                  +185.4    -4.2
+shift, SS                       +995.4    -10.4
+shift, FF                       +997.0    -2.9
 ==============================  ========  ========
 
-The block meets hold in sign-off run ``f4`` with the ``BUFx4_ASAP7_75t_L``
-driver that its constraints assume, and its worst input at SS (``q_data[55]``)
+The block meets hold in sign-off run ``n1t`` with the ``BUFx4_ASAP7_75t_L``
+driver that its constraints assume, and its worst input at SS (``q_data[253]``)
 sets the functional hold slack at SS in the table under Sign-off timing. The
 hold arcs of the views hold your driver and wire to that margin.
 
@@ -1145,7 +1157,7 @@ because the kit has one set of extraction rules for ASAP7. Read them with
 ``read_spef -path`` and the block's instance name for flat timing.
 
 The constraints are handed off as plain SDC, one file for each mode and
-corner, with every value resolved on the layout of ceeffdf, so any SDC reader
+corner, with every value resolved on the layout of 035b9b3, so any SDC reader
 takes them. Their port delays count from the clock edge at the clock port.
 Each holds its budget and that corner's clock arrival at a reference register
 near the mean, and each output delay also gives back the clock path that its
@@ -1164,20 +1176,10 @@ and holds no switch, isolation, level shifter or retention.
 
 ``make check-handoff-sdc`` times each mode and corner twice in fresh sessions
 on the hand-off netlist and SPEF, once with the project's constraints and once
-with the hand-off file. Worst slack and the slack at each of the 22,783 ports
-and path ends must agree within 1 ps, and the hand-off file must read without
-a warning. The check times with the router's timer, so its slacks differ from
-those of sign-off by up to 1.0 ps.
-
-==========  ======  =================  =================  =================
-mode        corner  setup, own and     hold, own and      largest gap (ps)
-                    hand-off (ps)      hand-off (ps)
-==========  ======  =================  =================  =================
-functional  SS      57.450, 57.450     14.938, 14.938     0.000
-functional  FF      224.390, 224.389   7.976, 7.976       0.001
-shift       SS      988.461, 988.461   14.938, 14.938     0.001
-shift       FF      993.721, 993.721   7.976, 7.976       0.001
-==========  ======  =================  =================  =================
+with the hand-off file. Worst slack and the slack at each port and path end
+must agree within 1 ps, and the hand-off file must read without a warning.
+The check times with the router's timer, so its slacks can differ slightly
+from those of sign-off.
 
 Estimates and gaps
 ==================

@@ -820,25 +820,30 @@ without loosening the clock (run g2, 5,818 um2, 46.35%):
   ``readback_owed`` adder.
 * The R and query-beat words carry no hold select, as above.
 
-The final utilization is 53.64% against the limit of 55%.
+The final utilization is 53.63% against the limit of 55% (run n1o).
 
 Floorplan and SLVT
 ------------------
 
 The floorplan is release 1.0's, macro places, halos and hold buffer bands
-included. Neither layout pass showed an elbow path among the worst: the
+included, with one addition: below the lower corner of each key buffer's pin
+edge, a region 4.32 um deep keeps the hold band's density
+(``pin_corner_depth``), so that the read data can turn down past the corner
+to the bypass multiplexers under the buffer (run mg3,
+``runs/r32_status_snapshot.rst``). Neither layout pass showed an elbow path among the worst: the
 placed paths that missed (worst -18 ps, run g2) were all ARREADY's paths into
 the gather engine, and after routing the worst are the score array's sums of
 products (+31.8 ps), then ARREADY's (+33.1 ps). The level's settings
-(speed_grade/settings.tcl) change two things. Detailed routing starts only
-within 5% of the period (-42 ps) at SS, and M2 holds back 0.35 of its tracks
-instead of 0.4, because one gcell beside the lower corner of the left key
-buffer's pin edge came out one M2 track over.
+(speed_grade/settings.tcl) also change two things. Detailed routing starts
+only within 5% of the period (-42 ps) at SS, and M2 holds back 0.3 of its
+tracks instead of 0.4, because the gcells in the halo beside the lower corner
+of the left key buffer's pin edge came out one M2 track over (runs g2 and
+mg3).
 
 SLVT twins are the first lever, since they cost no area. Synthesis mixes LVT
 and SLVT views (10.1% SLVT), and the repairs after the clock tree and after
 global routing take SLVT twins until the share comes within 2 points of the
-limit. The final layout has 9,282 SLVT cells of 47,357 (19.60%). No RTL stage
+limit. The final layout has 8,187 SLVT cells of 47,156 (17.36%, run n1o). No RTL stage
 was needed, so the sort and respawn latencies are revision 1.1's, 17 and 5
 cycles.
 
@@ -949,7 +954,8 @@ Area and outline
 
 The first full synthesis of the level gave 44,193 cells and 6,926.2 um2 of
 cells (run d0). One-hot run pointers then gave 43,747 cells and 6,896.6 um2
-(run d1), which is the level's netlist. The macros take 7,692.7 um2: two key
+(run d1), which fixed the outline; the level's netlist today has 43,536
+cells (run n1d). The macros take 7,692.7 um2: two key
 buffers of 33.25 by 84.0 um and six 256x32 macros of 8.36 by 42.0 um. The
 outline is the specification's L, a W by W/2 rectangle minus a top-right notch
 of 0.35 W by 0.45 H, with the core 1.62 um inside the die. flow/floorplan.py
@@ -1419,135 +1425,49 @@ lower setup slack. The spare report's worst point is (158.62, 1.755) um on
 the bottom row, right of the representative-index buffers, which reaches its 8
 flops and 24 gates within 35.5 um (12 flops and 36 gates within 40 um).
 
-Metal-only change of revision 1.2
-=================================
+Layout of revision 1.2
+======================
 
-Revision 1.2 is made on the derivative's routed layout with spares as level
-``tka_read_limit``, in eco/read_limit/. Every cell of that layout, spare cells,
-fill, decaps and taps included, keeps its master, place and orientation, and
-only wires and vias change. The derivative's layout stays the start, so make
-rebuilds it first and the change on it after.
+Revision 1.2 (level ``tka_read_limit``) is laid out by the derivative's flow,
+with the derivative's settings, outline, pins, pin order, power grid and spare
+grid, so your top level can take its abstract in place of the derivative's.
+Its RTL is the derivative's copy with eco/read_limit/read_limit.patch, and its
+testbench copy takes eco/read_limit/read_limit_tb.patch as well. Sign-off
+compares the layout with its own synthesized netlist and holds its ports,
+pins, pin order and outline to the derivative's final layout. Both modes are
+timed with the derivative's constraints, whose crossing ends in the main copy
+of the configuration word (``u_regs.config_main*``) take LIMIT's two bits as
+well.
 
-Change list
------------
+The KEYREADS logic is 8 flops and about 30 gates: the decode of 0x018, the
+register and its readback, two more bits in the configuration word and its
+main copy, the head's LIMIT captured with SHIFT, and the limit compare on the
+tag count where ``walk_read`` reads the full flag.
 
-The change is written once, as gates on the derivative's synthesized netlist,
-in eco/read_limit/change.txt. Each gate names the nets that it joins by a pin
-of that netlist, so that the same list serves the synthesized and the routed
-netlist. Synthesis left usable partial terms, so the change reuses them: the
-address decode of 0x018 starts from the decode of the upper address bits, the
-start-config condition takes KEYREADS in its address term, the error
-response takes ``unmapped`` and not 0x018, SHIFT's load select is held off on
-a KEYREADS write, and the readback adds KEYREADS and ID bit 0 to bits 1 and 0
-of the read data. In the gather engine, the limit compare on the tag count is
-joined to the full flag where ``walk_read`` reads it.
-
-===================================  =====  =====
-part                                 flops  gates
-===================================  =====  =====
-decode of 0x018                             4
-start, error and SHIFT load terms           4
-KEYREADS register (``pclk``)         2      6
-configuration word (``pclk``)        2      0
-main copy of the word (``clk``)      2      2
-head's LIMIT with SHIFT (``clk``)    2      2
-readback and ID bit 0                       5
-limit compare in ``walk_read``              5
-total                                8      28
-===================================  =====  =====
-
-Mapping onto spares
--------------------
-
-eco/read_limit/plan.py maps each gate onto a spare cell of the derivative's
-final DEF. A function can be made by several kinds: a two-input AND by AO21,
-OA21, AO22 or OA22 with the unused inputs tied, an OR likewise, an inverter by
-INV, NAND2, NOR2 or XOR2, an AO21 also by AO22. Each gate takes the nearest
-free spare that makes it, measured from the pins that it joins, and a spare
-of the function's own kind is preferred over another kind up to 5 um farther
-away. The flops are placed first, each drawn eight times harder to its bank's
-clock than to its other pins, and the main-clock flops before the APB-clock
-ones, because every um of clock wire to a spare flop moves the skew of that
-bank. Tie inputs stay on, or move to, the nearest tie cell of the value.
-
-Repair may have swapped like pins of a gate or put buffers and inverter pairs
-on a net of the derivative, so the plan finds each pin on the routed netlist
-by the driver behind its net, and fails where it cannot.
-
-Clocks and scan
----------------
-
-The new flops take the clock net of their bank: KEYREADS that of the CTRL and
-SHIFT bank, the word's bits that of ``config_word``, the main copy's that of
-``config_main``, and the head's LIMIT that of the round controller's SHIFT
-bank. Their scan enable is the net of that bank's flop.
-
-Each new flop joins a chain just before a flop of its clock gate, so that it
-takes over that flop's scan input, with whatever hold buffers the link had,
-and gives its own output on with no skew between the two. The four
-``pclk`` flops join chain 2's ``pclk`` section, since only chain 2 has a lockup
-latch. Flops then move from the longest chains to the shorter ones, each
-leaving where its successor shares its clock gate and joining before a flop
-of its own clock gate, until the eight chains end within one flop of each
-other. No chain ends on a synchronizer's first stage. The plan writes the
-level's scan order, which the scan shift simulation, the floorplan check and
-the hand-off follow.
-
-Routing
--------
-
-eco/read_limit/apply.tcl opens an incremental global route on the
-derivative's final database, moves each listed pin to its net, destroys the
-wires of the touched nets only, and routes them again. Antennas on the new
-wires are mended by metal bridges in detailed routing, since a diode would be
-a new cell. The spare cells are held with ``dont_touch``, which is lifted for
-the rewiring and set again. The script fails if any cell differs in master,
-place or orientation afterwards, or if the router leaves a violation or an
-antenna.
-
-The flow's ECO stage then runs with eco/read_limit/settings.tcl, which allows
-it no change: it times both modes on the sign-off extraction and fails on any
-repair that it would make, so a violation that the change causes is mended in
-the change list, by a spare buffer or another choice of spares. The router
-only checks the wires.
-
-Constraints
------------
-
-The functional constraints are the derivative's. The shift constraints are
-the derivative's with one addition: the two new bits of the main copy of the
-configuration word are crossing ends like the others, whose hold from
-``pclk`` is not checked in shift mode. Spare flops keep their spare names, so
-the constraint finds them by the nets that the change gives their inputs
-(``read_limit_main_next5`` and ``read_limit_main_next6``).
-
-Netlist of record
------------------
-
-The netlist of record is the derivative's synthesized netlist with the same
-change list applied, by the same script, with the new gates named as the
-spares that the layout uses and the new flops under their registers' names.
-Sign-off proves the final netlist equal to it, and compares the final netlist
-with revision 1.2's RTL.
-
-Masks
------
-
-eco/read_limit/masks.py compares the derivative's GDS with the level's, layer
-by layer, after flattening, and first checks that every library cell stands
-in the same place with the same drawing. The layers in which the two differ
-are the masks that the change costs.
+eco/read_limit/ also keeps the form in which release 1.5 to 1.7 made revision
+1.2: a change of metal alone on the spare cells of the derivative's routed
+layout. Its change list (change.txt) names cells of that layout's synthesized
+netlist, so the scripts that map it onto spares (plan.py), route it
+(apply.tcl), compare the masks (masks.py) and mark the picture, with the
+level's own shift constraints and ECO settings, serve only that layout. make
+at commit d716022 (release 1.7) runs them as ``make rl-layout``. Neither the
+build nor CI runs them any longer, because every layout of the derivative
+after it is new.
 
 Result
 ------
 
-The change used 36 spare cells, 28 gates and 8 flops, in the APB band's
-clusters and between the key buffers. It connected 184 pins on 110 nets, 36
-of them new, routed them with no violation or antenna, and needed no repair
-(run rl1, ``runs/r24_read_limit.rst``). Sign-off (run rl1s) found 0 cells
-added, removed, resized or moved, setup +37.0 ps at SS and hold +5.7 ps at
-FF, against the derivative's +37.0 ps and +8.7 ps (run sc5s), and the masks
-of M2 to M7 and V1 to V6 changed.
+Synthesis gave 43,809 cells, and the layout starts at 46.01% of the
+derivative's L core and ends at 53.55%, with 56,601 cells (2.70% SLVT)
+including the 684 unused spare cells (runs mr and n1o). Sign-off (run n1r) passed at
+every check: setup +39.7 ps at SS, hold +7.0 ps at FF, 13,230 registers
+proved equal to the synthesized netlist, 37.929 mW at SS with the locked
+workload (1.796 mW leakage) and a static drop of 1.65%, the power and drop
+resting on the SRAMs' estimates. The latency testbench gives 21,860 cycles a
+head at 200 cycles of fabric latency and 26,402 at 500 with LIMIT 0, 21,860
+with LIMIT 1 and 31,685 with LIMIT 2 at 200, and the spare report's worst
+point has 12 flops and 36 gates within 40 um (run n1o).
+
 
 Power recovery
 ==============
@@ -1556,11 +1476,10 @@ The low-power layout (level ``tka_low_power``) is revision 1.2 laid out anew
 with less power. Its results, registers, ID (0x544B4103), cycles at the ports
 and latency figures are revision 1.2's, and the reference model is
 unchanged. The outline, pins, pin order, power grid and spare grid are the
-derivative's, so your top level can take its abstract in place of release
-1.5's. Its RTL is revision 1.2's copy (the list of patches in
-``eco/read_limit/read_limit.mk``) with one more patch,
-low_power/low_power.patch, so revision 1.2 becomes RTL for the next base
-layers. The ports see nothing new.
+derivative's, so your top level can take its abstract in place of the
+derivative's or revision 1.2's. Its RTL is revision 1.2's copy (the list of
+patches in ``eco/read_limit/read_limit.mk``) with one more patch,
+low_power/low_power.patch. The ports see nothing new.
 
 Where the power goes
 --------------------
@@ -1647,23 +1566,24 @@ the passes.
 Result
 ------
 
-At SS with the locked workload (run lp3s), in mW:
+At SS with the locked workload (run n1p, against the control's run lpc1),
+in mW:
 
 ================  ========  ==========  ========
 figure            control   low power   goal
 ================  ========  ==========  ========
-macros            28.795    24.084      24.094
-clock network     1.588     1.117       1.217
-registers         3.029     2.828
-logic             4.576     4.577
-leakage           1.861     1.788       1.917
-total             37.988    32.607      32.916
+macros            28.795    24.081      24.094
+clock network     1.588     1.183       1.217
+registers         3.029     2.918
+logic             4.576     4.452
+leakage           1.861     1.786       1.917
+total             37.988    32.633      32.916
 ================  ========  ==========  ========
 
 The workload runs 66,490.75 ns in both layouts, because the cycles are the
-same, so energy follows power: 2,168.1 nJ a workload against the control's
-2,525.9 nJ, 14.2% less, and 14.1% less than release 1.5's revision 1.2
-(2,522.8 nJ, run rel31). The SRAM figures rest on the typical-only views, whose
+same, so energy follows power: 2,169.8 nJ a workload against the control's
+2,525.9 nJ, 14.1% less, and 14.0% less than revision 1.2's layout
+(2,521.9 nJ, run n1r). The SRAM figures rest on the typical-only views, whose
 clock-pin energy does not depend on the chip enable, so the saving on the
 banks is an estimate of the same kind.
 
@@ -1863,39 +1783,41 @@ of 10,518 candidates, which brings the share from 18.75% to 4.91%.
 Result
 ------
 
-The layout signed off at its targets (run lg2s, with ``--record``, on
-commit 6851999). Setup is +7.6 ps at SS at 0.833 ns and +824.2 ps in shift,
-hold +8.6 ps at FF and +19.1 ps at SS, and the port registers lie within
-16.8 ps of the mean arrival. The final layout has 59,242 cells (684 spares)
-with 4.91% SLVT and 54.45% utilization, and equivalence proved 13,234 of
-13,234 registers against the synthesized netlist.
+The layout signed off at its targets (run n1q, with ``--record``).
+Setup is +15.3 ps at SS at 0.833 ns and +811.4 ps in shift, and hold +2.5 ps
+at FF, on the input ``q_data[7]``, whose delay counts from the register
+nearest the mean clock arrival, and +16.5 ps at SS. The final layout has
+59,106 cells (684 spares) with 5.39% SLVT and 54.39% utilization (run n1o),
+and equivalence proved 13,234 of 13,234 registers against the synthesized
+netlist. The first layout of this level (run lg2s) had setup +7.6 ps and hold
++8.6 ps.
 
 At SS with the locked workload, in mW (the SRAM parts are estimates):
 
 ===================  ==================  =================  ==========  =======
 figure               revision 1.2 at     low power at       level       bound
-                     1.0 GHz (rel31)     1.0 GHz (rel39)    (lg2s)
+                     1.0 GHz (n1r)       1.0 GHz (n1p)      (n1q)
 ===================  ==================  =================  ==========  =======
-macros               28.80               24.084             25.458
-clock network        1.60                1.117              1.721
-registers                                2.828              3.671
-logic                                    4.577              5.753
-leakage              1.796               1.788              1.898
-total                37.943              32.607             36.603      37.943
-energy (nJ)          2,522.8             2,168.1            2,035.2
+macros               28.796              24.081             25.463
+clock network        1.603               1.183              1.690
+registers            2.925               2.918              3.738
+logic                4.604               4.452              5.600
+leakage              1.796               1.786              1.911
+total                37.929              32.633             36.492      37.943
+energy (nJ)          2,521.9             2,169.8            2,029.1
 ===================  ==================  =================  ==========  =======
 
 The workload runs 66,750 cycles, 55,602.6 ns at 0.833 ns. The estimate of
-37.05 mW was 0.45 mW high, because the swap took SLVT back to 4.91% where the
+37.05 mW was 0.56 mW high, because the swap took SLVT back to 5.39% where the
 estimate allowed for release 1.3's 19.6%. The banks are clocked in 57.7% and
 54.5% of the workload's cycles, against their accesses in 57.6% and 54.4%
-(``make lp12-breakdown``), so no cycle was added and the widening budget is
-untouched. At TT the level draws 37.766 mW (run lg2t). The static drop is
-1.38% at SS and 1.22% at TT.
+(``make lp12-breakdown`` on run n1q), so no cycle was added and the widening
+budget is untouched. The static drop is 1.36% at SS (run n1q). At TT the
+level draws 37.548 mW with a static drop of 1.14% (run n1qt).
 
 The latency testbench at 0.833 ns gives, with LIMIT 0, 22,460 cycles a head
 at 240 cycles of fabric latency and 30,142 at 600, and with LIMIT 1 and 2 at
-240 cycles 22,460 and 37,084 (run lg2o). The sort latency is 17 cycles and
+240 cycles 22,460 and 37,084 (run n1o). The sort latency is 17 cycles and
 the respawn latency 5 at every one, and no group's first beat waited on
 ``group_grant``. The bench's locked workload gives ``head_cycles`` 21,856.
 

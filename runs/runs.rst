@@ -9,8 +9,8 @@ routing and from the sign-off command after it. Area is the standard-cell
 area without fill, with 5,218.9 um2 of macros on top (7,692.7 um2 in the
 deep key-buffer derivative's, revision 1.2's and the low-power layout's rows
 d0 to d3t, sc2 to sc5t, rl0a to rl1t, lpc1 to lp3t, rel18, rel23, rel24,
-rel29, rel31, rel36, rel37, rel39, rel45 to rel48, rel53 to rel56, b0 and lg1 to
-lg2o).
+rel29, rel31, rel36, rel37, rel39, rel45 to rel48, rel53 to rel56, b0, lg1 to
+lg2o, md to mq, n1d, n1r, n1p, n1q and their TT rows).
 Synthesis rows give the worst slack before layout, with high-fanout nets
 unbuffered.
 
@@ -153,6 +153,34 @@ rel53  d716022   deep --release, PASS       56,622          +37.0     0      +8.
 rel54  d716022   1.2 --release, PASS        56,622          +37.0     0      +5.7       0         0      9,122.4      r31
 rel55  d716022   low power --release, PASS  58,759          +16.0     0      +8.1       0         0      9,277.4      r31
 rel56  d716022   lp 1.2 GHz --release       59,242          +7.6      0      +8.6       0         0      9,421.7      r31
+ma     295a52e   1.0 mended, to GDS         46,245          +49.5     0      +7.0       0         0      n/a          r32
+mk     295a52e   1.1 ECO on ma              46,414          +49.4     0      +6.7       0         0      n/a          r32
+ml     295a52e   low-leakage swap on mk     46,414          +15.0     0      +6.6       0         0      n/a          r32
+mg1    295a52e   1g2 global route           n/a             n/a       n/a    n/a        1 edge    n/a    n/a          r32
+mg2    295a52e+  1g2 M3 holdback 0.1        n/a             n/a       n/a    n/a        2 edges   n/a    n/a          r32
+mg3    c627a4d+  1g2 corner band            n/a             n/a       n/a    n/a        1 edge    n/a    n/a          r32
+mg4    c627a4d   1g2 M2 holdback 0.3        47,156          +40.9     0      +7.2       0         0      n/a          r32
+mg5    035b9b3   1g2 notch edge guard       47,156          +40.9     0      +7.2       0         0      n/a          r32
+md     295a52e   deep mended, to GDS        56,759          +64.0     0      +7.0       0         0      n/a          r32
+mr     2d6711f   1.2 by the deep flow       56,601          +39.0     0      +6.9       0         0      n/a          r32
+mp     295a52e   low power, to GDS          57,554          +15.0     0      +6.4       0         0      n/a          r32
+mq     295a52e   lp 1.2 GHz, to GDS         59,106          +15.0     0      +0.9       0         0      n/a          r32
+n1     2406acd   layouts, clean clone       n/a             n/a       n/a    n/a        0         0      n/a          r32
+n1t    2406acd   1.0 sign-off, PASS         46,245          +50.0     0      +7.7       0         0      7,319.8      r32
+n1k    2406acd   1.1 sign-off, PASS         46,414          +50.0     0      +6.6       0         0      7,347.9      r32
+n1l    2406acd   ll sign-off, PASS          46,414          +15.1     0      +8.5       0         0      7,347.9      r32
+n1g    035b9b3   1g2 sign-off, PASS         47,156          +41.0     0      +7.1       0         0      7,431.0      r32
+n1d    2406acd   deep sign-off, PASS        56,759          +57.9     0      +7.1       0         0      9,140.5      r32
+n1r    2406acd   1.2 sign-off, PASS         56,601          +39.7     0      +7.0       0         0      9,136.5      r32
+n1p    2406acd   low power sign-off, PASS   57,554          +15.4     0      +6.4       0         0      9,191.7      r32
+n1q    2406acd   lp 1.2 GHz sign-off, PASS  59,106          +15.3     0      +2.5       0         0      9,404.6      r32
+n1o    035b9b3   own checks, eight, PASS    n/a             n/a       n/a    n/a        n/a       n/a    n/a          r32
+n1gt   035b9b3   1g2 power at TT            47,156          n/a       n/a    n/a        n/a       n/a    n/a          r32
+n1dt   2406acd   deep power at TT           56,759          n/a       n/a    n/a        n/a       n/a    n/a          r32
+n1rt   2406acd   1.2 power at TT            56,601          n/a       n/a    n/a        n/a       n/a    n/a          r32
+n1pt   2406acd   low power, power at TT     57,554          n/a       n/a    n/a        n/a       n/a    n/a          r32
+n1qt   2406acd   lp 1.2 GHz power at TT     59,106          n/a       n/a    n/a        n/a       n/a    n/a          r32
+ci19   035b9b3   CI, make test, PASS        n/a             n/a       n/a    n/a        n/a       n/a    n/a          r32
 =====  ========  =========================  ==============  ========  =====  =========  ========  =====  ===========  ======
 
 Rows starting with k are of the ECO level tka_result_key (revision 1.1),
@@ -196,6 +224,11 @@ lg1s and lg2s the full sign-off of each, lg2o its own checks and lg2t its
 power at TT.
 Row rel48 is make signoff over all eight levels and gives the speed grade's
 figures; rel49 to rel56 are the release runs of 1.7.
+Rows ma to mq are the development layouts after the register block's mend,
+mg1 to mg5 the speed grade's passes through global routing; n1 built the
+eight layouts on a clean clone, n1t to n1q are each level's full sign-off
+with --record, n1o the own checks of make signoff on them, the rows ending
+in t their power at TT, and ci19 CI on 035b9b3.
 Rows t1 and e1 to e3 give the flow's own final report; t1 still timed the
 router's own extraction, and from e1 on the flow times the extraction that
 sign-off uses. The ECO rows give the figures after the ECO stage.
@@ -237,3 +270,4 @@ Records:
 - r29_low_power_1g2_budgets.rst: the port and gate-enable budgets of the low-power layout's speed grade at 0.833 ns, read on the low-power layout
 - r30_low_power_1g2.rst: the speed grade's two layouts, the AXI inputs that sign-off read worse than the flow, and its sign-off and power by group
 - r31_release_1_7.rst: the release runs of 1.7, with all eight levels signed off
+- r32_status_snapshot.rst: the status snapshot kept through a main reset, its test before and after, every level laid out again, revision 1.2 by the derivative's flow, the speed grade's corner and notch-edge fixes, and the eight sign-offs

@@ -12,51 +12,57 @@ die carries 64 of them.
 Eight levels are built from this repository: release 1.0 (`tka`), revision
 1.1 with the score in the result (`tka_result_key`), its low-leakage layout
 (`tka_low_leakage`) and 1.2 GHz speed grade (`tka_1g2`), the deep key-buffer
-derivative (`tka_deep_buffer`), revision 1.2 in metal on it
-(`tka_read_limit`), the low-power layout of revision 1.2 (`tka_low_power`) and
+derivative (`tka_deep_buffer`), revision 1.2 on it (`tka_read_limit`), the low-power layout of revision 1.2 (`tka_low_power`) and
 its 1.2 GHz speed grade (`tka_low_power_1g2`).
 
 ![Routed layout of tka_low_power_1g2](doc/tka_low_power_1g2_layout.png)
 
 ## Targets and results
 
-Every column comes from `make signoff` run `rel48` on commit d716022
-(release 1.7), with SIGNOFF PASS at all eight levels; the release runs
-`rel49` to `rel56` repeat its figures. A figure from any other run names it.
-SRAM timing and power rest on typical-only views and are estimates. The 1.2
-GHz columns are timed at 0.833 ns. `doc/releases.rst` has the full table of
-each release.
+Every column comes from the sign-off runs `n1t` to `n1q` (one a level, each
+SIGNOFF PASS) and the own checks `n1o`, on layouts built from an empty build
+folder on a clean clone of this repository (run `n1`). A figure from any
+other run names it. SRAM timing and power rest on typical-only views and are
+estimates. The 1.2 GHz columns are timed at 0.833 ns. `doc/releases.rst` has
+the full table of each release.
 
 | target | limit | 1.0 | 1.1 | low-leakage | 1.2 GHz | deep buffer | revision 1.2 | low power | low power 1.2 GHz |
 |---|---|---|---|---|---|---|---|---|---|
-| setup at SS, 5% OCV (ps) | period | +58.5 | +58.5 | +15.3 | +35.1 | +37.0 | +37.0 | +16.0 | +7.6 |
-| hold at FF, both modes (ps) | 0 | +8.0 | +6.5 | +7.9 | +6.9 | +8.7 | +5.7 | +8.1 | +8.6 |
-| scan shift setup at SS (ps) | 10 ns | +988 | +988 | +988 | +817.6 | +952.5 | +952.5 | +990.3 | +824.2 |
+| setup at SS, 5% OCV (ps) | period | +50.0 | +50.0 | +15.1 | +41.0 | +57.9 | +39.7 | +15.4 | +15.3 |
+| hold at FF, both modes (ps) | 0 | +7.7 | +6.6 | +8.5 | +7.1 | +7.1 | +7.0 | +6.4 | +2.5 |
+| scan shift setup at SS (ps) | 10 ns | +989.9 | +989.9 | +989.9 | +816.8 | +989.4 | +992.8 | +990.4 | +811.4 |
 | port budgets from the mean arrival | AXI 550, query 400, result 350 ps | met | met | met | met | met | met | met | met, no handshake at a gate |
-| utilization, start and final (%) | 46, at most 55 | 46.06, 53.4 | 46.06, 53.5 | 46.06, 53.5 | 46.35, 53.64 | 45.99, 53.50 | as deep | 45.87, 53.99 | 46.13, 54.45 |
+| utilization, start and final (%) | 46, at most 55 | 46.04, 53.16 | 46.04, 53.28 | 46.04, 53.28 | 46.37, 53.63 | 45.94, 53.56 | 46.01, 53.55 | 45.91, 53.72 | 46.14, 54.39 |
 | outline | frozen | 243.54 x 121.77 um | 1.0's | 1.0's | 1.0's | 280.26 x 140.13 um | deep's | deep's | deep's |
-| SLVT share of cells (%) | 25 | 5.48 | 5.47 | 2.22 | 19.60 | 2.70 | 2.70 | 1.58 | 4.91 |
-| static IR drop, SS and TT (%) | 3 | 1.23 | 1.23 | 1.51 | 1.68, 1.36 (`g2t`) | 1.64, 1.33 (`sc5t`) | 1.64, 1.33 (`rl1t`) | 1.26, 1.03 (`lp3t`) | 1.38, 1.22 (`lg2t`) |
-| workload power at SS (mW) | 37.943 for low power 1.2 GHz | | | 34.0 | 39.1 | 37.9 | 37.9 | 32.6 | 36.6 |
-| leakage at SS (mW) | | | 1.693 (`b1`) | 1.319 | 1.977 | 1.795 | 1.796 | 1.788 | 1.898 |
+| SLVT share of cells (%) | 25 | 6.34 | 6.33 | 2.56 | 17.36 | 4.84 | 2.70 | 1.89 | 5.39 |
+| static IR drop, SS and TT (%) | 3 | 1.23 | 1.23 | 1.51 | 1.68, 1.36 (`n1gt`) | 1.64, 1.33 (`n1dt`) | 1.65, 1.33 (`n1rt`) | 1.26, 1.02 (`n1pt`) | 1.36, 1.14 (`n1qt`) |
+| workload power at SS (mW) | 37.943 for low power 1.2 GHz |  |  | 34.1 | 39.2 | 38.3 | 37.9 | 32.6 | 36.5 |
+| leakage at SS (mW) |  |  |  | 1.317 | 1.927 | 1.854 | 1.796 | 1.786 | 1.911 |
 | head time at 200 cycles of fabric latency (bench) | 45,000 (27,000 goal from deep on) | 31,681 | 31,681 | 31,681 | 31,681 | 21,856 | 21,856 | 21,856 | 21,856 |
-| head time, latency testbench, LIMIT 0 | 27,000 and 45,000 | | 72,226 at 500 (`d3t`) | | 37,084 at 240 | 21,860 at 200, 26,402 at 500 | 21,860, 26,402 | 21,860, 26,402 | 22,460 at 240, 30,142 at 600 |
+| head time, latency testbench, LIMIT 0 | 27,000 and 45,000 | 31,685 at 200 | 31,685 | 31,685 | 37,084 at 240 | 21,860 at 200, 26,402 at 500 | 21,860, 26,402 | 21,860, 26,402 | 22,460 at 240, 30,142 at 600 |
 | sort and respawn latency (cycles) | 20, 6 | 17, 5 | 17, 5 | 17, 5 | 17, 5 | 17, 5 | 17, 5 | 17, 5 | 17, 5 |
-| cells, synthesized and placed | about 50,000 | 37,613, 46,559 | 37,751, 46,737 | as 1.1 | 38,153, 47,357 | 43,747, 56,622 | 43,783, 56,622 | 43,351, 58,759 | 44,023, 59,242 |
+| cells, synthesized and placed | about 50,000 | 37,567, 46,245 | 37,708, 46,414 | as 1.1 | 38,179, 47,156 | 43,536, 56,759 | 43,809, 56,601 | 43,445, 57,554 | 44,081, 59,106 |
 | registers proved equivalent | all | 10,598 | 10,646 | 10,646 | 10,646 | 13,222 | 13,230 | 13,234 | 13,234 |
 | DRC markers, LVS | clean | 0, pass | 0, pass | 0, pass | 0, pass | 0, pass | 0, pass | 0, pass | 0, pass |
 | coverage, mutants caught | 90%, 26/30 and 14/20 | 99.7%, all | 99.7%, all | 99.7%, all | 99.7%, all | 99.7%, all | 99.7%, all | 99.7%, all | 99.7%, all |
-| spare cells at every row point within 40 um | 8 flops, 24 gates | | | | | 12, 36 | 36 used | 12, 36 | 12, 36 |
+| spare cells at every row point within 40 um | 8 flops, 24 gates |  |  |  |  | 12, 36 | 12, 36 | 12, 36 | 12, 36 |
 
 ## State
 
-Every level is signed off. Release 1.7 (d716022) signs off all eight, with
-SIGNOFF PASS from `make signoff` (run `rel48`) and from `signoff run
---release` on each configuration (runs `rel49` to `rel56`), and releases 1.0
-to 1.6 rebuild to the same DEFs and GDS files. Each level was first signed off
-by the release that added it, except revision 1.1, which release 1.1 handed
-off with SIGNOFF FAIL on equivalence and release 1.1.1 signed off. No
-sign-off item is pending. These stay open:
+Every level is signed off. The register block keeps the STATUS and HEADS
+snapshot through a main reset, so every level's netlist differs from release
+1.7 (d716022) and every level was laid out again. On a clean clone, with an
+empty build folder, the eight layouts were built and the sign-off command gave
+SIGNOFF PASS at each level (runs `n1t`, `n1k`, `n1l`, `n1g`, `n1d`, `n1r`,
+`n1p` and `n1q`, each with `--record`, which writes the level's row of
+`runs/signoff.csv`), and every own check passed (`n1o`). The committed views
+are those layouts' views, and a sign-off run of the lock and rebuilt checks
+on the final commit passes at each level. `make signoff` was not run in one
+piece on the final commit, and no release run with `--release` was made on
+these layouts. Revision 1.2 is now laid out by the derivative's flow. Its
+earlier form, a change of metal alone on the derivative's spare cells, stays
+in `eco/read_limit/`, and make at d716022 runs it. No sign-off item is
+pending. These stay open:
 
 - Every path into or out of an SRAM, the SRAMs' share of power and the IR
   drop rest on the macros' typical-only views and are estimates.
@@ -65,6 +71,8 @@ sign-off item is pending. These stay open:
 - Noise and current-source models are not handed off, because the kit's
   NLDM-only libraries give no data for them, and neither are the SRAMs' own
   views.
+- The low-power speed grade keeps +2.5 ps of hold at FF, on the input
+  `q_data[7]`, where its first layout kept +8.6 ps.
 
 ## Use
 
@@ -74,7 +82,7 @@ sign-off item is pending. These stay open:
     make ll-layout         # the low-leakage swap on 1.1's routed layout (about 35 minutes)
     make sg-layout         # the 1.2 GHz speed grade
     make db-layout         # the derivative, with spare cells
-    make rl-layout         # revision 1.2 on the spares, masks in reports/masks.txt
+    make rl-layout         # revision 1.2, by the derivative's flow
     make lp-layout         # the low-power layout, with its SLVT to LVT swap
     make lp12-layout       # its 1.2 GHz speed grade, with the same swap
     make lpc-layout lpc-power lpc-breakdown  # the low-power control, with power
@@ -84,7 +92,7 @@ sign-off item is pending. These stay open:
                            # clock tree and on the final layout
     make lp12-budgets      # the speed grade's port and gate-enable budgets, after
                            # the clock tree and on the final layout
-    make db-spare-report   # spare cells within 40 um of every row point, also lp12-
+    make db-spare-report   # spare cells within 40 um of every row point, also rl-, lp-, lp12-
     make signoff           # every layout, signed off and checked
     make handoff           # GDS, LEF, Liberty (func at SS, FF, TT, shift at SS, FF),
                            # netlist, SPEF, SDC and power intent, in build/*/handoff
