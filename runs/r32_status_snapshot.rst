@@ -180,7 +180,8 @@ cells in their cones, each cell as it was"), ``make ll-check-models`` ("PASS,
 and the speed grade's budgets.
 
 CI (``.ci/run`` with an empty HOME) passed on a clean clone of 035b9b3 in
-21 minutes beside four sign-off runs (run ci19).
+21 minutes beside four sign-off runs (run ci19), and on c0470d0 in 25 minutes
+beside four others (run ci20).
 
 What was not run: ``make signoff`` in one piece on the final commit (its
 parts ran as above, and the lock and rebuilt checks ran on the final commit),
