@@ -183,6 +183,10 @@ CI (``.ci/run`` with an empty HOME) passed on a clean clone of 035b9b3 in
 21 minutes beside four sign-off runs (run ci19), and on c0470d0 in 25 minutes
 beside four others (run ci20).
 
-What was not run: ``make signoff`` in one piece on the final commit (its
-parts ran as above, and the lock and rebuilt checks ran on the final commit),
-and ``signoff run --release`` on these layouts.
+``make -j3 signoff SIGNOFF_PARALLEL=4`` then ran on commit c0470d0 in the
+same clone, whose layouts were already built and whose sources equal those
+of the layouts (run n2). It exited 0 after about two hours: SIGNOFF PASS at
+all eight levels with 30 or 31 items passed each, the record check passing
+against the rows that n1t to n1q wrote, and every own check passing.
+
+What was not run: ``signoff run --release`` on these layouts.

@@ -181,6 +181,8 @@ n1rt   2406acd   1.2 power at TT            56,601          n/a       n/a    n/a
 n1pt   2406acd   low power, power at TT     57,554          n/a       n/a    n/a        n/a       n/a    n/a          r32
 n1qt   2406acd   lp 1.2 GHz power at TT     59,106          n/a       n/a    n/a        n/a       n/a    n/a          r32
 ci19   035b9b3   CI, make test, PASS        n/a             n/a       n/a    n/a        n/a       n/a    n/a          r32
+ci20   c0470d0   CI, make test, PASS        n/a             n/a       n/a    n/a        n/a       n/a    n/a          r32
+n2     c0470d0   make signoff, eight, PASS  n/a             n/a       n/a    n/a        0         0      n/a          r32
 =====  ========  =========================  ==============  ========  =====  =========  ========  =====  ===========  ======
 
 Rows starting with k are of the ECO level tka_result_key (revision 1.1),
@@ -228,7 +230,8 @@ Rows ma to mq are the development layouts after the register block's mend,
 mg1 to mg5 the speed grade's passes through global routing; n1 built the
 eight layouts on a clean clone, n1t to n1q are each level's full sign-off
 with --record, n1o the own checks of make signoff on them, the rows ending
-in t their power at TT, and ci19 CI on 035b9b3.
+in t their power at TT, ci19 and ci20 CI on 035b9b3 and c0470d0, and n2
+make signoff on c0470d0 over the built layouts.
 Rows t1 and e1 to e3 give the flow's own final report; t1 still timed the
 router's own extraction, and from e1 on the flow times the extraction that
 sign-off uses. The ECO rows give the figures after the ECO stage.

@@ -57,9 +57,10 @@ SIGNOFF PASS at each level (runs `n1t`, `n1k`, `n1l`, `n1g`, `n1d`, `n1r`,
 `n1p` and `n1q`, each with `--record`, which writes the level's row of
 `runs/signoff.csv`), and every own check passed (`n1o`). The committed views
 are those layouts' views, and a sign-off run of the lock and rebuilt checks
-on the final commit passes at each level. `make signoff` was not run in one
-piece on the final commit, and no release run with `--release` was made on
-these layouts. Revision 1.2 is now laid out by the derivative's flow. Its
+on the final commit passes at each level. `make signoff` on the final
+commit, in the same clone with those layouts already built (run `n2`), gave
+SIGNOFF PASS at all eight levels, its record check included, and every own
+check passed. No release run with `--release` was made on these layouts. Revision 1.2 is now laid out by the derivative's flow. Its
 earlier form, a change of metal alone on the derivative's spare cells, stays
 in `eco/read_limit/`, and make at d716022 runs it. No sign-off item is
 pending. These stay open:
