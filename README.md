@@ -60,8 +60,8 @@ are those layouts' views, and a sign-off run of the lock and rebuilt checks
 on the final commit passes at each level. `make signoff` on the final
 commit, in the same clone with those layouts already built (run `n2`), gave
 SIGNOFF PASS at all eight levels, its record check included, and every own
-check passed. No release run with `--release` was made on these layouts. Revision 1.2 is now laid out by the derivative's flow. Its
-earlier form, a change of metal alone on the derivative's spare cells, stays
+check passed. No release run with `--release` was made on these layouts.
+Revision 1.2 is now laid out by the derivative's flow. Its earlier form, a change of metal alone on the derivative's spare cells, stays
 in `eco/read_limit/`, and make at d716022 runs it. No sign-off item is
 pending. These stay open:
 
