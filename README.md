@@ -61,9 +61,10 @@ on the final commit passes at each level. `make signoff` on the final
 commit, in the same clone with those layouts already built (run `n2`), gave
 SIGNOFF PASS at all eight levels, its record check included, and every own
 check passed. No release run with `--release` was made on these layouts.
-Revision 1.2 is now laid out by the derivative's flow. Its earlier form, a change of metal alone on the derivative's spare cells, stays
-in `eco/read_limit/`, and make at d716022 runs it. No sign-off item is
-pending. These stay open:
+Revision 1.2 is now laid out by the derivative's flow. Its earlier form, a
+change of metal alone on the derivative's spare cells, stays in
+`eco/read_limit/`, and make at d716022 runs it. No sign-off item is pending.
+These stay open:
 
 - Every path into or out of an SRAM, the SRAMs' share of power and the IR
   drop rest on the macros' typical-only views and are estimates.
